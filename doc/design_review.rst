@@ -1,0 +1,98 @@
+=================
+vwc Design Review
+=================
+
+1 Review of the plan
+====================
+
+The plan of the block was reviewed against the requirements alone, before
+any design work. Concrete cases were worked through it, in ordinary
+operation, at its limits and errors, and against its budgets, and each
+finding was shown with a failing case. The plan was then fixed, and no
+requirement was eased.
+
+The findings are listed below with their fixes and the runs that cover them.
+A bench run is named by its test argument.
+
+=====  ==============================  ===========  ====================================  ======================
+ID     Failing case                    Severity     Fix, or reason for none               Covered by
+=====  ==============================  ===========  ====================================  ======================
+DR-1   Reads outstanding at a core     high         core_rst_n also resets the memory     test=rst_core,
+       reset return after release and               controller's port, which drops the    test=rst_all,
+       misalign every later word.                   requests that it accepted and did     test=rst_sweep
+                                                    not complete.
+DR-2   A short line, a vinN reset or   high         Marker word at each SAV. The frame    test=video_errors,
+       an input FIFO overflow shifts                store finds lines and frames by       test=rst_vin
+       every later line and frame.                  markers, pads or cuts lines to
+                                                    width, and drops words up to the
+                                                    next marker after an overflow.
+DR-3   A 15 us ready stall, or a core  high         640 pops per active line, owed        test=stall,
+       or vout reset alone, shifts                  entries discarded on arrival, and a   test=rst_core,
+       every later output frame.                    restart at a line-0 start after a     test=rst_vout
+                                                    reset.
+DR-4   One aligner needs 3,840 cycles  high         Six lanes, each writing its own       test=workload
+       per 2,963-cycle line, and the                output FIFO at two pixels per cycle.
+       output FIFOs run empty.
+DR-5   A frame that completes in the   medium       The reader moves first and the        test=frame_race
+       frame-start cycle is                         writer chooses against the new
+       overwritten while it is shown.               roles. An assertion holds W apart
+                                                    from R.
+DR-6   A list word written as two APB  medium       128-bit holding register committed    test=windows
+       halves is shown half new for                 whole between list passes. STATUS
+       one line.                                    VBLANK marks the time for changes
+                                                    between frames.
+DR-7   An odd bezel or window offset   medium       Window x, width, crop x and bezel x   test=regs,
+       swaps Cb and Cr.                             are held even. The background is      test=windows
+                                                    held as Y, Cb and Cr.
+DR-8   41 spans exceed a 40-span       medium       Regions of 42 spans. A line starts    test=windows,
+       region, and 198 spans meet one               only with room for 2 x WINDOW_SLOTS   test=workload
+       write port in 160 cycles.                    + 1 spans.
+DR-9   SRAM inputs driven from flops   medium       About 2,000 delay cells on about 665  Hold slack at each
+       on the same tree miss hold by                inputs, or launch on the falling      SRAM input in the
+       about 1 ns.                                  edge, chosen at the first placement.  first placed and
+                                                                                          routed timing reports
+DR-10  The size check passes 1.5       not adopted  The ceiling is twice the estimate on  Cell count of each
+       times the locked 220,000                     purpose, because synthesis settings   synthesis in the run
+       cells.                                       alone move the count by half. The     table
+                                                    planned 110,000 is held by the
+                                                    project's cell count.
+DR-11  The sign-off command's clock    not adopted  The project's clock scripts measure   The project's clock
+       insertion and skew leave out                 all sinks on the extracted layout,    scripts
+       the macro clock pins.                        and make signoff fails on a miss.
+=====  ==============================  ===========  ====================================  ======================
+
+2 Second review of the plan
+===========================
+
+A second review found five more faults, each of which held for the plan as
+written. The fixes are part of the vwc Design Specification. They are listed
+below.
+
+=====  ==============================  ===========  ====================================  ======================
+ID     Failing case in the plan        Severity     Fix adopted                           Covered by
+=====  ==============================  ===========  ====================================  ======================
+R2-1   All 41 spans of a line can      high         Span buffer of 2 x WINDOW_SLOTS + 1   test=windows,
+       come in its first 11 groups                  entries taking four spans per cycle.  test=workload
+       and overflow a span buffer of                A line starts only with it empty.
+       15 inside the line.
+R2-2   Reads made before a vout        high         Tracking kept, returns accepted and   test=rst_vout
+       reset return into the output                 discarded. Restart with no read
+       FIFOs of the restarted frame.                outstanding, at a line-0 start.
+R2-3   Line 0 is fetched before the    medium       Line 0 is prepared from LINE0_START,  test=frame_race,
+       buffer move and before the                   after the move at FRAME_START.        test=windows
+       window changes made in                       STATUS VBLANK spans the time between
+       blanking.                                    them.
+R2-4   A frame cut by a vinN reset or  medium       Such a frame is abandoned. A frame    test=rst_vin,
+       a loss is published with rows                starts only after a clean blanking    test=video_errors
+       of an older frame.                           line.
+R2-5   Another domain's raw reset      high         Other domains' resets arrive through  test=rst_sweep,
+       releases asynchronously, and a               two-flop synchronizers as             test=rst_all,
+       short pulse can be missed.                   synchronous clears. Each reset lasts  test=rst_apb
+                                                    at least 400 ns.
+=====  ==============================  ===========  ====================================  ======================
+
+3 Status
+========
+
+None of the covering runs has been made yet. A row is closed when its run
+passes, and the run is then recorded in the run table.
