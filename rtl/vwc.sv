@@ -5,7 +5,7 @@
 module vwc
   import vwc_pkg::*;
 #(
-  parameter int WINDOW_SLOTS = 16
+  parameter int WINDOW_SLOTS = 20
 ) (
   input  logic                   vin0_clk,
   input  logic                   vin1_clk,
