@@ -1,0 +1,144 @@
+# ------------------------------------------------------------------
+# tools.mk   Tool commands and rules included by the Makefile
+# ------------------------------------------------------------------
+
+# ------------------------------------------------------------------
+# Commands
+# ------------------------------------------------------------------
+
+SYNTH   ?= gatesyn
+PNR     ?= laypnr
+SIM     ?= poppy
+EQUIV   ?= eqcheck
+THREADS ?= 4
+
+export OPENROAD_EXE := $(shell command -v $(PNR))
+
+# ------------------------------------------------------------------
+# Design inputs
+# ------------------------------------------------------------------
+
+TOP          ?= vwc
+WINDOW_SLOTS ?= 20
+RTL_FILES    ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+FUNC_SDC     ?= constraints/func.sdc
+
+KIT_REF      ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CELL_LIB     ?= $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SRAMS        ?= RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+SRAM_LIBS    ?= $(foreach sram,$(SRAMS),$(KIT_REF)/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib)
+
+# ------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------
+
+SYNTH_DIR ?= build/synth
+
+.PHONY: synth FORCE
+synth: $(SYNTH_DIR)/vwc.v
+
+# The parameter is kept in a file, so that a new value starts a new run.
+$(SYNTH_DIR)/window_slots: FORCE
+	@mkdir -p $(@D)
+	@echo $(WINDOW_SLOTS) | cmp -s - $@ || echo $(WINDOW_SLOTS) > $@
+
+$(SYNTH_DIR)/vwc.v: $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl $(SYNTH_DIR)/window_slots
+	rm -rf $(SYNTH_DIR)/stages
+	SYNTH_DIR=$(SYNTH_DIR) THREADS=$(THREADS) WINDOW_SLOTS=$(WINDOW_SLOTS) \
+	RTL_FILES="$(RTL_FILES)" SDC_FILE=$(FUNC_SDC) \
+	$(SYNTH) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
+	    || { tail -n 20 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -E "FLOW-040|PROOF-001" $(SYNTH_DIR)/synth.log
+
+# ------------------------------------------------------------------
+# Place and route
+# ------------------------------------------------------------------
+
+FLOW_CONFIG  ?= flow/config.mk
+FLOW_WORK    ?= build/flow
+FLOW_RESULTS ?= $(FLOW_WORK)/results/ihp-sg13g2/vwc/base
+FLOW_MAKE     = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) \
+                WORK_HOME=$(CURDIR)/$(FLOW_WORK) NUM_CORES=$(THREADS) OPENROAD_EXE=$(OPENROAD_EXE) \
+                -o $(CURDIR)/$(FLOW_RESULTS)/1_2_yosys.v -o $(CURDIR)/$(FLOW_RESULTS)/1_2_yosys.sdc
+
+.PHONY: flow-netlist place route finish
+flow-netlist: $(SYNTH_DIR)/vwc.v
+	@test -n "$(OPENROAD_EXE)" || { echo "$(PNR) is not on the path"; exit 1; }
+	mkdir -p $(FLOW_RESULTS)
+	cp $(SYNTH_DIR)/vwc.v $(FLOW_RESULTS)/1_2_yosys.v
+	cp $(FUNC_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
+
+place: flow-netlist
+	$(FLOW_MAKE) place
+
+route: flow-netlist
+	$(FLOW_MAKE) route
+
+finish: flow-netlist
+	$(FLOW_MAKE) finish
+
+# ------------------------------------------------------------------
+# Simulation
+# ------------------------------------------------------------------
+
+BENCH_TOP   ?= $(shell python3 -c "import json; print(json.load(open('design.json'))['bench']['top'])")
+BENCH_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+SEED        ?= 1
+PLUSARGS    ?=
+SRAM_MODELS ?= $(foreach sram,$(SRAMS),$(KIT_REF)/sg13g2_sram/verilog/$(sram).v) \
+               $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+               $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+CELL_MODELS ?= $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+               $(SRAM_MODELS)
+
+.PHONY: sim-rtl sim-synth
+sim-rtl:
+	$(SIM) sim $(CELL_MODELS) $(RTL_FILES) $(BENCH_FILES) --top $(BENCH_TOP) --seed $(SEED) --threads $(THREADS) $(PLUSARGS)
+
+# The netlist starts from unknown values and runs without delays.
+sim-synth: $(SYNTH_DIR)/vwc.v
+	$(SIM) sim -nospecify $(CELL_MODELS) rtl/vwc_pkg.sv $(SYNTH_DIR)/vwc.v $(BENCH_FILES) \
+	    --top $(BENCH_TOP) --seed $(SEED) --threads $(THREADS) $(PLUSARGS)
+
+# ------------------------------------------------------------------
+# Equivalence
+# ------------------------------------------------------------------
+
+EQUIV_BUDGET   ?= 3600
+EQUIV_GOLDEN_X ?= free
+comma          := ,
+space          := $(subst ,, )
+
+# eqcheck refuses a path through a link and inputs in its working folder,
+# so it runs in the real folder with its inputs one level below. Scan
+# outputs are taken off both designs once the chains are stitched.
+define equiv_recipe
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+	$(SYNTH) ref --top $(TOP) -G WINDOW_SLOTS=$(WINDOW_SLOTS) --ignore-assertions \
+	    $(foreach lib,$(CELL_LIB) $(SRAM_LIBS),--lib $(lib)) \
+	    $(foreach port,$(EQUIV_REMOVED),--remove-port $(port)) \
+	    --findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) \
+	    > $(EQUIV_DIR)/ref.log 2>&1 || { tail -n 20 $(EQUIV_DIR)/ref.log; exit 1; }
+	python3 tools/remove_ports.py $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v $(EQUIV_REMOVED)
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	sed -e "s|@TOP@|$(TOP)|" -e "s|@LIBS@|$(subst $(space),$(comma) ,$(strip $(CELL_LIB) $(SRAM_LIBS)))|" \
+	    -e "s|@BUDGET@|$(EQUIV_BUDGET)|" -e "s|@GOLDEN_X@|$(EQUIV_GOLDEN_X)|" \
+	    -e "s|@THREADS@|$(THREADS)|" tools/equiv.yaml > $(EQUIV_DIR)/job.yaml
+	cd "$$(realpath $(EQUIV_DIR))" && { $(EQUIV) --config job.yaml > equiv.log 2>&1; status=$$?; \
+	    tail -n 5 equiv.log; exit $$status; }
+endef
+
+.PHONY: equiv-synth equiv-routed
+
+equiv-synth: EQUIV_DIR     = $(SYNTH_DIR)/equiv
+equiv-synth: EQUIV_NETLIST = $(SYNTH_DIR)/vwc.v
+equiv-synth: EQUIV_REMOVED =
+equiv-synth: $(SYNTH_DIR)/vwc.v
+	$(equiv_recipe)
+
+equiv-routed: EQUIV_DIR     = $(FLOW_WORK)/equiv
+equiv-routed: EQUIV_NETLIST = $(FLOW_RESULTS)/6_final.v
+equiv-routed: EQUIV_REMOVED = scan_out
+equiv-routed: $(FLOW_RESULTS)/6_final.v
+	$(equiv_recipe)
