@@ -1,0 +1,64 @@
+# ------------------------------------------------------------------
+# Makefile   Build, test and sign-off targets of vwc
+# ------------------------------------------------------------------
+
+SHELL  := /bin/bash
+CONFIG := signoff/vwc.toml
+JOBS   ?= 8
+
+.DEFAULT_GOAL := all
+
+include tools/tools.mk
+
+.PHONY: all ci model bench mutants coverage early early-synth check-floorplan equiv signoff clean
+
+all: place
+
+# ------------------------------------------------------------------
+# Reference model and vectors
+# ------------------------------------------------------------------
+
+model:
+	python3 model/vwc_model.py
+	python3 model/gen_cases.py --check
+	python3 tests/test_model.py
+
+# ------------------------------------------------------------------
+# Bench, mutants and coverage through the sign-off command
+# ------------------------------------------------------------------
+
+bench:
+	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench -j $(JOBS)
+
+mutants:
+	signoff run $(CONFIG) --only mutants --out build/signoff/mutants -j $(JOBS)
+
+coverage:
+	signoff run $(CONFIG) --only coverage --out build/signoff/coverage -j $(JOBS)
+
+# ------------------------------------------------------------------
+# Checks on the placed design
+# ------------------------------------------------------------------
+
+PLACED_DEF := $(FLOW_RESULTS)/3_place.def
+
+early-synth: synth
+	signoff run $(CONFIG) --early $(SYNTH_DIR)/vwc.v --out build/signoff/early-synth -j $(JOBS)
+
+early: $(PLACED_DEF)
+	signoff run $(CONFIG) --early $(PLACED_DEF) --out build/signoff/early -j $(JOBS)
+
+check-floorplan: $(PLACED_DEF)
+	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --config $(FLOW_CONFIG)
+
+equiv: equiv-synth
+
+# ------------------------------------------------------------------
+# Landing checks
+# ------------------------------------------------------------------
+
+ci:
+	bash scripts/ci.sh
+
+clean:
+	rm -rf build/synth build/flow build/signoff
