@@ -11,6 +11,7 @@ PNR     ?= laypnr
 SIM     ?= poppy
 EQUIV   ?= eqcheck
 THREADS ?= 4
+FLOW_THREADS ?= 8
 
 export OPENROAD_EXE := $(shell command -v $(PNR))
 
@@ -58,15 +59,15 @@ FLOW_CONFIG  ?= flow/config.mk
 FLOW_WORK    ?= build/flow
 FLOW_RESULTS ?= $(FLOW_WORK)/results/ihp-sg13g2/vwc/base
 FLOW_MAKE     = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) \
-                WORK_HOME=$(CURDIR)/$(FLOW_WORK) NUM_CORES=$(THREADS) OPENROAD_EXE=$(OPENROAD_EXE) \
+                WORK_HOME=$(CURDIR)/$(FLOW_WORK) NUM_CORES=$(FLOW_THREADS) OPENROAD_EXE=$(OPENROAD_EXE) \
                 -o $(CURDIR)/$(FLOW_RESULTS)/1_2_yosys.v -o $(CURDIR)/$(FLOW_RESULTS)/1_2_yosys.sdc
 
 .PHONY: flow-netlist place route finish
 flow-netlist: $(SYNTH_DIR)/vwc.v
 	@test -n "$(OPENROAD_EXE)" || { echo "$(PNR) is not on the path"; exit 1; }
 	mkdir -p $(FLOW_RESULTS)
-	cp $(SYNTH_DIR)/vwc.v $(FLOW_RESULTS)/1_2_yosys.v
-	cp $(FUNC_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
+	cmp -s $(SYNTH_DIR)/vwc.v $(FLOW_RESULTS)/1_2_yosys.v || cp $(SYNTH_DIR)/vwc.v $(FLOW_RESULTS)/1_2_yosys.v
+	cmp -s $(FUNC_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc || cp $(FUNC_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
 
 place: flow-netlist
 	$(FLOW_MAKE) place
