@@ -45,10 +45,11 @@ PLACED_DEF := $(FLOW_RESULTS)/3_place.def
 early-synth: synth
 	signoff run $(CONFIG) --early $(SYNTH_DIR)/vwc.v --out build/signoff/early-synth -j $(JOBS)
 
-early: $(PLACED_DEF)
+early:
 	signoff run $(CONFIG) --early $(PLACED_DEF) --out build/signoff/early -j $(JOBS)
 
-check-floorplan: $(PLACED_DEF)
+check-floorplan:
+	python3 tests/test_check_floorplan.py
 	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --config $(FLOW_CONFIG)
 
 equiv: equiv-synth

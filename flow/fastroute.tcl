@@ -1,0 +1,13 @@
+# ------------------------------------------------------------------
+# fastroute.tcl   Global routing layers and capacity of vwc
+# ------------------------------------------------------------------
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Capacity reductions
+# Metal1 carries the rails and the cell pins, so only short local
+# wires are planned on it. Crowding Metal2 slows detailed routing most.
+set_global_routing_layer_adjustment Metal1        0.80
+set_global_routing_layer_adjustment Metal2        0.65
+set_global_routing_layer_adjustment Metal3        0.50
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
