@@ -383,9 +383,11 @@ module vwc_apb_regs
   end
 
   // The six resolvers can finish a line in the same cycle, so the
-  // largest count is found over three register stages.
+  // largest count is found over four register stages, one compare each.
   logic [TILES-1:0][15:0]   cycles_in_q;
   logic [2:0][15:0]         cycles_pair_q;
+  logic [15:0]              cycles_four_q;
+  logic [15:0]              cycles_last_q;
   logic [15:0]              cycles_top_q;
   logic [15:0]              resolve_cycles_q;
 
@@ -397,6 +399,8 @@ module vwc_apb_regs
     if (!rst_n) begin
       cycles_in_q   <= '0;
       cycles_pair_q <= '0;
+      cycles_four_q <= '0;
+      cycles_last_q <= '0;
       cycles_top_q  <= '0;
     end else begin
       for (int t = 0; t < TILES; t++) begin
@@ -405,7 +409,9 @@ module vwc_apb_regs
       for (int p = 0; p < 3; p++) begin
         cycles_pair_q[p] <= larger(cycles_in_q[2*p], cycles_in_q[2*p+1]);
       end
-      cycles_top_q <= larger(larger(cycles_pair_q[0], cycles_pair_q[1]), cycles_pair_q[2]);
+      cycles_four_q <= larger(cycles_pair_q[0], cycles_pair_q[1]);
+      cycles_last_q <= cycles_pair_q[2];
+      cycles_top_q  <= larger(cycles_four_q, cycles_last_q);
     end
   end
 

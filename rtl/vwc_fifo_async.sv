@@ -79,7 +79,19 @@ module vwc_fifo_async #(
     .q     (rd_gray_sync)
   );
 
-  assign rd_ptr_seen = gray_to_binary(rd_gray_sync);
+  // Each side registers the decoded pointer of the other side once more
+  // to keep the Gray decode out of the push and pop paths. The extra cycle
+  // only delays the space and the entries that the other side returns.
+  always_ff @(posedge wr_clk or negedge wr_rst_n) begin
+    if (!wr_rst_n) begin
+      rd_ptr_seen <= '0;
+    end else if (wr_clear) begin
+      rd_ptr_seen <= '0;
+    end else begin
+      rd_ptr_seen <= gray_to_binary(rd_gray_sync);
+    end
+  end
+
   assign wr_used     = wr_ptr_q - rd_ptr_seen;
   assign wr_full     = wr_used >= DEPTH;
 
@@ -112,9 +124,18 @@ module vwc_fifo_async #(
     .q     (wr_gray_sync)
   );
 
-  assign wr_ptr_seen = gray_to_binary(wr_gray_sync);
+  always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+    if (!rd_rst_n) begin
+      wr_ptr_seen <= '0;
+    end else if (rd_clear) begin
+      wr_ptr_seen <= '0;
+    end else begin
+      wr_ptr_seen <= gray_to_binary(wr_gray_sync);
+    end
+  end
+
   assign rd_used     = wr_ptr_seen - rd_ptr_q;
-  assign rd_empty    = rd_gray_q == wr_gray_sync;
+  assign rd_empty    = wr_ptr_seen == rd_ptr_q;
 
   // ----------------------------------------------------------------
   // Storage

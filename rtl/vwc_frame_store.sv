@@ -122,6 +122,10 @@ module vwc_frame_store
     logic [11:0] row_q;
     logic [27:0] line_addr_q;
     logic [27:0] write_addr_q;
+    logic        write_carry_q;
+    logic [27:0] line_next_q;
+    logic [1:0]  line_carry_q;
+    logic [1:0]  line_settle_q;
     logic [8:0]  word_index_q;
     logic [1:0]  slot_q;
     logic [3:0][31:0] packer_q;
@@ -152,6 +156,22 @@ module vwc_frame_store
                         : (role_write_q == 2'd1) ? cfg.src_base[s][1]
                         : cfg.src_base[s][0];
 
+    // Next line address
+    //
+    // The sum is formed in three parts with registered carries and is
+    // complete three cycles after line_addr_q changes. A line is not
+    // finished before then, which only holds the source in PAD.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        line_next_q  <= '0;
+        line_carry_q <= '0;
+      end else begin
+        {line_carry_q[0], line_next_q[9:0]}   <= {1'b0, line_addr_q[9:0]} + {1'b0, cfg.src_stride[s][9:0]};
+        {line_carry_q[1], line_next_q[18:10]} <= {1'b0, line_addr_q[18:10]} + 10'(cfg.src_stride[s][15:10]) + 10'(line_carry_q[0]);
+        line_next_q[27:19]                    <= line_addr_q[27:19] + 9'(line_carry_q[1]);
+      end
+    end
+
     // Pop decision
     //
     // A full packer waits for the write channel, and every word behind it
@@ -167,28 +187,39 @@ module vwc_frame_store
 
     assign pixel_taken = pop & ~is_marker & (mode_q == ACTIVE) & line_short;
     assign pad_fill    = (mode_q == PAD) & line_short & ~full_q;
-    assign line_done   = (mode_q == PAD) & ~line_short & ~full_q;
+    assign line_done   = (mode_q == PAD) & ~line_short & ~full_q & (line_settle_q == 2'd0);
 
     assign complete = line_done & held_blank_q & ~vin_in_reset[s];
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        mode_q       <= SYNC;
-        blank_seen_q <= 1'b0;
-        held_blank_q <= 1'b0;
-        row_q        <= '0;
-        line_addr_q  <= '0;
-        write_addr_q <= '0;
-        word_index_q <= '0;
-        slot_q       <= '0;
-        packer_q     <= '0;
-        full_q       <= 1'b0;
+        mode_q        <= SYNC;
+        blank_seen_q  <= 1'b0;
+        held_blank_q  <= 1'b0;
+        row_q         <= '0;
+        line_addr_q   <= '0;
+        write_addr_q  <= '0;
+        write_carry_q <= 1'b0;
+        line_settle_q <= '0;
+        word_index_q  <= '0;
+        slot_q        <= '0;
+        packer_q      <= '0;
+        full_q        <= 1'b0;
       end else if (vin_in_reset[s]) begin
         mode_q       <= SYNC;
         blank_seen_q <= 1'b0;
         slot_q       <= '0;
         full_q       <= 1'b0;
       end else begin
+
+        // Write address high half, one cycle after a low-half wrap
+        write_carry_q <= 1'b0;
+        if (write_carry_q) begin
+          write_addr_q[27:14] <= write_addr_q[27:14] + 14'd1;
+        end
+        if (line_settle_q != 2'd0) begin
+          line_settle_q <= line_settle_q - 2'd1;
+        end
 
         // Marker from the capture unit
         if (pop & is_marker) begin
@@ -199,12 +230,14 @@ module vwc_frame_store
             mode_q       <= PAD;
             held_blank_q <= marker_blank;
           end else if (~marker_blank & blank_seen_q) begin
-            mode_q       <= ACTIVE;
-            row_q        <= '0;
-            line_addr_q  <= frame_base;
-            write_addr_q <= frame_base;
-            word_index_q <= '0;
-            slot_q       <= '0;
+            mode_q        <= ACTIVE;
+            row_q         <= '0;
+            line_addr_q   <= frame_base;
+            write_addr_q  <= frame_base;
+            write_carry_q <= 1'b0;
+            line_settle_q <= 2'd3;
+            word_index_q  <= '0;
+            slot_q        <= '0;
           end
         end
 
@@ -232,8 +265,9 @@ module vwc_frame_store
 
         // Word handed to the write channel
         if (pend_take[s]) begin
-          full_q       <= 1'b0;
-          write_addr_q <= write_addr_q + 28'd1;
+          full_q             <= 1'b0;
+          write_addr_q[13:0] <= write_addr_q[13:0] + 14'd1;
+          write_carry_q      <= &write_addr_q[13:0];
         end
 
         // End of line
@@ -245,9 +279,11 @@ module vwc_frame_store
             word_index_q <= '0;
             slot_q       <= '0;
             if (row_open) begin
-              row_q        <= row_q + 12'd1;
-              line_addr_q  <= line_addr_q + 28'(cfg.src_stride[s]);
-              write_addr_q <= line_addr_q + 28'(cfg.src_stride[s]);
+              row_q         <= row_q + 12'd1;
+              line_addr_q   <= line_next_q;
+              write_addr_q  <= line_next_q;
+              write_carry_q <= 1'b0;
+              line_settle_q <= 2'd3;
             end
           end
         end

@@ -70,9 +70,13 @@ module vwc_output
   assign eav        = h >= EAV_FIRST;
   assign code_xy    = {1'b1, 1'b0, blank_line, eav, blank_line ^ eav, eav, blank_line, blank_line ^ eav};
 
+  // The port keeps its reset value until the counters are loaded, so
+  // that h = 0 is sent once.
   always_comb begin
     code_word = BLANK;
-    if (h == 12'd0 || h == EAV_FIRST) begin
+    if (!position_valid) begin
+      code_word = 16'h0000;
+    end else if (h == 12'd0 || h == EAV_FIRST) begin
       code_word = 16'hFFFF;
     end else if (h == 12'd1 || h == 12'd2 || h == EAV_FIRST + 12'd1 || h == EAV_FIRST + 12'd2) begin
       code_word = 16'h0000;

@@ -6,6 +6,7 @@ module vwc_pulse_sync (
   input  logic src_clk,
   input  logic src_rst_n,
   input  logic src_pulse,
+  input  logic src_clear,
   input  logic dst_clk,
   input  logic dst_rst_n,
   input  logic dst_clear,
@@ -16,10 +17,14 @@ module vwc_pulse_sync (
   // Source toggle
   // ----------------------------------------------------------------
 
+  // src_clear holds the toggle at its reset value while the destination
+  // is in reset, so the destination never starts up on a stale level.
   logic toggle_q;
 
   always_ff @(posedge src_clk or negedge src_rst_n) begin
     if (!src_rst_n) begin
+      toggle_q <= 1'b0;
+    end else if (src_clear) begin
       toggle_q <= 1'b0;
     end else if (src_pulse) begin
       toggle_q <= ~toggle_q;

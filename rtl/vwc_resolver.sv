@@ -479,8 +479,18 @@ module vwc_resolver
   slot_t     previous_slot;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign have_entry    = read_count < write_count;
-  assign previous_slot = slots[previous.owner[SLOT_BITS-1:0]];
+  assign have_entry = read_count < write_count;
+
+  // A mux over the real slots only, so that owner codes past the last slot
+  // select zeros rather than an unknown.
+  always_comb begin
+    previous_slot = '0;
+    for (int i = 0; i < WINDOW_SLOTS; i++) begin
+      if (previous.owner[SLOT_BITS-1:0] == SLOT_BITS'(i)) begin
+        previous_slot = slots[i];
+      end
+    end
+  end
 
   always_comb begin
     head = '0;
