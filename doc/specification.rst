@@ -118,14 +118,11 @@ vout_rst_n  core_clk    Write sides of the output FIFOs, output path from the
 presetn     core_clk    Core half of the APB handshake
 ==========  ==========  ========================================================
 
-A reset of the sending domain produces no event at a crossing, because the
-receiving side masks its event crossings while it sees that reset. After a
-reset of the receiving domain, one stale event can still arrive within four
-cycles of release. It does not disturb the video, because the frame store
-moves a reader only to a valid newest buffer, the core ignores LINE0_START
-during its list clear, and the output unit takes FRAME_ACK only between
-LINE0_START and line 0. STATUS VBLANK can read 1 after a core reset until the
-first LINE0_START.
+A reset of either domain produces no event at a crossing. The receiving
+side masks its event crossings while it sees the sending domain's reset, and
+the sending side holds its toggle at 0 while it sees the receiving domain's
+reset. An event sent while the other domain is in reset is lost. STATUS
+VBLANK can read 1 after a core reset until the first LINE0_START.
 
 2.4 Minimum reset length
 ------------------------
@@ -485,9 +482,12 @@ with R taken when the request is made. Each word gets a tracking entry with its 
 first pair (0 to 3) and pair count (1 to 4).
 
 An entry is sent only when the tile's output FIFO has room reserved for its
-pairs. The credit is 512 pairs less the pairs reserved and not yet popped, and
-it is returned through the FIFO's Gray-coded read pointer as the vout side
-pops or discards.
+pairs. The credit is 504 pairs less the pairs reserved and not yet popped,
+and it is returned through the FIFO's Gray-coded read pointer as the vout
+side pops or discards. The limit stands 8 pairs below the FIFO's 512 entries
+because the credit check is registered and can miss the entry issued just
+before it. A fetch engine issues at most one word request every three
+cycles, against 160 words per 2,963-cycle line.
 
 6.8 Read returns and aligner lanes
 ----------------------------------
