@@ -177,7 +177,9 @@ module vwc_output
     // before any word is shown, so the stream realigns within the line.
     // The count is kept over unarmed frames and is wide enough for a
     // whole frame, because the core still delivers every owed word.
-    assign due      = armed & decode_active & decode_low;
+    // The FIFO ignores reads while it is cleared, so a pair due in the
+    // first cycle of a core reset is shown black rather than popped.
+    assign due      = armed & ~core_in_reset & decode_active & decode_low;
     assign show     = due & ~fifo_rd_empty[t] & (owed == '0);
     assign discard  = ~fifo_rd_empty[t] & (owed != '0);
     assign underrun = due & ~show;
