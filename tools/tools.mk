@@ -55,6 +55,11 @@ $(SYNTH_DIR)/vwc.v: $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl $(SYNTH_DIR)/window
 # Place and route
 # ------------------------------------------------------------------
 
+# The router's tree builder spends skew on timing unless it is bounded.
+# The bound is an option of its own, so the layout settings take it from
+# here (CTS_ARGS in flow/config.mk).
+export CTS_SKEW_ARGS = -max_skew 0.40
+
 FLOW_CONFIG  ?= flow/config.mk
 FLOW_WORK    ?= build/flow
 FLOW_RESULTS ?= $(FLOW_WORK)/results/ihp-sg13g2/vwc/base
@@ -62,15 +67,32 @@ FLOW_MAKE     = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(FLOW_
                 WORK_HOME=$(CURDIR)/$(FLOW_WORK) NUM_CORES=$(FLOW_THREADS) OPENROAD_EXE=$(OPENROAD_EXE) \
                 -o $(CURDIR)/$(FLOW_RESULTS)/1_2_yosys.v -o $(CURDIR)/$(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: flow-netlist place route finish
+.PHONY: flow-netlist place cts grt route finish
+# The flow is told that its netlist is old (-o), so it never sees a change
+# of its inputs by date. Their content is hashed instead, and a change
+# removes every stage result, which makes the flow start again from the
+# floorplan.
+FLOW_INPUTS = $(SYNTH_DIR)/vwc.v $(FUNC_SDC) $(FLOW_CONFIG) $(sort $(wildcard flow/*.tcl constraints/*.sdc))
+FLOW_STAGES = $(FLOW_WORK)/results/ihp-sg13g2/vwc $(FLOW_WORK)/logs/ihp-sg13g2/vwc \
+              $(FLOW_WORK)/reports/ihp-sg13g2/vwc $(FLOW_WORK)/objects/ihp-sg13g2/vwc
+
 flow-netlist: $(SYNTH_DIR)/vwc.v
 	@test -n "$(OPENROAD_EXE)" || { echo "$(PNR) is not on the path"; exit 1; }
+	mkdir -p $(FLOW_WORK)
+	sha256sum $(FLOW_INPUTS) > $(FLOW_WORK)/inputs.new
+	cmp -s $(FLOW_WORK)/inputs.new $(FLOW_WORK)/inputs.sha || { rm -rf $(FLOW_STAGES); mv $(FLOW_WORK)/inputs.new $(FLOW_WORK)/inputs.sha; }
 	mkdir -p $(FLOW_RESULTS)
 	cmp -s $(SYNTH_DIR)/vwc.v $(FLOW_RESULTS)/1_2_yosys.v || cp $(SYNTH_DIR)/vwc.v $(FLOW_RESULTS)/1_2_yosys.v
 	cmp -s $(FUNC_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc || cp $(FUNC_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
 
 place: flow-netlist
 	$(FLOW_MAKE) place
+
+cts: flow-netlist
+	$(FLOW_MAKE) cts
+
+grt: flow-netlist
+	$(FLOW_MAKE) grt
 
 route: flow-netlist
 	$(FLOW_MAKE) route
@@ -143,3 +165,24 @@ equiv-routed: EQUIV_NETLIST = $(FLOW_RESULTS)/6_final.v
 equiv-routed: EQUIV_REMOVED = scan_out
 equiv-routed: $(FLOW_RESULTS)/6_final.v
 	$(equiv_recipe)
+
+# ------------------------------------------------------------------
+# Four-state reset check
+# ------------------------------------------------------------------
+
+# The bench starts every register unknown, holds each reset for its
+# minimum length with all clocks running, and samples the outputs.
+XCHECK_BENCH     ?= tests/reset_xcheck_tb.sv
+XCHECK_RTL       ?= $(RTL_FILES)
+XCHECK_DIR       ?= build/own/xcheck
+XCHECK_SIM_RTL    = $(SIM) sim -nospecify $(CELL_MODELS) $(XCHECK_RTL) $(XCHECK_BENCH) \
+                    --top reset_xcheck_tb --seed $(SEED) --threads $(THREADS)
+XCHECK_SIM_SYNTH  = $(SIM) sim -nospecify $(CELL_MODELS) $(SYNTH_DIR)/vwc.v $(XCHECK_BENCH) \
+                    --top reset_xcheck_tb --seed $(SEED) --threads $(THREADS)
+
+.PHONY: reset-xcheck-rtl reset-xcheck-synth
+reset-xcheck-rtl:
+	python3 scripts/reset_xcheck.py --name RTL --log $(XCHECK_DIR)/rtl.log -- $(XCHECK_SIM_RTL)
+
+reset-xcheck-synth: $(SYNTH_DIR)/vwc.v
+	python3 scripts/reset_xcheck.py --name "synthesized netlist" --log $(XCHECK_DIR)/synth.log -- $(XCHECK_SIM_SYNTH)
