@@ -5,7 +5,7 @@ vwc Integration Notes
 1 Block
 =======
 
-The vwc block is delivered as one hardened macro, 3010 x 2020 um, with its
+The vwc block is delivered as one hardened macro, 3109.92 x 2090.34 um, with its
 pins on all four edges and no use of TopMetal2. It connects to the memory
 controller on the south edge, to three video inputs on the west edge, to six
 tile outputs on the east edge, and to the APB bus, the scan controller and
@@ -82,11 +82,11 @@ below, in die coordinates, and its tree inside the block starts there.
 ==========  =====  ======================================================
 Clock       Edge   Entry point
 ==========  =====  ======================================================
-core_clk    south  x = 1,350 um, the centre of the memory port pins
-vin0_clk    west   y = 20 to 100 um, with vin0_data and vin0_rst_n
-vin1_clk    west   y = 320 to 400 um, with vin1_data and vin1_rst_n
-vin2_clk    west   y = 620 to 700 um, with vin2_data and vin2_rst_n
-vout_clk    east   y = 919 to 999 um, at output FIFO 3's channel
+core_clk    south  x = 1,400 um, the centre of the memory port pins
+vin0_clk    west   y = 30 to 102 um, with vin0_data and vin0_rst_n
+vin1_clk    west   y = 332 to 404 um, with vin1_data and vin1_rst_n
+vin2_clk    west   y = 635 to 707 um, with vin2_data and vin2_rst_n
+vout_clk    east   y = 937 to 1,009 um, at output FIFO 3's channel
 pclk        north  with the APB pins
 ==========  =====  ======================================================
 

@@ -758,12 +758,14 @@ reads of section 7.2.
 10.1 Die and core
 -----------------
 
-The first floorplan takes 2.0 mm2 of cells (estimate) and 1.64 mm2 of macros
-at 62% utilization. That needs 3.64 / 0.62 = 5.87 mm2 and gives a core of
-2970 x 1980 um (5.88 mm2), 3:2 with the long sides north and south. The die is 3010 x 2020 um, 20 um
-larger on each side for the power ring, with the core origin at (20, 20). The
-outline is recomputed from the placed cell area at RTL freeze, and a die area
-goal then joins the specification's limits.
+The outline is sized from the placed design at 62% utilization. The placed
+cells cover 2.253 mm2 and the twelve macros 1.642 mm2, so the core needs
+3.895 / 0.62 = 6.282 mm2. At 3:2, with the long sides north and south, and
+with its edges on the site (0.48 um) and row (3.78 um) grid, the core is
+6395 sites by 541 rows, 3069.60 x 2044.98 um (6.277 mm2). The die is
+3109.92 x 2090.34 um, with the core origin at (20.16, 22.68), so that about
+20 um on each side hold the power ring. The derivation is kept in the run
+record of the outline.
 
 10.2 Macro strips
 -----------------
@@ -771,28 +773,31 @@ goal then joins the specification's limits.
 The macros stand in two strips along the short edges, in orientation R0 with
 their pins on the south edge, flush with the core edge. Below each macro an
 80 um channel holds its pins' wiring and the logic that serves it. The
-positions of the macros' lower-left corners before snapping to the placement
-grid, in core coordinates, are listed below.
+channels below the two queue halves and the window list are 160 um tall,
+because the buses from the resolvers and fetch engines enter them from the
+centre and run along them to pins spread over 700 um. The
+positions of the macros' lower-left corners as placed, in core coordinates,
+are listed below.
 
 =============  =====  =========  =========  ==========================================
 Macro          Strip  x (um)     y (um)     Logic in the channel below
 =============  =====  =========  =========  ==========================================
-u_in_fifo0     west   0          80.00      Capture unit 0, vin0 pins
-u_in_fifo1     west   0          379.77     Capture unit 1, vin1 pins
-u_in_fifo2     west   0          679.54     Capture unit 2, vin2 pins
-u_queue_lo     west   0          979.31     Queue control
-u_queue_hi     west   0          1196.28    Queue control
-u_win_list     west   0          1413.25    Window scanner
-u_out_fifo0    east   2284.51    80.00      Output pipeline of tile 0, vout0 pins
-u_out_fifo1    east   2284.51    379.77     Tile 1
-u_out_fifo2    east   2284.51    679.54     Tile 2
-u_out_fifo3    east   2284.51    979.31     Tile 3, vout_clk and vout_rst_n
-u_out_fifo4    east   2284.51    1279.08    Tile 4
-u_out_fifo5    east   2284.51    1578.85    Tile 5
+u_in_fifo0     west   0          83.16      Capture unit 0, vin0 pins
+u_in_fifo1     west   0          385.56     Capture unit 1, vin1 pins
+u_in_fifo2     west   0          687.96     Capture unit 2, vin2 pins
+u_queue_lo     west   0          1069.74    Queue control
+u_queue_hi     west   0          1368.36    Queue control
+u_win_list     west   0          1666.98    Window scanner
+u_out_fifo0    east   2384.11    83.16      Output pipeline of tile 0, vout0 pins
+u_out_fifo1    east   2384.11    385.56     Tile 1
+u_out_fifo2    east   2384.11    687.96     Tile 2
+u_out_fifo3    east   2384.11    990.36     Tile 3, vout_clk and vout_rst_n
+u_out_fifo4    east   2384.11    1292.76    Tile 4
+u_out_fifo5    east   2384.11    1595.16    Tile 5
 =============  =====  =========  =========  ==========================================
 
-The west strip ends at y = 1532 and the east strip at y = 1799. The centre
-between the strips is 1,500 um wide beside the window list and up to 1,599 um
+The west strip ends at y = 1786 and the east strip at y = 1815. The centre
+between the strips is 1,600 um wide beside the window list and up to 1,699 um
 elsewhere. It holds the resolvers in a 3x2 arrangement, the fetch engines and
 the aligner to the south-east near the memory port and the east strip, the
 frame-store manager to the south-west, and the APB slave to the north. The
@@ -803,7 +808,8 @@ north pins.
 ---------
 
 Each interface sits on one edge. Positions are in die coordinates and are
-listed below.
+listed below. The south and north positions keep fixed offsets from the
+die's centre line (x = 1,555 um).
 
 =====  ====================================================  ======================================
 Edge   Pins                                                  Position
@@ -811,9 +817,9 @@ Edge   Pins                                                  Position
 West   vinN_clk, vinN_rst_n, vinN_data                       At input FIFO N's channel
 East   voutT_data                                            At output FIFO T's channel
 East   vout_clk, vout_rst_n                                  At output FIFO 3's channel
-South  core_clk, core_rst_n, mem_*                           x = 900 to 1,800 um, core_clk at 1,350
-South  pt_in                                                 x = 1,950 to 2,230 um
-North  pt_out                                                x = 1,950 to 2,230 um, above pt_in
+South  core_clk, core_rst_n, mem_*                           x = 950 to 1,850 um, core_clk at 1,400
+South  pt_in                                                 x = 2,000 to 2,280 um
+North  pt_out                                                x = 2,000 to 2,280 um, above pt_in
 North  pclk, presetn, apb_*, scan_en, scan_mode, scan_in,    West of pt_out, above the APB slave
        scan_out
 =====  ====================================================  ======================================
@@ -861,7 +867,10 @@ Insertion and skew count all sinks of a clock, macro clock pins included.
 =============
 
 Metal1 rails follow the rows. Metal5 straps run east to west, and TopMetal1
-straps run north to south and carry the block's VDD and VSS pins. Each
+straps run north to south and carry the block's VDD and VSS pins. Both
+have a pitch of 75.6 um (20 rows), with Metal5 straps of 1.6 um and
+TopMetal1 straps of 2.2 um. Each Metal5 strap is centred between two rails,
+because a strap over a rail blocks that rail's via stack to TopMetal1. Each
 macro's Metal4 supply pins (VDD!, VDDARRAY!, VSS!) are crossed by Metal5
 straps of a macro grid, and VDDARRAY! joins VDD. The ring sits in the 20 um
 between core and die.

@@ -45,10 +45,11 @@ export CORNERS = slow fast
 # Floorplan
 # ------------------------------------------------------------------
 
-# A core of 2970 x 1980 um, sized for 62 % utilization at the first
-# synthesis, in a die 20 um larger on each side
-export DIE_AREA  = 0 0 3010 2020
-export CORE_AREA = 20 20 2990 2000
+# The core holds the placed cells and the macros at 62 % utilization,
+# 6395 sites by 541 rows, with its edges on the site and row grid. The
+# die is about 20 um larger on each side, to the next row or site.
+export DIE_AREA  = 0     0     3109.92 2090.34
+export CORE_AREA = 20.16 22.68 3089.76 2067.66
 
 export MIN_ROUTING_LAYER = Metal1
 export MAX_ROUTING_LAYER = Metal5
@@ -87,8 +88,13 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_def.tcl
 # Clock tree and timing repair
 # ------------------------------------------------------------------
 
-# The IHP Liberty limits fanout to 8, which binds the tree leaves too.
-export CTS_CLUSTER_SIZE = 8
+# The clock script builds the core_clk trunk and H-tree, the vout_clk
+# spine and the capture branches, and adds the nets below them to
+# CTS_ARGS. The IHP Liberty limits fanout to 8, which binds the tree
+# leaves too. CTS_SKEW_ARGS, where the tool settings give it, bounds the
+# skew of the tree.
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
+export CTS_ARGS    = -sink_clustering_size 8 $(CTS_SKEW_ARGS)
 
 # Repair after the tree runs in the hook, with the constraints read
 # again once the tree is built, so that port budgets see the real
@@ -96,13 +102,20 @@ export CTS_CLUSTER_SIZE = 8
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 
-# Hold into the SRAM inputs needs a margin at the fast corner
-export HOLD_SLACK_MARGIN  = 0.1
+# Hold into the SRAM inputs needs a margin. At 0.1 ns an output FIFO
+# data pin missed by 0.03 ns once routed, because the SRAM clock pins
+# hang on leaves up to 330 um away and their wires grow in routing.
+export HOLD_SLACK_MARGIN  = 0.15
 export SETUP_SLACK_MARGIN = 0.0
 
 # ------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------
+
+# The flow's own antenna repair after global routing is replaced by
+# one with a margin
+export SKIP_ANTENNA_REPAIR    = 1
+export POST_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/antennas.tcl
 
 # Decap cells break the Metal1 spacing rule M1.b, so only fill cells
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -18,6 +18,14 @@ set east_strip {u_out_fifo0 u_out_fifo1 u_out_fifo2 u_out_fifo3 u_out_fifo4 u_ou
 # Every macro has its pins on the south edge and logic below it
 set ::vwc_channel_height [um 80.0]
 
+# The line-request queue and the window list meet the six resolvers and
+# fetch engines over wide buses, which all enter their channels from the
+# centre. At 80 um those channels and their mouths overflowed in global
+# routing, so they are twice as tall. The west strip still ends well
+# below the core's top edge.
+set ::vwc_wide_channels [dict create u_queue_lo [um 160.0] u_queue_hi [um 160.0] \
+                                     u_win_list [um 160.0]]
+
 # Keep-out around each macro: south and north edges, side facing the
 # centre. Rows are cut by the same margins below.
 set ::vwc_halo [list [um 2.0] [um 2.0] [um 12.0]]
@@ -55,7 +63,6 @@ proc find_macro {macros fragment} {
 proc place_strip {block macros fragments side} {
   set core           [$block getCoreArea]
   set row_height     [[[lindex [$block getRows] 0] getSite] getHeight]
-  set channel_height $::vwc_channel_height
   lassign $::vwc_halo halo_south halo_north halo_centre
 
   set cursor [$core yMin]
@@ -63,6 +70,11 @@ proc place_strip {block macros fragments side} {
   foreach fragment $fragments {
     set inst   [find_macro $macros $fragment]
     set master [$inst getMaster]
+    if {[dict exists $::vwc_wide_channels $fragment]} {
+      set channel_height [dict get $::vwc_wide_channels $fragment]
+    } else {
+      set channel_height $::vwc_channel_height
+    }
     set width  [$master getWidth]
     set height [$master getHeight]
 

@@ -26,14 +26,22 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # whose straps cross these and feed the block from above.
 define_pdn_grid -name core_grid -voltage_domains CORE -pins TopMetal1
 
-add_pdn_stripe -grid core_grid -layer Metal1    -width 0.44 -followpins
-add_pdn_stripe -grid core_grid -layer TopMetal1 -width 2.20 -pitch 75.60 -offset 13.60
+add_pdn_ring -grid core_grid -layers {Metal5 TopMetal1} -widths 5.0 -spacings 2.0 \
+  -core_offsets 4.5
 
-# Rails meet the grid under the TopMetal1 straps, because Metal1 and
-# Metal5 both run east to west. Metal5 straps are laid over the SRAMs
-# only: over the rows they block the rails' via stacks on every row
-# within 8 um, and they take tracks that the buses to the strips need.
+add_pdn_stripe -grid core_grid -layer Metal1    -width 0.44 -followpins -extend_to_core_ring
+add_pdn_stripe -grid core_grid -layer Metal5    -width 1.60 -pitch 75.60 -offset 13.23 \
+  -extend_to_core_ring
+add_pdn_stripe -grid core_grid -layer TopMetal1 -width 2.20 -pitch 75.60 -offset 13.60 \
+  -extend_to_core_ring
+
+# Rails meet TopMetal1 through via stacks at every crossing, and the
+# Metal5 straps join TopMetal1 where they cross it. Each Metal5 strap
+# is centred between two rails (offset 3.5 rows from the core edge),
+# because a strap over a rail, or within a pad of it, blocks that
+# rail's stacks and leaves the rail unconnected (PDN-0179).
 add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core_grid -layers {Metal5 TopMetal1}
 
 # ------------------------------------------------------------------
 # SRAM grids

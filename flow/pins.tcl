@@ -8,6 +8,14 @@ set die   [$block getDieArea]
 
 set die_top [expr {double([$die yMax]) / $dbu}]
 
+# South and north pins keep the plan's offsets from the die's centre
+# line, rounded to whole microns, so that they follow the outline.
+set centre [expr {round(double([$die xMin] + [$die xMax]) / 2 / $dbu)}]
+
+proc edge_span {centre from to} {
+  return "[expr {$centre + $from}]-[expr {$centre + $to}]"
+}
+
 proc port_names {patterns} {
   set names {}
   foreach port [get_ports $patterns] {
@@ -64,24 +72,24 @@ set_io_pin_constraint -region right:[channel_span u_out_fifo3] \
 # ------------------------------------------------------------------
 
 # The core_clk trunk starts at the middle of the memory port
-place_pin -pin_name core_clk -layer $::env(IO_PLACER_V) -location {1350.0 0.0} \
+place_pin -pin_name core_clk -layer $::env(IO_PLACER_V) -location [list [expr {$centre - 155}] 0.0] \
   -force_to_die_boundary
 
-set_io_pin_constraint -region bottom:900-1800 \
+set_io_pin_constraint -region bottom:[edge_span $centre -605 295] \
   -pin_names [port_names "core_rst_n mem_*"]
 
-set_io_pin_constraint -region bottom:1950-2230 -pin_names [port_names "pt_in*"]
-set_io_pin_constraint -region top:1950-2230    -pin_names [port_names "pt_out*"]
+set_io_pin_constraint -region bottom:[edge_span $centre 445 725] -pin_names [port_names "pt_in*"]
+set_io_pin_constraint -region top:[edge_span $centre 445 725]    -pin_names [port_names "pt_out*"]
 
 # ------------------------------------------------------------------
 # APB and scan, north
 # ------------------------------------------------------------------
 
-place_pin -pin_name pclk -layer $::env(IO_PLACER_V) -location [list 1350.0 $die_top] \
+place_pin -pin_name pclk -layer $::env(IO_PLACER_V) -location [list [expr {$centre - 155}] $die_top] \
   -force_to_die_boundary
 
-set_io_pin_constraint -region top:1000-1700 \
+set_io_pin_constraint -region top:[edge_span $centre -505 195] \
   -pin_names [port_names "presetn apb_*"]
 
-set_io_pin_constraint -region top:200-1900 \
+set_io_pin_constraint -region top:[edge_span $centre -1305 395] \
   -pin_names [port_names "scan_en scan_mode scan_in* scan_out*"]

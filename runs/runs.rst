@@ -14,9 +14,21 @@ syn-06   f0ac176     synthesis        6       -0.87     -31.4     -         -   
 syn-16   f0ac176     synthesis        16      -1.07     -37.8     -         -      -            81,241 without buffers
 syn-20   f0ac176     synthesis        20      -0.87     -34.7     -         -      -            88,834 without buffers
 place-1  2ae6be5     placement        20      +0.121    0.000     -0.267    1,405  -            65.3% utilization
+place-2  16b819d+    placement        20      +0.565    0.000     -0.271    -      -            62.0% utilization
+grt-1    16b819d+    global route     20      +1.25     0.000     -         7,048  -            63.8% utilization
+grt-2    16b819d+    global route     20      +1.53     0.000     -         971    -            64.0% utilization
+grt-3    16b819d+    global route     20      +1.33     0.000     -         110    -            64.1% utilization
+route-1  16b819d+    GDS              20      +1.70     0.000     -0.025    19     0            63.8% utilization
+route-2  16b819d+    GDS              20      +1.41     0.000     +0.004    17     0            64.3%, 121,292 cells
+route-3  16b819d+    GDS              20      +1.72     0.000     +0.063    25     0            64.1%, 119,786 cells
 =======  ==========  ===============  ======  ========  ========  ========  =====  ===========  ======================
 
 Records: synth_sizing.rst (syn-06, syn-16, syn-20), place_channels.rst
-(place-1 and the trials before it). Hold at placement is at the fast corner
-before any hold repair, and overflow is that of a global route on the placed
-design.
+(place-1 and the trials before it), outline.rst (place-2), power_grid.rst,
+clock_tree.rst and route.rst (grt-1 to grt-3, route-1 to route-3). Hold at
+placement is at the fast corner before any hold repair, and overflow is
+that of a global route on the placed design. From global routing on, slack
+is read after the flow's repairs, hold is the worse of the two corners,
+and overflow is that of the flow's own global route. Routed figures come
+from the flow's extraction. A commit with + marks a run on changes not yet
+committed over it.

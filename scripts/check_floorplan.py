@@ -25,10 +25,11 @@ WEST_STRIP = ["u_in_fifo0", "u_in_fifo1", "u_in_fifo2",
 EAST_STRIP = ["u_out_fifo0", "u_out_fifo1", "u_out_fifo2",
               "u_out_fifo3", "u_out_fifo4", "u_out_fifo5"]
 
-MEMORY_PORT_X = (900.0, 1800.0)
-PASS_THROUGH_X = (1950.0, 2230.0)
+# South and north pin spans, from the die's centre line in microns
+MEMORY_PORT_X = (-605.0, 295.0)
+PASS_THROUGH_X = (445.0, 725.0)
 PASS_THROUGH_SLACK_UM = 20.0
-CORE_CLK_X = 1350.0
+CORE_CLK_X = -155.0
 CORE_CLK_SLACK_UM = 10.0
 
 CHAINS = [("core_clk", 12), ("vin0_clk", 1), ("vin1_clk", 1),
@@ -348,10 +349,12 @@ def pin_rules(design, boxes):
     for tile in range(6):
         span = channel_span(design, boxes, "u_out_fifo%d" % tile)
         rules.append((r"vout%d_data\[\d+\]$" % tile, "east", span, None))
-    memory = tuple(v * units for v in MEMORY_PORT_X)
-    through = (PASS_THROUGH_X[0] * units - PASS_THROUGH_SLACK_UM * units,
-               PASS_THROUGH_X[1] * units + PASS_THROUGH_SLACK_UM * units)
-    clock = ((CORE_CLK_X - CORE_CLK_SLACK_UM) * units, (CORE_CLK_X + CORE_CLK_SLACK_UM) * units)
+    centre = round((design["die"][0] + design["die"][2]) / 2 / units)
+    memory = tuple((centre + v) * units for v in MEMORY_PORT_X)
+    through = ((centre + PASS_THROUGH_X[0] - PASS_THROUGH_SLACK_UM) * units,
+               (centre + PASS_THROUGH_X[1] + PASS_THROUGH_SLACK_UM) * units)
+    clock = ((centre + CORE_CLK_X - CORE_CLK_SLACK_UM) * units,
+             (centre + CORE_CLK_X + CORE_CLK_SLACK_UM) * units)
     rules += [
         (r"vout_(clk|rst_n)$", "east", None, None),
         (r"core_clk$", "south", None, clock),
@@ -441,7 +444,7 @@ class Netlist:
         return direction == "OUTPUT"
 
     def is_repeater(self, comp):
-        return re.search(r"_(buf|inv)_\d+$", self.master(comp)) is not None
+        return re.search(r"_(buf|inv|dlygate4sd[123])_\d+$", self.master(comp)) is not None
 
     def clock_root(self, net, memo):
         path = []

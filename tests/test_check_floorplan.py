@@ -83,7 +83,7 @@ class CheckFloorplan(unittest.TestCase):
     def test_cell_in_halo_fails(self):
         def intrude(line):
             if re.match(r"\s*- \S+ sg13g2_\w+ \+ PLACED", line) and "fill" not in line:
-                return re.sub(r"\( -?\d+ -?\d+ \) \w+", "( 2300000 200000 ) N", line)
+                return re.sub(r"\( -?\d+ -?\d+ \) \w+", "( 2600000 200000 ) N", line)
             return line
         self.expect_failure(intrude, r"cells inside the keep-out of u_out_fifo0")
 
