@@ -9,10 +9,12 @@ JOBS   ?= 8
 .DEFAULT_GOAL := all
 
 include tools/tools.mk
+include scripts/own.mk
 
-.PHONY: all ci model bench mutants coverage early early-synth check-floorplan equiv signoff clean
+.PHONY: all ci model bench mutants coverage early early-synth check-floorplan equiv equiv-final \
+        flow-check signoff clean
 
-all: place
+all: finish
 
 # ------------------------------------------------------------------
 # Reference model and vectors
@@ -53,6 +55,27 @@ check-floorplan:
 	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --config $(FLOW_CONFIG)
 
 equiv: equiv-synth
+
+equiv-final: equiv-routed
+
+# ------------------------------------------------------------------
+# Checks on the routed design
+# ------------------------------------------------------------------
+
+# Unconstrained endpoints, unmatched constraints, illegal macros,
+# unconnected supplies, opens, router violations and negative slack, each
+# failing unless signoff/pending lists it.
+flow-check:
+	signoff run $(CONFIG) --only sdc,constrained,exceptions,slack,macros,grid,routing --out build/signoff/flow-check -j $(JOBS)
+
+# ------------------------------------------------------------------
+# Sign-off from a clean checkout
+# ------------------------------------------------------------------
+
+signoff: finish
+	signoff run $(CONFIG) -j $(JOBS) || true
+	$(MAKE) -k own-checks
+	python3 -c "import json,sys; v=json.load(open('build/signoff/vwc/report.json'))['verdict']; print('sign-off verdict:', v); sys.exit(v != 'PASS')"
 
 # ------------------------------------------------------------------
 # Landing checks

@@ -2,7 +2,7 @@
 # vwc.toml   Sign-off configuration of the vwc block
 # ------------------------------------------------------------------
 
-include = "signoff/vwc.limits.toml"
+include = ["signoff/vwc.limits.toml", "signoff/vwc_power.toml"]
 design  = "design.json"
 patience = 3
 
@@ -49,3 +49,57 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# ------------------------------------------------------------------
+# Clock-domain crossings
+# ------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_in_fifo*.rd_gray_q", "u_in_fifo*.wr_gray_q", "u_out_fifo*.rd_gray_q", "u_out_fifo*.wr_gray_q"]
+reason = "Gray-coded FIFO pointers, one bit changing per step, through two-flop synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_frame_start_sync.toggle_q", "u_line0_start_sync.toggle_q", "u_frame_ack_sync.toggle_q"]
+reason = "event toggles of FRAME_START, LINE0_START and FRAME_ACK, one change per event"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_regs.req_q", "u_apb_regs.ack_q"]
+reason = "request and acknowledge levels of the APB handshake, whose data are held"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_output.underrun_gray"]
+reason = "Gray-coded underrun counts, stepping by one pair at most per vout_clk cycle"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_regs.out_h_total_q", "u_apb_regs.out_v_active_q", "u_apb_regs.out_v_total_q"]
+reason = "output timing registers, written only while vout_rst_n is asserted, so they are static whenever the output unit runs"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_regs.held_write_q", "u_apb_regs.held_addr_q", "u_apb_regs.held_wdata_q"]
+reason = "APB request held in pclk until the core acknowledges; the core takes it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_regs.core_rdata_q"]
+reason = "read data held in the core until the APB side sees the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "presetn", "vin0_rst_n", "vin1_rst_n", "vin2_rst_n", "vout_rst_n"]
+reason = "each reset pin asserts its own domain's reset synchronizer and reaches the other domains only through two-flop synchronizers used as synchronous clears"
+
+# ------------------------------------------------------------------
+# Outline at RTL freeze
+# ------------------------------------------------------------------
+
+# Core 3069.60 x 2044.98 um from the placed cells and macros at 62%,
+# die 20 um larger on each side.
+[[goal]]
+figure = "die_area_um2"
+max    = 6500800

@@ -1,0 +1,147 @@
+# ------------------------------------------------------------------
+# own.mk   Project checks beside the sign-off command
+# ------------------------------------------------------------------
+
+OWN_DIR       ?= build/own
+PDK_ROOT      ?= /opt/pdk
+FLOW_HOME     ?= /opt/orfs/flow
+KIT_REF       ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
+FLOW_RESULTS  ?= build/flow/results/ihp-sg13g2/vwc/base
+THREADS       ?= 4
+TIMER         ?= openroad
+
+PLATFORM_DIR   = $(FLOW_HOME)/platforms/ihp-sg13g2
+OWN_SRAMS      = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+OWN_LEFS       = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+                 $(foreach sram,$(OWN_SRAMS),$(KIT_REF)/sg13g2_sram/lef/$(sram).lef)
+
+PLACED_DEF    ?= $(FLOW_RESULTS)/3_place.def
+FINAL_DEF     ?= $(FLOW_RESULTS)/6_final.def
+FINAL_NETLIST ?= $(FLOW_RESULTS)/6_final.v
+
+.PHONY: own-checks clock-report clock-report-estimate scan-shift scan-shift-placed \
+        utilization power-sources test-own
+
+# Every check runs even when an earlier one fails
+own-checks:
+	$(MAKE) -k clock-report scan-shift reset-xcheck-rtl reset-xcheck-synth \
+	    utilization power-sources
+
+# ------------------------------------------------------------------
+# Corners
+# ------------------------------------------------------------------
+
+CORNERS          = slow typ fast
+CELL_CORNER_slow = slow_1p08V_125C
+CELL_CORNER_typ  = typ_1p20V_25C
+CELL_CORNER_fast = fast_1p32V_m40C
+SRAM_CORNER_slow = slow_1p08V_125C
+SRAM_CORNER_typ  = typ_1p20V_25C
+SRAM_CORNER_fast = fast_1p32V_m55C
+
+# The platform's extraction rules are nominal. The slow corner takes
+# maximum RC and the fast corner minimum RC, 12% either side, which is
+# the spread of the kit's minimum and maximum rule sets about their own
+# nominal set. Those sets are not used themselves, because their total
+# capacitance is about 2.5 times the platform's.
+RC_RULES      = $(PLATFORM_DIR)/IHP_rcx_patterns.rules
+RC_SCALE_slow = 1.12
+RC_SCALE_typ  = 1.0
+RC_SCALE_fast = 0.88
+
+OWN_COMMA  := ,
+OWN_EMPTY  :=
+OWN_SPACE  := $(OWN_EMPTY) $(OWN_EMPTY)
+corner_libs = $(subst $(OWN_SPACE),$(OWN_COMMA),$(strip $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_$(CELL_CORNER_$(1)).lib \
+              $(foreach sram,$(OWN_SRAMS),$(KIT_REF)/sg13g2_sram/lib/$(sram)_$(SRAM_CORNER_$(1)).lib)))
+
+# ------------------------------------------------------------------
+# Parasitics
+# ------------------------------------------------------------------
+
+# A sign-off run leaves its own SPEF of each corner. It is used when it
+# is newer than the final DEF, else the layout is extracted here.
+SIGNOFF_SPEF_DIR ?= build/signoff/vwc/parasitics
+spef_of = $(if $(shell [ $(SIGNOFF_SPEF_DIR)/$(CELL_CORNER_$(1)).spef -nt $(FINAL_DEF) ] && echo newer),$(SIGNOFF_SPEF_DIR)/$(CELL_CORNER_$(1)).spef,$(OWN_DIR)/parasitics/$(1).spef)
+
+$(OWN_DIR)/parasitics/%.spef: $(FINAL_DEF) scripts/extract_rc.tcl
+	@mkdir -p $(@D)
+	RC_LEFS="$(OWN_LEFS)" RC_DEF=$(FINAL_DEF) RC_RULES=$(RC_RULES) RC_SCALE=$(RC_SCALE_$*) RC_SPEF=$@.part \
+	    $(TIMER) -no_init -no_splash -exit -threads 1 scripts/extract_rc.tcl > $(@:.spef=.log) 2>&1 \
+	    || { tail -n 20 $(@:.spef=.log); exit 1; }
+	mv $@.part $@
+
+# ------------------------------------------------------------------
+# Clock insertion, skew and the video lane table
+# ------------------------------------------------------------------
+
+CLOCK_MODES = --mode func=constraints/func.sdc --mode shift=constraints/shift.sdc
+CLOCK_ARGS  = --lef $(OWN_LEFS) $(CLOCK_MODES) --timer $(TIMER) --jobs 3 \
+              $(foreach corner,$(CORNERS),--corner $(corner)=$(call corner_libs,$(corner)))
+
+clock-report: $(foreach corner,$(CORNERS),$(call spef_of,$(corner)))
+	python3 scripts/clock_report.py --def $(FINAL_DEF) $(CLOCK_ARGS) --tree-built \
+	    $(foreach corner,$(CORNERS),--spef $(corner)=$(call spef_of,$(corner))) \
+	    --work $(OWN_DIR)/clock --lane-table $(OWN_DIR)
+
+# Figures of an earlier stage, with parasitics estimated from the
+# placement. The report fails, because nothing is extracted.
+CLOCK_DEF        ?= $(PLACED_DEF)
+CLOCK_TREE_BUILT ?=
+clock-report-estimate:
+	python3 scripts/clock_report.py --def $(CLOCK_DEF) $(CLOCK_ARGS) $(if $(CLOCK_TREE_BUILT),--tree-built) \
+	    --estimate $(PLATFORM_DIR)/setRC.tcl --work $(OWN_DIR)/clock_estimate --lane-table $(OWN_DIR)/clock_estimate
+
+# ------------------------------------------------------------------
+# Scan shift simulation
+# ------------------------------------------------------------------
+
+# Cell models are made from the kit's Liberty. The clock gate is left
+# out there, so the project's own model stands in for it.
+OWN_CELL_MODELS = $(OWN_DIR)/cells/sg13g2_cells.v
+SCAN_MODELS     = $(OWN_CELL_MODELS) scripts/models/sg13g2_slgcp_1.v \
+                  $(foreach sram,$(OWN_SRAMS),$(KIT_REF)/sg13g2_sram/verilog/$(sram).v) \
+                  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+
+$(OWN_CELL_MODELS):
+	@mkdir -p $(@D)
+	yosys -q -p "read_liberty -ignore_miss_func $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib; \
+	    write_verilog -noattr $@.part"
+	mv $@.part $@
+
+scan-shift: $(OWN_CELL_MODELS)
+	python3 scripts/scan_shift.py --netlist $(FINAL_NETLIST) --chains-from $(FINAL_DEF) \
+	    --lef $(OWN_LEFS) --models $(SCAN_MODELS) --work $(OWN_DIR)/scan --threads $(THREADS)
+
+# The placed layout has no netlist file, so one is written from its DEF
+$(OWN_DIR)/placed/vwc.v: $(PLACED_DEF)
+	@mkdir -p $(@D)
+	printf '%s\n' $(foreach lef,$(OWN_LEFS),"read_lef $(lef)") "read_def $(PLACED_DEF)" "write_verilog $@" \
+	    > $(@D)/write_netlist.tcl
+	$(TIMER) -no_init -no_splash -exit $(@D)/write_netlist.tcl > $(@D)/write_netlist.log 2>&1 \
+	    || { tail -n 20 $(@D)/write_netlist.log; exit 1; }
+
+scan-shift-placed: $(OWN_CELL_MODELS) $(OWN_DIR)/placed/vwc.v
+	python3 scripts/scan_shift.py --netlist $(OWN_DIR)/placed/vwc.v --chains-from $(PLACED_DEF) \
+	    --lef $(OWN_LEFS) --models $(SCAN_MODELS) --work $(OWN_DIR)/scan_placed --threads $(THREADS)
+
+# ------------------------------------------------------------------
+# Utilization and IR-drop feed points
+# ------------------------------------------------------------------
+
+# The outline was sized at 62% of the placed design; the tree and hold
+# repair add about two points after it, so the placed DEF is judged.
+UTILIZATION_DEF ?= $(PLACED_DEF)
+utilization:
+	python3 scripts/utilization.py --def $(UTILIZATION_DEF) --lef $(OWN_LEFS) --limits signoff/vwc.toml
+
+power-sources:
+	python3 scripts/power_sources.py --def $(FINAL_DEF) --output signoff/vwc_power.toml
+
+# ------------------------------------------------------------------
+# Tests of these checks
+# ------------------------------------------------------------------
+
+test-own: $(OWN_CELL_MODELS)
+	OWN_CELL_MODELS=$(OWN_CELL_MODELS) python3 tests/test_own_checks.py
