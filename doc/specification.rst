@@ -64,6 +64,21 @@ sets most of the resolver area. Its range is 6 to 20 and the planned value is
 measured at the first synthesis, and WINDOW_SLOTS is then set within its range
 to come nearest 110,000 cells.
 
+The first synthesis gave 86,967 cells at 16 slots and 95,521 at 20, about
+2,150 cells a slot, so WINDOW_SLOTS is 20, the top of its range. The design
+then stays about 12% under the planned size, because each resolver came out
+at about 7,100 cells at 16 slots against the 12,000 of the first estimate. No
+logic was added to close the gap. After the fixes for timing and the bench,
+synthesis gives 97,209 cells.
+
+1.3 RTL freeze
+--------------
+
+The RTL was frozen at commit 77cb8f2, and the outline of section 10.1 was
+computed from the placement of that RTL. A later change of the RTL needs a
+reason from a report, a review or a failing test, and is listed with it in
+the commit that makes it.
+
 
 2 Clocks, resets and modes
 ==========================

@@ -126,6 +126,18 @@ module vwc_apb_regs
     .q     (ack_sync)
   );
 
+  // The core's reset state, as seen here, is itself reset by presetn and is
+  // valid two pclk edges after release, so a transfer waits until then.
+  logic [1:0] settle_q;
+
+  always_ff @(posedge pclk or negedge presetn) begin
+    if (!presetn) begin
+      settle_q <= '0;
+    end else begin
+      settle_q <= {settle_q[0], 1'b1};
+    end
+  end
+
   // A request is raised only after the previous acknowledge has fallen,
   // which also covers a core access still running across an APB reset.
   always_ff @(posedge pclk or negedge presetn) begin
@@ -143,7 +155,7 @@ module vwc_apb_regs
 
       unique case (apb_state_q)
         APB_IDLE: begin
-          if (access) begin
+          if (access & settle_q[1]) begin
             if (core_in_reset | ~address_defined(apb_paddr)) begin
               apb_pready  <= 1'b1;
               apb_pslverr <= 1'b1;
