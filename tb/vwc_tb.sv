@@ -1,0 +1,1765 @@
+// ------------------------------------------------------------------
+// vwc_tb.sv   Self-checking top-level testbench of vwc
+// ------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module vwc_tb;
+  import vwc_tb_pkg::*;
+
+  // ----------------------------------------------------------------
+  // Clocks
+  // ----------------------------------------------------------------
+
+  realtime core_period = 7.5;
+
+  logic core_clk = 1'b0;
+  logic vin0_clk = 1'b0;
+  logic vin1_clk = 1'b0;
+  logic vin2_clk = 1'b0;
+  logic vout_clk = 1'b0;
+  logic pclk     = 1'b0;
+
+  // Runs about the inputs use free-running input clocks that differ
+  // slightly from each other and from vout_clk (well within 1%). Elsewhere
+  // the input clocks follow vout_clk, which halves the simulator's time
+  // steps; every crossing still goes to or from core_clk.
+  bit   free_inputs = 0;
+
+  initial begin
+    real period;
+    if ($value$plusargs("period_ns=%f", period))
+      core_period = period;
+    #(0.9);
+    forever #(core_period / 2.0) core_clk = ~core_clk;
+  end
+
+  initial begin #(2.2); forever #(13.4680 / 2.0) vout_clk = ~vout_clk; end
+  initial begin #(0.4); forever #(20.0    / 2.0) pclk     = ~pclk;     end
+
+  initial begin
+    #(1.3);
+    if (free_inputs)
+      forever #(13.4680 / 2.0) vin0_clk = ~vin0_clk;
+    else
+      forever @(vout_clk) vin0_clk = vout_clk;
+  end
+
+  initial begin
+    #(4.1);
+    if (free_inputs)
+      forever #(13.4707 / 2.0) vin1_clk = ~vin1_clk;
+    else
+      forever @(vout_clk) vin1_clk = vout_clk;
+  end
+
+  initial begin
+    #(8.7);
+    if (free_inputs)
+      forever #(13.4653 / 2.0) vin2_clk = ~vin2_clk;
+    else
+      forever @(vout_clk) vin2_clk = vout_clk;
+  end
+
+  // ----------------------------------------------------------------
+  // Design
+  // ----------------------------------------------------------------
+
+  logic         vin0_rst_n = 1'b1;
+  logic         vin1_rst_n = 1'b1;
+  logic         vin2_rst_n = 1'b1;
+  logic         vout_rst_n = 1'b1;
+  logic         core_rst_n = 1'b1;
+  logic         presetn    = 1'b1;
+
+  logic [15:0]  vin0_data;
+  logic [15:0]  vin1_data;
+  logic [15:0]  vin2_data;
+  logic [15:0]  vout0_data;
+  logic [15:0]  vout1_data;
+  logic [15:0]  vout2_data;
+  logic [15:0]  vout3_data;
+  logic [15:0]  vout4_data;
+  logic [15:0]  vout5_data;
+
+  logic         mem_req_valid;
+  logic         mem_req_ready;
+  logic         mem_req_write;
+  logic [27:0]  mem_req_addr;
+  logic [127:0] mem_req_wdata;
+  logic         mem_rsp_valid;
+  logic         mem_rsp_ready;
+  logic [127:0] mem_rsp_data;
+
+  logic [135:0] pt_in = '0;
+  logic [135:0] pt_out;
+
+  logic         apb_psel;
+  logic         apb_penable;
+  logic         apb_pwrite;
+  logic [11:0]  apb_paddr;
+  logic [31:0]  apb_pwdata;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+
+  logic [16:0]  scan_out;
+
+  vwc dut (
+    .vin0_clk      (vin0_clk),
+    .vin1_clk      (vin1_clk),
+    .vin2_clk      (vin2_clk),
+    .vin0_rst_n    (vin0_rst_n),
+    .vin1_rst_n    (vin1_rst_n),
+    .vin2_rst_n    (vin2_rst_n),
+    .vin0_data     (vin0_data),
+    .vin1_data     (vin1_data),
+    .vin2_data     (vin2_data),
+    .vout_clk      (vout_clk),
+    .vout_rst_n    (vout_rst_n),
+    .vout0_data    (vout0_data),
+    .vout1_data    (vout1_data),
+    .vout2_data    (vout2_data),
+    .vout3_data    (vout3_data),
+    .vout4_data    (vout4_data),
+    .vout5_data    (vout5_data),
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .mem_req_valid (mem_req_valid),
+    .mem_req_ready (mem_req_ready),
+    .mem_req_write (mem_req_write),
+    .mem_req_addr  (mem_req_addr),
+    .mem_req_wdata (mem_req_wdata),
+    .mem_rsp_valid (mem_rsp_valid),
+    .mem_rsp_ready (mem_rsp_ready),
+    .mem_rsp_data  (mem_rsp_data),
+    .pt_in         (pt_in),
+    .pt_out        (pt_out),
+    .pclk          (pclk),
+    .presetn       (presetn),
+    .apb_psel      (apb_psel),
+    .apb_penable   (apb_penable),
+    .apb_pwrite    (apb_pwrite),
+    .apb_paddr     (apb_paddr),
+    .apb_pwdata    (apb_pwdata),
+    .apb_prdata    (apb_prdata),
+    .apb_pready    (apb_pready),
+    .apb_pslverr   (apb_pslverr),
+    .scan_en       (1'b0),
+    .scan_mode     (1'b0),
+    .scan_in       (17'h0),
+    .scan_out      (scan_out)
+  );
+
+  // ----------------------------------------------------------------
+  // Models
+  // ----------------------------------------------------------------
+
+  vwc_tb_apb u_apb (
+    .pclk    (pclk),
+    .presetn (presetn),
+    .psel    (apb_psel),
+    .penable (apb_penable),
+    .pwrite  (apb_pwrite),
+    .paddr   (apb_paddr),
+    .pwdata  (apb_pwdata),
+    .prdata  (apb_prdata),
+    .pready  (apb_pready),
+    .pslverr (apb_pslverr)
+  );
+
+  vwc_tb_memory u_memory (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .mem_req_valid (mem_req_valid),
+    .mem_req_ready (mem_req_ready),
+    .mem_req_write (mem_req_write),
+    .mem_req_addr  (mem_req_addr),
+    .mem_req_wdata (mem_req_wdata),
+    .mem_rsp_valid (mem_rsp_valid),
+    .mem_rsp_ready (mem_rsp_ready),
+    .mem_rsp_data  (mem_rsp_data)
+  );
+
+  vwc_tb_source #(.INDEX(0)) u_source0 (.clk(vin0_clk), .data(vin0_data));
+  vwc_tb_source #(.INDEX(1)) u_source1 (.clk(vin1_clk), .data(vin1_data));
+  vwc_tb_source #(.INDEX(2)) u_source2 (.clk(vin2_clk), .data(vin2_data));
+
+  vwc_tb_scoreboard u_scoreboard (
+    .vout_clk   (vout_clk),
+    .vout_rst_n (vout_rst_n),
+    .vout0_data (vout0_data),
+    .vout1_data (vout1_data),
+    .vout2_data (vout2_data),
+    .vout3_data (vout3_data),
+    .vout4_data (vout4_data),
+    .vout5_data (vout5_data)
+  );
+
+  // ----------------------------------------------------------------
+  // Pass-through
+  // ----------------------------------------------------------------
+
+  bit           pt_random = 0;
+  bit [135:0]   pt_sent [2];
+  int           pt_valid = 0;
+  bit           pt_armed = 0;
+  longint       pt_checked = 0;
+
+  // Checked only once a core reset has acted
+  always @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      pt_valid = 0;
+      pt_armed = 1;
+      if ($realtime > core_reset_begin + 3 * core_period && !run_done && pt_out !== '0)
+        fail($sformatf("pt_out is %h while core_rst_n is asserted at %s", pt_out, time_text($realtime)));
+    end else begin
+      // The synchronized reset releases on the third edge after the pin
+      // rises; pt_out carries that edge's pt_in two edges later
+      if (pt_valid >= 5 && pt_armed) begin
+        pt_checked++;
+        if (pt_out !== pt_sent[1] && !run_done)
+          fail($sformatf("pt_out %h, expected %h (pt_in two core cycles earlier) at %s",
+                         pt_out, pt_sent[1], time_text($realtime)));
+      end
+      pt_sent[1] = pt_sent[0];
+      pt_sent[0] = pt_in;
+      if (pt_valid < 5)
+        pt_valid++;
+      if (pt_random)
+        pt_in <= {random32(), random32(), random32(), random32(), random32()};
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // Register access
+  // ----------------------------------------------------------------
+
+  // Completed writes move the register model on
+  function automatic void shadow_write(bit [11:0] addr, bit [31:0] data);
+    vwc_tb_cfg c;
+    if (addr >= REG_WIN_DATA && addr < REG_WIN_DATA + 16) begin
+      win_hold[(addr - REG_WIN_DATA) / 4] = data;
+      return;
+    end
+    if (addr == REG_WIN_FETCH) begin
+      win_hold[0] = cfg_now.word0[data[6:0]][31:0];
+      win_hold[1] = cfg_now.word0[data[6:0]][63:32];
+      win_hold[2] = cfg_now.word1[data[6:0]][31:0];
+      win_hold[3] = cfg_now.word1[data[6:0]][63:32];
+      return;
+    end
+    c = cfg_now.copy();
+    if (c.apply_write(addr, data, win_hold)) begin
+      c.from = $realtime;
+      cfg_push(c);
+    end
+  endfunction
+
+  task automatic access(input bit write, input bit [11:0] addr, input bit [31:0] wdata,
+                        output bit [31:0] rdata, output bit error, output bit done);
+    u_apb.transfer(write, addr, wdata, rdata, error, done);
+    if (done && !error && write)
+      shadow_write(addr, wdata);
+  endtask
+
+  task automatic reg_write(bit [11:0] addr, bit [31:0] data);
+    bit [31:0] rdata;
+    bit        error;
+    bit        done;
+    access(1, addr, data, rdata, error, done);
+    if (!done || error)
+      fail($sformatf("APB write of %h to 0x%03h: %s at %s", data, addr,
+                     done ? "PSLVERR" : "not completed", time_text($realtime)));
+  endtask
+
+  task automatic reg_read(bit [11:0] addr, output bit [31:0] data);
+    bit error;
+    bit done;
+    access(0, addr, 0, data, error, done);
+    if (!done || error)
+      fail($sformatf("APB read of 0x%03h: %s at %s", addr, done ? "PSLVERR" : "not completed",
+                     time_text($realtime)));
+  endtask
+
+  task automatic reg_expect(bit [11:0] addr, bit [31:0] expected, string what);
+    bit [31:0] data;
+    reg_read(addr, data);
+    if (data !== expected)
+      fail($sformatf("%s: 0x%03h reads %h, expected %h, at %s", what, addr, data, expected,
+                     time_text($realtime)));
+  endtask
+
+  // A write that may meet a core in reset, as seen from the APB side,
+  // and is repeated ends it completes without PSLVERR
+  task automatic reg_write_retry(bit [11:0] addr, bit [31:0] data);
+    bit [31:0] rdata;
+    bit        error;
+    bit        done;
+    for (int attempt = 0; attempt < 20; attempt++) begin
+      access(1, addr, data, rdata, error, done);
+      if (done && !error)
+        return;
+    end
+    fail($sformatf("APB write of %h to 0x%03h still refused after 20 attempts at %s", data, addr,
+                   time_text($realtime)));
+  endtask
+
+  task automatic reg_read_retry(bit [11:0] addr, output bit [31:0] data);
+    bit error;
+    bit done;
+    for (int attempt = 0; attempt < 20; attempt++) begin
+      access(0, addr, 0, data, error, done);
+      if (done && !error)
+        return;
+    end
+    fail($sformatf("APB read of 0x%03h still refused after 20 attempts at %s", addr, time_text($realtime)));
+  endtask
+
+  task automatic write_window(int k, bit [63:0] word0, bit [63:0] word1);
+    reg_write(REG_WIN_DATA + 0,  word0[31:0]);
+    reg_write(REG_WIN_DATA + 4,  word0[63:32]);
+    reg_write(REG_WIN_DATA + 8,  word1[31:0]);
+    reg_write(REG_WIN_DATA + 12, word1[63:32]);
+    reg_write(REG_WIN_COMMIT, k);
+  endtask
+
+  // ----------------------------------------------------------------
+  // Scene: the register values a run programs
+  // ----------------------------------------------------------------
+
+  int           scene_h_total;
+  int           scene_v_total;
+  int           scene_v_active;
+  bit [31:0]    scene_bg;
+  bit [31:0]    scene_bezel  [TILES];
+  bit [31:0]    scene_geom   [SOURCES];
+  bit [31:0]    scene_stride [SOURCES];
+  bit [31:0]    scene_base   [SOURCES][BUFFERS];
+  bit [63:0]    scene_word0  [WINDOWS];
+  bit [63:0]    scene_word1  [WINDOWS];
+
+  function automatic bit [63:0] window_word0(int x, int width, int y, int height, int source, bit enable);
+    bit [63:0] word = '0;
+    word[12:0]  = x[12:0];
+    word[28:16] = width[12:0];
+    word[43:32] = y[11:0];
+    word[59:48] = height[11:0];
+    word[62:61] = source[1:0];
+    word[63]    = enable;
+    return word;
+  endfunction
+
+  function automatic bit [63:0] window_word1(int crop_x, int crop_y);
+    bit [63:0] word = '0;
+    word[11:0]  = crop_x[11:0];
+    word[27:16] = crop_y[11:0];
+    return word;
+  endfunction
+
+  function automatic void scene_window(int k, int x, int width, int y, int height, int source,
+                                       int crop_x, int crop_y);
+    scene_word0[k] = window_word0(x, width, y, height, source, 1'b1);
+    scene_word1[k] = window_word1(crop_x, crop_y);
+  endfunction
+
+  function automatic void scene_clear();
+    scene_h_total  = 1300;
+    scene_v_total  = 5;
+    scene_v_active = 2;
+    scene_bg       = 32'h0010_8080;
+    foreach (scene_bezel[t])
+      scene_bezel[t] = '0;
+    foreach (scene_word0[k]) begin
+      scene_word0[k] = '0;
+      scene_word1[k] = '0;
+    end
+  endfunction
+
+  // Source format and frame buffers; buffers of all sources are disjoint
+  function automatic void scene_source(int s, int active, int h_total, int lines, int blank, int stride);
+    src_active[s]   = active;
+    src_h_total[s]  = h_total;
+    src_lines[s]    = lines;
+    src_blank[s]    = blank;
+    scene_geom[s]   = (lines << 16) | active;
+    scene_stride[s] = stride;
+    for (int b = 0; b < BUFFERS; b++)
+      scene_base[s][b] = 32'h0010_0000 * (s + 1) + 32'h0002_0000 * b + 32'h0000_0110 * s + 32'h30 * b;
+  endfunction
+
+  task automatic program_timing();
+    reg_write_retry(REG_OUT_V_TOTAL, scene_v_total);
+    reg_write(REG_OUT_V_ACTIVE, scene_v_active);
+    reg_write(REG_OUT_H_TOTAL, scene_h_total);
+  endtask
+
+  task automatic program_sources();
+    for (int s = 0; s < SOURCES; s++) begin
+      reg_write(REG_SRC_GEOM + 4 * s, scene_geom[s]);
+      reg_write(REG_SRC_STRIDE + 4 * s, scene_stride[s]);
+      for (int b = 0; b < BUFFERS; b++)
+        reg_write(REG_SRC_BASE + 16 * s + 4 * b, scene_base[s][b]);
+    end
+  endtask
+
+  task automatic program_picture();
+    reg_write(REG_BG_COLOR, scene_bg);
+    for (int t = 0; t < TILES; t++)
+      reg_write(REG_BEZEL + 4 * t, scene_bezel[t]);
+    for (int k = WINDOWS - 1; k >= 0; k--)
+      if ((scene_word0[k] & WORD0_MASK) != cfg_now.word0[k] || (scene_word1[k] & WORD1_MASK) != cfg_now.word1[k])
+        write_window(k, scene_word0[k], scene_word1[k]);
+  endtask
+
+  // ----------------------------------------------------------------
+  // Resets
+  // ----------------------------------------------------------------
+
+  task automatic sources_gate(bit open);
+    for (int s = 0; s < SOURCES; s++)
+      src_gate[s] = open;
+  endtask
+
+  function automatic void mark_core_reset_begin();
+    vwc_tb_cfg c = new();
+    c.from = $realtime;
+    cfg_push(c);
+    core_reset_begin = $realtime;
+    foreach (win_hold[i])
+      win_hold[i] = 0;
+    for (int s = 0; s < SOURCES; s++)
+      disturb_open(s, $realtime, 1);
+    u_scoreboard.core_reset();
+  endfunction
+
+  function automatic void mark_core_reset_end();
+    core_reset_end = $realtime;
+    for (int s = 0; s < SOURCES; s++)
+      disturb_close(s, $realtime);
+  endfunction
+
+  // Every reset asserted, then all but vout released; the scene is
+  // programmed while the output is held in reset
+  task automatic restart_all(bit start_sources = 1);
+    sources_gate(0);
+    presetn    = 1'b0;
+    core_rst_n = 1'b0;
+    vin0_rst_n = 1'b0;
+    vin1_rst_n = 1'b0;
+    vin2_rst_n = 1'b0;
+    vout_rst_n = 1'b0;
+    mark_core_reset_begin();
+    black_allow($realtime, 1.0e15);
+    #(RESET_MIN_NS);
+    presetn    = 1'b1;
+    core_rst_n = 1'b1;
+    vin0_rst_n = 1'b1;
+    vin1_rst_n = 1'b1;
+    vin2_rst_n = 1'b1;
+    mark_core_reset_end();
+    program_timing();
+    program_sources();
+    for (int s = 0; s < SOURCES; s++)
+      src_run[s] = start_sources;
+    sources_gate(1);
+    program_picture();
+    #(200.0);
+    vout_rst_n = 1'b1;
+    black_end[black_end.size() - 1] = $realtime;
+  endtask
+
+  // A core reset alone, asserted in the active part of an output line.
+  // Core reset returns OUT_V_TOTAL and OUT_V_ACTIVE to 750 and 720 while
+  // the output runs; they are written back at once, well before the line
+  // ends, so the output timing never acts on the reset values.
+  task automatic core_reset_alone(realtime assert_delay = 0.0);
+    realtime released;
+    sources_gate(0);
+    core_rst_n = 1'b0;
+    mark_core_reset_begin();
+    black_allow($realtime, 1.0e15);
+    #(RESET_MIN_NS);
+    core_rst_n = 1'b1;
+    mark_core_reset_end();
+    released = $realtime;
+    program_timing();
+    program_sources();
+    sources_gate(1);
+    program_picture();
+  endtask
+
+  // Waits ends the output is early in the active part of a line
+  task automatic wait_line_interior(int first_word = 100, int last_word = 400);
+    forever begin
+      realtime since;
+      @(negedge vout_clk);
+      since = $realtime - out_line_time;
+      if (since >= first_word * VOUT_PERIOD_NS && since <= last_word * VOUT_PERIOD_NS)
+        return;
+    end
+  endtask
+
+  // The first output frame whose line 0 pass starts after now must be armed
+  task automatic close_black_window();
+    longint frames_seen = out_frame_count;
+    realtime start = $realtime;
+    wait (out_line0_time > start + 2000.0);
+    black_end[black_end.size() - 1] = out_line0_time;
+  endtask
+
+  task automatic wait_frames(int count);
+    longint target = out_frame_count + count;
+    wait (out_frame_count >= target);
+  endtask
+
+  // ----------------------------------------------------------------
+  // Scenes
+  // ----------------------------------------------------------------
+
+  // Small sources and a few overlapping windows of every source on every
+  // tile line, some across tile edges
+  function automatic void scene_standard();
+    scene_clear();
+    scene_source(0, 512, 600, 4, 1, 72);
+    scene_source(1, 512, 600, 4, 1, 64);
+    scene_source(2, 512, 600, 4, 1, 80);
+    scene_bg       = 32'h0028_5AA0;
+    scene_bezel[0] = 32'h0000_0000;
+    scene_bezel[1] = 32'h0001_0006;
+    scene_bezel[2] = 32'h0000_000E;
+    scene_bezel[3] = 32'h0001_0002;
+    scene_bezel[4] = 32'h0000_0000;
+    scene_bezel[5] = 32'h0002_000A;
+    for (int r = 0; r < 2; r++) begin
+      int y = 720 * r;
+      int k = 10 + 20 * r;
+      scene_window(k + 0, 100 + 30 * r,  500, y, 8, (0 + r) % 3,   6, 0);
+      scene_window(k + 1, 520,           480, y, 8, (1 + r) % 3,  20, 0);
+      scene_window(k + 2, 1150 - 20 * r, 510, y, 8, (2 + r) % 3,   2, 0);
+      scene_window(k + 3, 1900,          400, y, 8, (0 + r) % 3,  50, 0);
+      scene_window(k + 4, 2500 + 12 * r, 380, y, 8, (1 + r) % 3, 100, 0);
+      scene_window(k + 5, 3000,          506, y, 8, (2 + r) % 3,   0, 0);
+      scene_window(k + 6, 3500 - 60 * r, 340, y, 8, (0 + r) % 3, 170, 0);
+      scene_window(k + 9, 700 + 1290 * r, 60, y, 8, (2 + r) % 3, 300, 0);
+    end
+  endfunction
+
+  // Full-rate 1080p sources and six fully covered tiles with at most
+  // four visible fragments per tile line, edges off the 8-pixel grid
+  function automatic void scene_workload();
+    int edges [2][8] = '{'{0, 602, 1166, 1790, 2398, 3006, 3530, 3840},
+                         '{0, 410, 1058, 1702, 2306, 2950, 3418, 3840}};
+    int crops [2][7] = '{'{106, 1290, 2, 714, 50, 1394, 1600},
+                         '{902, 6, 1262, 14, 970, 250, 1498}};
+    scene_clear();
+    scene_h_total  = 1650;
+    scene_v_total  = 7;
+    scene_v_active = 4;
+    scene_bg       = 32'h0010_8080;
+    for (int s = 0; s < SOURCES; s++)
+      scene_source(s, 1920, 2200, 6, 1, 240 + 8 * s);
+    for (int r = 0; r < 2; r++)
+      for (int i = 0; i < 7; i++)
+        scene_window(20 * r + i, edges[r][i], edges[r][i+1] - edges[r][i], 720 * r, 720,
+                     (i + r) % 3, crops[r][i], 2 * r);
+    // A small window on top, across an edge, gives tile 4 four fragments
+    scene_window(60, 1650, 120, 720, 720, 1, 400, 1);
+  endfunction
+
+  // Sources of 128 pixels and two lines, for runs that need many frames
+  function automatic void scene_small();
+    scene_clear();
+    for (int s = 0; s < SOURCES; s++)
+      scene_source(s, 128, 200, 2, 1, 16 + 4 * s);
+    scene_bg       = 32'h00C8_3070;
+    scene_bezel[1] = 32'h0000_0004;
+    scene_bezel[4] = 32'h0001_0000;
+    for (int t = 0; t < TILES; t++) begin
+      int x0 = 1280 * (t % 3) + int'(scene_bezel[t][12:0]);
+      int y  = 720 * (t / 3) + int'(scene_bezel[t][27:16]);
+      for (int j = 0; j < 6; j++)
+        scene_window(8 * t + j, x0 + 40 + 200 * j + 6 * t, 120 - 2 * j, y, 3, (t + j) % 3, 2 * j, 0);
+      scene_window(8 * t + 6, x0 + 150, 100, y, 3, t % 3, 20, 0);
+    end
+  endfunction
+
+  // Three small sources side by side on every tile line
+  function automatic void scene_race();
+    scene_clear();
+    scene_v_total  = 4;
+    scene_v_active = 1;
+    for (int s = 0; s < SOURCES; s++)
+      scene_source(s, 256, 300, 2, 1, 32 + 2 * s);
+    for (int t = 0; t < TILES; t++) begin
+      int x0 = 1280 * (t % 3);
+      int y  = 720 * (t / 3);
+      for (int s = 0; s < SOURCES; s++)
+        scene_window(4 * t + s, x0 + 100 + 400 * s + 2 * t, 250, y, 2, s, 4, t / 3);
+    end
+  endfunction
+
+  // DR-8: 2 * WINDOW_SLOTS + 1 spans on every tile line, with groups of
+  // eight pixels that hold four span starts
+  function automatic void scene_max_spans();
+    scene_clear();
+    for (int s = 0; s < SOURCES; s++)
+      scene_source(s, 512, 600, 4, 1, 64);
+    scene_bg = 32'h0030_6090;
+    for (int t = 0; t < TILES; t++) begin
+      int x0 = 1280 * (t % 3);
+      int y  = 720 * (t / 3);
+      for (int j = 0; j < WINDOW_SLOTS; j++)
+        if (j < 4)
+          scene_window(WINDOW_SLOTS * t + j, x0 + 8 + 4 * j, 2, y, 4, (t + j) % 3, 2 * j, 0);
+        else
+          scene_window(WINDOW_SLOTS * t + j, x0 + 40 + 1200 / (WINDOW_SLOTS - 4) * (j - 4) + 2 * (j % 3),
+                       30 + 2 * (j % 5), y, 4, (t + j) % 3, 4 * j, 0);
+    end
+  endfunction
+
+  // R2-1: 20 nested windows 4 pixels apart on every tile
+  function automatic void scene_nested();
+    scene_clear();
+    for (int s = 0; s < SOURCES; s++)
+      scene_source(s, 512, 600, 4, 1, 64);
+    scene_bg = 32'h0030_6090;
+    for (int t = 0; t < TILES; t++) begin
+      int x0 = 1280 * (t % 3);
+      int y  = 720 * (t / 3);
+      for (int j = 0; j < 20; j++)
+        scene_window(20 * t + j, x0 + 300 + 4 * j, 480 - 8 * j, y, 4, (t + j) % 3, 16, 0);
+    end
+  endfunction
+
+  // Random window for the standard sources; odd values are written on
+  // purpose (DR-7) and some windows are empty, disabled or off screen
+  function automatic void random_window(output bit [63:0] word0, output bit [63:0] word1);
+    int row    = random_range(0, 1);
+    int height = random_range(0, 4);
+    int y      = 720 * row + random_range(0, 3);
+    int width  = random_range(0, 511);
+    int crop_x = random_range(0, 511 - width);
+    int crop_y = random_range(0, height > 0 ? 4 - height : 3);
+    int x      = random_range(0, 3900);
+    int source = random_range(0, 9) == 0 ? 3 : random_range(0, 2);
+    bit enable = random_range(0, 9) != 0;
+    if (random_range(0, 7) == 0)
+      y = random_range(0, 4095);
+    word0 = window_word0(x, width, y, height, source, enable);
+    word1 = window_word1(crop_x, crop_y);
+  endfunction
+
+  function automatic void scene_random(int count);
+    scene_standard();
+    for (int k = 0; k < WINDOWS; k++) begin
+      scene_word0[k] = '0;
+      scene_word1[k] = '0;
+    end
+    for (int t = 0; t < TILES; t++)
+      scene_bezel[t] = (random_range(0, 2) << 16) | random_range(0, 255);
+    scene_bg = (random_range(0, 254) << 16) | random_range(0, 65535);
+    for (int i = 0; i < count; i++)
+      random_window(scene_word0[i], scene_word1[i]);
+    for (int i = 0; i < count; i++) begin
+      int k = random_range(0, WINDOWS - 1);
+      bit [63:0] swap0 = scene_word0[k];
+      bit [63:0] swap1 = scene_word1[k];
+      scene_word0[k] = scene_word0[i];
+      scene_word1[k] = scene_word1[i];
+      scene_word0[i] = swap0;
+      scene_word1[i] = swap1;
+    end
+  endfunction
+
+  // ----------------------------------------------------------------
+  // Common checks
+  // ----------------------------------------------------------------
+
+  // Sticky slot overflow of the frame that follows, read in the next
+  // vertical blanking
+  task automatic check_slot_overflow(string what);
+    bit [31:0] value;
+    wait_frames(1);
+    reg_write(REG_SLOT_OVERFLOW, 32'h3F);
+    reg_write(REG_RESOLVE_CYCLES, 0);
+    for (int t = 0; t < TILES; t++) begin
+      overflow_must[t] = 0;
+      overflow_may[t]  = 0;
+    end
+    wait_frames(1);
+    reg_read(REG_SLOT_OVERFLOW, value);
+    for (int t = 0; t < TILES; t++)
+      if ((overflow_must[t] && !value[t]) || (!overflow_may[t] && value[t]))
+        fail($sformatf("%s: SLOT_OVERFLOW reads %02h, tile %0d expected %s", what, value, t,
+                       overflow_must[t] ? "set" : "clear"));
+    if (value[31:6] != 0)
+      fail($sformatf("%s: SLOT_OVERFLOW reads %h, bits 31:6 must read 0", what, value));
+    reg_expect(REG_RESOLVE_CYCLES, 160, {what, ", cycles from a line's first group to its last"});
+  endtask
+
+  task automatic check_underruns(bit from_stall);
+    for (int t = 0; t < TILES; t++) begin
+      bit [31:0] value;
+      bit [31:0] expected = from_stall ? (2 * out_black_pairs[t]) % 65536 : 0;
+      reg_read(REG_UNDERRUNS + 4 * t, value);
+      if (value != expected)
+        fail($sformatf("UNDERRUNS[%0d] reads %0d, the outputs showed %0d pixels black for an empty FIFO",
+                       t, value, expected));
+    end
+  endtask
+
+  task automatic wait_source_frames(int count);
+    int first [SOURCES];
+    for (int s = 0; s < SOURCES; s++)
+      first[s] = src_frame_id[s];
+    for (int s = 0; s < SOURCES; s++)
+      forever begin
+        vwc_tb_frame f = frame_by_id(s, first[s] + count - 1);
+        if (f != null && f.complete)
+          break;
+        #(1000.0);
+      end
+  endtask
+
+  task automatic expect_lines(longint count, string what);
+    longint target = out_lines_checked + count;
+    wait (out_lines_checked >= target);
+  endtask
+
+  // ----------------------------------------------------------------
+  // Run: sustained workload
+  // ----------------------------------------------------------------
+
+  task automatic run_workload();
+    bit [31:0] under_start [TILES];
+    bit [31:0] under_end   [TILES];
+    bit [31:0] resolve;
+    int        underruns = 0;
+    real       occupancy;
+
+    scene_workload();
+    pt_random       = 1;
+    mem_ready_pct   = 95;
+    mem_latency_min = 8;
+    mem_latency_max = 40;
+    restart_all();
+
+    // Measured after the first complete frame of every source
+    wait_source_frames(1);
+    wait_frames(1);
+    reg_write(REG_RESOLVE_CYCLES, 0);
+    for (int t = 0; t < TILES; t++)
+      reg_read(REG_UNDERRUNS + 4 * t, under_start[t]);
+    measure_cycles = 0;
+    measure_beats  = 0;
+    measure_on     = 1;
+    wait_frames(2);
+    measure_on = 0;
+    reg_read(REG_RESOLVE_CYCLES, resolve);
+    for (int t = 0; t < TILES; t++) begin
+      reg_read(REG_UNDERRUNS + 4 * t, under_end[t]);
+      underruns += (under_end[t][15:0] - under_start[t][15:0]) & 16'hFFFF;
+    end
+
+    if (measure_cycles == 0 || resolve[15:0] == 0) begin
+      fail($sformatf("workload measured nothing (%0d cycles, RESOLVE_CYCLES %0d)", measure_cycles, resolve));
+      return;
+    end
+    occupancy = 100.0 * measure_beats / measure_cycles;
+    $display("FIGURE mem_occupancy_pct %0.2f", occupancy);
+    $display("FIGURE resolver_pixels_per_cycle %0.3f", 1280.0 / resolve[15:0]);
+    $display("FIGURE tile_underruns %0d", underruns);
+    $display("workload: %0d beats in %0d core cycles of active output lines, RESOLVE_CYCLES %0d",
+             measure_beats, measure_cycles, resolve[15:0]);
+    if (resolve[15:0] != 160)
+      fail($sformatf("RESOLVE_CYCLES reads %0d: a resolver stalled inside a line", resolve[15:0]));
+  endtask
+
+  // ----------------------------------------------------------------
+  // Run: windows
+  // ----------------------------------------------------------------
+
+  logic [31:0] vec [0:16383];
+
+  // Directed case written by the reference model, shown one listed line
+  // per tile and output frame. BEZEL y is moved so that tile line 0 shows
+  // the wall line of each listed tile line in turn.
+  task automatic run_case(string name);
+    int        position;
+    int        count;
+    int        setup_at;
+    int        check_at;
+    int        lines_at;
+    int        line_total;
+    int        rounds = 0;
+    bit [31:0] case_bezel [TILES];
+    int        listed [TILES][16];
+    int        listed_n [TILES];
+
+    for (int i = 0; i <= 16383; i++)
+      vec[i] = 32'hDEAD_BEEF;
+    $readmemh({"tests/cases/", name, ".hex"}, vec);
+    if (vec[0] != 32'h5657_4356 || vec[1] != 32'h0000_0001) begin
+      fail($sformatf("case %s: file missing or not a vector file (%h %h)", name, vec[0], vec[1]));
+      return;
+    end
+    if (vec[2] != WINDOW_SLOTS) begin
+      fail($sformatf("case %s: expectations are for WINDOW_SLOTS = %0d, the design has %0d",
+                     name, vec[2], WINDOW_SLOTS));
+      return;
+    end
+    setup_at = 3;
+    check_at = setup_at + 1 + 2 * int'(vec[setup_at][23:0]);
+    lines_at = check_at + 1 + 2 * int'(vec[check_at][23:0]);
+    if (vec[setup_at][31:24] != 8'h53 || vec[check_at][31:24] != 8'h43 || vec[lines_at][31:24] != 8'h4C) begin
+      fail($sformatf("case %s: section tags not where the counts say", name));
+      return;
+    end
+    position   = lines_at + 1;
+    line_total = int'(vec[lines_at][23:0]);
+    for (int i = 0; i < line_total; i++)
+      position += 3 + 2 * int'(vec[position + 2]);
+    if (position > 16383 || vec[position] != 32'h454E_4421) begin
+      fail($sformatf("case %s: END sentinel not found at word %0d", name, position));
+      return;
+    end
+
+    // Setup
+    for (int t = 0; t < TILES; t++)
+      case_bezel[t] = 0;
+    count = int'(vec[setup_at][23:0]);
+    for (int i = 0; i < count; i++) begin
+      bit [31:0] op   = vec[setup_at + 1 + 2 * i];
+      bit [31:0] data = vec[setup_at + 2 + 2 * i];
+      if (op[31])
+        reg_expect(op[11:0], data, {"case ", name, " setup"});
+      else
+        reg_write(op[11:0], data);
+      if (!op[31] && op[11:0] >= REG_BEZEL && op[11:0] < REG_BEZEL + 4 * TILES)
+        case_bezel[(op[11:0] - REG_BEZEL) / 4] = data;
+    end
+    for (int t = 0; t < TILES; t++) begin
+      overflow_must[t] = 0;
+      overflow_may[t]  = 0;
+    end
+
+    // Listed lines
+    case_crc.delete();
+    case_seen.delete();
+    for (int t = 0; t < TILES; t++)
+      listed_n[t] = 0;
+    position = lines_at + 1;
+    for (int i = 0; i < line_total; i++) begin
+      int t    = int'(vec[position][31:16]);
+      int line = int'(vec[position][15:0]);
+      int key  = t * 65536 + 720 * (t / 3) + int'(case_bezel[t][27:16]) + line;
+      case_crc[key] = vec[position + 1];
+      if (t >= TILES || listed_n[t] == 16) begin
+        fail($sformatf("case %s: line record %0d names tile %0d", name, i, t));
+        return;
+      end
+      listed[t][listed_n[t]] = line;
+      listed_n[t]++;
+      if (listed_n[t] > rounds)
+        rounds = listed_n[t];
+      position += 3 + 2 * int'(vec[position + 2]);
+    end
+
+    // One round per output frame, bezels written in vertical blanking
+    for (int round = 0; round < rounds; round++) begin
+      wait_frames(1);
+      for (int t = 0; t < TILES; t++) begin
+        int        n    = listed_n[t];
+        int        line = n == 0 ? 0 : listed[t][round < n ? round : n - 1];
+        bit [11:0] y    = case_bezel[t][27:16] + line[11:0];
+        reg_write(REG_BEZEL + 4 * t, {case_bezel[t][31:28], y, case_bezel[t][15:0]});
+      end
+    end
+    wait_frames(1);
+    for (int t = 0; t < TILES; t++)
+      reg_write(REG_BEZEL + 4 * t, case_bezel[t]);
+    foreach (case_crc[key])
+      if (!case_seen.exists(key))
+        fail($sformatf("case %s: tile %0d wall line %0d was never shown", name, key / 65536, key % 65536));
+
+    // Checks
+    count = int'(vec[check_at][23:0]);
+    for (int i = 0; i < count; i++) begin
+      bit [31:0] op   = vec[check_at + 1 + 2 * i];
+      bit [31:0] data = vec[check_at + 2 + 2 * i];
+      if (op[31]) begin
+        reg_expect(op[11:0], data, {"case ", name, " check"});
+        if (op[11:0] == REG_SLOT_OVERFLOW)
+          for (int t = 0; t < TILES; t++)
+            if ((overflow_must[t] && !data[t]) || (!overflow_may[t] && data[t]))
+              fail($sformatf("case %s: the bench's model gives tile %0d slot overflow %s, the case expects %b",
+                             name, t, overflow_must[t] ? "set" : "clear", data[t]));
+      end else begin
+        reg_write(op[11:0], data);
+      end
+    end
+    case_crc.delete();
+    $display("case %s: %0d listed lines in %0d frames, %0d checks", name, line_total, rounds, count);
+  endtask
+
+  // Windows rewritten at random times while lines are resolved (DR-6)
+  task automatic random_commits(realtime duration);
+    realtime stop = $realtime + duration;
+    while ($realtime < stop) begin
+      bit [63:0] word0;
+      bit [63:0] word1;
+      #(random_range(500, 6000) * 1.0);
+      random_window(word0, word1);
+      write_window(random_range(0, WINDOWS - 1), word0, word1);
+    end
+  endtask
+
+  task automatic run_windows();
+    string cases [7] = '{"single_window", "priority_overlap", "bezel_span", "odd_offsets",
+                         "max_spans", "nested_20", "slot_overflow"};
+
+    // Directed cases on a frame-independent pattern
+    scene_clear();
+    scene_v_total  = 4;
+    scene_v_active = 1;
+    for (int s = 0; s < SOURCES; s++)
+      src_run[s] = 0;
+    case_fill = 1;
+    check_writes = 0;
+    u_scoreboard.set_static(1);
+    restart_all(0);
+    foreach (cases[i])
+      run_case(cases[i]);
+    u_scoreboard.set_static(0);
+    case_fill = 0;
+    check_writes = 1;
+
+    // Largest span count on all six tiles (DR-8)
+    scene_max_spans();
+    restart_all();
+    wait_source_frames(1);
+    check_slot_overflow("largest span count");
+
+    // Twenty nested windows (R2-1)
+    scene_nested();
+    program_picture();
+    check_slot_overflow("nested windows");
+
+    // Random windows with odd values, then commits during list passes
+    scene_random(60);
+    program_picture();
+    wait_frames(1);
+    random_commits(250000.0);
+    check_slot_overflow("random windows");
+  endtask
+
+  // ----------------------------------------------------------------
+  // Reset tasks
+  // ----------------------------------------------------------------
+
+  task automatic set_vin_reset(int s, logic value);
+    case (s)
+      0:       vin0_rst_n = value;
+      1:       vin1_rst_n = value;
+      default: vin2_rst_n = value;
+    endcase
+  endtask
+
+  task automatic vin_clock_edge(int s);
+    case (s)
+      0:       @(posedge vin0_clk);
+      1:       @(posedge vin1_clk);
+      default: @(posedge vin2_clk);
+    endcase
+  endtask
+
+  task automatic vin_reset_alone(int s);
+    set_vin_reset(s, 1'b0);
+    disturb_open(s, $realtime, 1);
+    #(RESET_MIN_NS);
+    set_vin_reset(s, 1'b1);
+    disturb_close(s, $realtime);
+  endtask
+
+  task automatic vout_reset_alone();
+    vout_rst_n = 1'b0;
+    black_allow($realtime, 1.0e15);
+    #(RESET_MIN_NS);
+    vout_rst_n = 1'b1;
+    black_end[black_end.size() - 1] = $realtime;
+  endtask
+
+  // A reset of one domain with reads outstanding in an active output line
+  task automatic wait_reads_in_line(int first_word, int last_word);
+    for (int lines = 0; lines < 50; lines++) begin
+      longint count = out_line_count;
+      wait (out_line_count != count);
+      if (out_active_line)
+        forever begin
+          realtime since;
+          @(negedge vout_clk);
+          since = $realtime - out_line_time;
+          if (since > last_word * VOUT_PERIOD_NS)
+            break;
+          if (since >= first_word * VOUT_PERIOD_NS && mem_reads_pending > 0)
+            return;
+        end
+    end
+    fail("no active output line with reads outstanding was found");
+  endtask
+
+  task automatic expect_progress(longint lines_before, int frames, string what);
+    if (out_lines_checked < lines_before + frames * scene_v_active)
+      fail($sformatf("%s: only %0d output lines checked", what, out_lines_checked - lines_before));
+  endtask
+
+  // ----------------------------------------------------------------
+  // Runs: resets alone and together
+  // ----------------------------------------------------------------
+
+  task automatic run_rst_core();
+    longint lines;
+    scene_standard();
+    mem_latency_min = 20;
+    mem_latency_max = 60;
+    restart_all();
+    wait_source_frames(1);
+    wait_frames(2);
+    wait_reads_in_line(100, 300);
+    $display("rst_core: core_rst_n asserted at %s with %0d reads outstanding", time_text($realtime),
+             mem_reads_pending);
+    core_reset_alone();
+    close_black_window();
+    lines = out_lines_checked;
+    wait_frames(3);
+    expect_progress(lines, 2, "after core reset");
+    check_underruns(0);
+  endtask
+
+  task automatic run_rst_vout();
+    longint lines;
+    bit [31:0] status;
+    scene_standard();
+    mem_latency_min = 20;
+    mem_latency_max = 60;
+    restart_all();
+    wait_source_frames(1);
+    wait_frames(2);
+    wait_reads_in_line(300, 900);
+    $display("rst_vout: vout_rst_n asserted at %s in output line %0d with %0d reads outstanding",
+             time_text($realtime), out_line, mem_reads_pending);
+    vout_reset_alone();
+    reg_read(REG_STATUS, status);
+    lines = out_lines_checked;
+    wait_frames(3);
+    expect_progress(lines, 2, "after vout reset");
+    check_underruns(0);
+  endtask
+
+  task automatic run_rst_vin();
+    longint lines;
+    scene_standard();
+    restart_all();
+    wait_source_frames(1);
+    wait_frames(1);
+    for (int s = 0; s < 2; s++) begin
+      vwc_tb_frame partial;
+      // Well inside the source's frame, so the frame must be abandoned
+      forever begin
+        partial = frame_by_id(s, src_frame_id[s] - 1);
+        if (partial != null && !partial.complete && partial.line_length.size() > 0
+            && $realtime - partial.t_start > 14000.0 && $realtime - partial.t_start < 26000.0)
+          break;
+        #(500.0);
+      end
+      $display("rst_vin: vin%0d_rst_n asserted at %s in source frame %0d", s, time_text($realtime), partial.id);
+      vin_reset_alone(s);
+      lines = out_lines_checked;
+      wait_frames(3);
+      expect_progress(lines, 2, $sformatf("after vin%0d reset", s));
+      if (was_shown(s, partial.id))
+        fail($sformatf("source %0d frame %0d, cut by its reset, was shown", s, partial.id));
+      if (frame_shown[s] <= partial.id)
+        fail($sformatf("source %0d shows frame %0d, nothing newer than the frame cut by its reset",
+                       s, frame_shown[s]));
+    end
+    check_underruns(0);
+  endtask
+
+  task automatic run_rst_apb();
+    longint lines;
+    scene_standard();
+    restart_all();
+    wait_source_frames(1);
+    wait_frames(1);
+    lines = out_lines_checked;
+    for (int k = 0; k < 8; k++) begin
+      bit [31:0] value = random32();
+      bit [31:0] previous = win_hold[0];
+      bit [31:0] rdata;
+      bit        error;
+      bit        done;
+      int        index = 10 + k % 4;
+      if (k % 2 == 1) begin
+        // The commit rewrites the window unchanged, so either outcome
+        // leaves the picture as it is
+        reg_write(REG_WIN_FETCH, index);
+        previous = win_hold[0];
+      end
+      fork
+        access(1, k % 2 == 1 ? REG_WIN_COMMIT : REG_WIN_DATA, k % 2 == 1 ? index : value, rdata, error, done);
+        begin
+          @(posedge pclk);
+          repeat (k / 2) @(posedge pclk);
+          #(3.0);
+          presetn = 1'b0;
+          #(RESET_MIN_NS);
+          presetn = 1'b1;
+        end
+      join
+      if ($test$plusargs("dev_tolerate_apb_first"))
+        reg_read_retry(REG_ID, rdata);
+      reg_expect(REG_ID, ID_VALUE, "first access after presetn");
+      reg_read(REG_WIN_DATA, rdata);
+      if (k % 2 == 0 && rdata != value && (done || rdata != previous))
+        fail($sformatf("WIN_DATA0 reads %h after a write of %h cut by presetn (previous %h)", rdata, value, previous));
+      if (k % 2 == 1 && rdata != previous)
+        fail($sformatf("WIN_DATA0 reads %h after a commit cut by presetn, expected %h", rdata, previous));
+      win_hold[0] = rdata;
+      #(random_range(100, 2000) * 1.0);
+    end
+
+    // Registers keep their values across presetn
+    for (int addr = 0; addr < 12'h100; addr += 4) begin
+      longint expected = cfg_now.read_value(addr);
+      if (expected >= 0)
+        reg_expect(addr, expected, "register after presetn");
+    end
+    wait_frames(2);
+    expect_progress(lines, 2, "across presetn");
+    check_underruns(0);
+  endtask
+
+  task automatic run_rst_all();
+    longint lines;
+    bit [31:0] status;
+    scene_standard();
+
+    // From the power-up state: every reset released, clocks running
+    #(100.0);
+    presetn    = 1'b0;
+    core_rst_n = 1'b0;
+    vin0_rst_n = 1'b0;
+    vin1_rst_n = 1'b0;
+    vin2_rst_n = 1'b0;
+    vout_rst_n = 1'b0;
+    mark_core_reset_begin();
+    black_allow($realtime, 1.0e15);
+    #(RESET_MIN_NS);
+    presetn    = 1'b1;
+    core_rst_n = 1'b1;
+    vin0_rst_n = 1'b1;
+    vin1_rst_n = 1'b1;
+    vin2_rst_n = 1'b1;
+    vout_rst_n = 1'b1;
+    mark_core_reset_end();
+
+    // The output starts on its reset timing, whose first lines are checked.
+    // The first access may still find the core in reset and end with PSLVERR.
+    reg_read_retry(REG_ID, status);
+    if (status != ID_VALUE)
+      fail($sformatf("ID reads %h after all resets", status));
+    program_sources();
+    for (int s = 0; s < SOURCES; s++)
+      src_run[s] = 1;
+    sources_gate(1);
+    program_picture();
+    wait_source_frames(1);
+    for (int s = 0; s < SOURCES; s++) begin
+      reg_read(REG_SRC_STATUS + 4 * s, status);
+      if (status[31:16] == 0 || !status[6])
+        fail($sformatf("source %0d: SRC_STATUS %h, no frame completed after all resets", s, status));
+    end
+    if (out_line_count < 3)
+      fail($sformatf("only %0d output lines after all resets", out_line_count));
+
+    // Output timing of the checked frames, written with the output in reset
+    vout_rst_n = 1'b0;
+    #(RESET_MIN_NS);
+    program_timing();
+    vout_rst_n = 1'b1;
+    black_end[black_end.size() - 1] = $realtime;
+    lines = out_lines_checked;
+    wait_frames(3);
+    expect_progress(lines, 2, "after all resets");
+    check_underruns(0);
+  endtask
+
+  // ----------------------------------------------------------------
+  // Run: resets swept across transfers between clocks
+  // ----------------------------------------------------------------
+
+  int sweep_apb_points  = 12;
+  int sweep_vin_points  = 16;
+  int sweep_vout_points = 4;
+  int sweep_core_points = 4;
+
+  task automatic sweep_apb();
+    for (int k = 0; k < sweep_apb_points; k++) begin
+      bit [31:0] value  = random32();
+      bit [31:0] previous = win_hold[1];
+      bit [31:0] rdata;
+      bit        error;
+      bit        done;
+      fork
+        access(1, REG_WIN_DATA + 4, value, rdata, error, done);
+        begin
+          @(posedge pclk);
+          repeat (k) @(posedge pclk);
+          #(3.0);
+          presetn = 1'b0;
+          #(RESET_MIN_NS);
+          presetn = 1'b1;
+        end
+      join
+      if ($test$plusargs("dev_tolerate_apb_first"))
+        reg_read_retry(REG_WIN_DATA + 4, rdata);
+      reg_read(REG_WIN_DATA + 4, rdata);
+      if (done ? rdata != value : (rdata != value && rdata != previous))
+        fail($sformatf("presetn in cycle %0d of a write: WIN_DATA1 reads %h (written %h, previous %h)",
+                       k, rdata, value, previous));
+      win_hold[1] = rdata;
+      reg_write(REG_WIN_DATA + 4, ~rdata);
+      reg_expect(REG_WIN_DATA + 4, ~rdata, "write after presetn");
+    end
+  endtask
+
+  task automatic sweep_vin(int s);
+    for (int k = 0; k < sweep_vin_points; k++) begin
+      longint    count = src_sav_count[s];
+      bit [31:0] previous;
+      bit [31:0] after;
+      int        first;
+      wait (src_sav_count[s] != count);
+      repeat (k) vin_clock_edge(s);
+      #(1.0);
+      vin_reset_alone(s);
+      reg_read(REG_SRC_STATUS + 4 * s, previous);
+      first = src_frame_id[s];
+      forever begin
+        vwc_tb_frame f = frame_by_id(s, first + 1);
+        if (f != null && f.complete && $realtime > f.t_complete + 3000.0)
+          break;
+        #(1000.0);
+      end
+      reg_read(REG_SRC_STATUS + 4 * s, after);
+      if (after[31:16] == previous[31:16])
+        fail($sformatf("vin%0d reset in cycle %0d of a line start: no frame completed after it", s, k));
+    end
+  endtask
+
+  task automatic sweep_vout();
+    for (int k = 0; k < sweep_vout_points; k++) begin
+      longint lines;
+      forever begin
+        longint count = out_line_count;
+        wait (out_line_count != count);
+        if (out_active_line)
+          break;
+      end
+      repeat (1 + k) @(posedge vout_clk);
+      #(1.0);
+      vout_reset_alone();
+      lines = out_lines_checked;
+      wait_frames(1);
+      expect_lines(scene_v_active, "after vout reset");
+    end
+  endtask
+
+  task automatic sweep_core();
+    for (int k = 0; k < sweep_core_points; k++) begin
+      bit [31:0] rdata;
+      bit        error;
+      bit        done;
+      wait_line_interior(100, 150);
+      fork
+        access(1, REG_WIN_DATA + 8, random32(), rdata, error, done);
+        begin
+          @(posedge pclk);
+          @(posedge pclk);
+          repeat (k + 1) @(posedge core_clk);
+          #(1.0);
+          core_reset_alone();
+        end
+      join
+      if (!done)
+        fail($sformatf("core reset in cycle %0d of an APB write: the write did not complete", k));
+      close_black_window();
+      wait_frames(1);
+      expect_lines(scene_v_active, "after core reset");
+    end
+  endtask
+
+  task automatic run_rst_sweep();
+    scene_small();
+    restart_all();
+    wait_source_frames(2);
+    wait_frames(1);
+    sweep_apb();
+    fork
+      sweep_vin(0);
+      sweep_vout();
+    join
+    sweep_core();
+    check_underruns(0);
+  endtask
+
+  // ----------------------------------------------------------------
+  // Run: memory stall
+  // ----------------------------------------------------------------
+
+  task automatic run_stall();
+    bit [31:0] status_before [SOURCES];
+    bit [31:0] status_after  [SOURCES];
+    realtime   read_before;
+    realtime   read_after;
+    realtime   stall_end;
+    int        lost = 0;
+    longint    lines;
+
+    scene_standard();
+    restart_all();
+    wait_source_frames(1);
+    wait_frames(1);
+    for (int s = 0; s < SOURCES; s++)
+      reg_read(REG_SRC_STATUS + 4 * s, status_before[s]);
+    read_before = $realtime;
+
+    if ($test$plusargs("trace_under"))
+      fork
+        forever begin
+          bit [31:0] u;
+          wait_frames(1);
+          #(2000.0);
+          reg_read(REG_UNDERRUNS, u);
+          $display("TRACEU %0.1f UNDERRUNS[0] %0d black pairs %0d", $realtime, u, out_black_pairs[0]);
+        end
+      join_none
+    // mem_req_ready low for 30 us from early in an active output line
+    forever begin
+      wait_line_interior(150, 300);
+      if (out_active_line && out_line == 0)
+        break;
+    end
+    $display("stall: mem_req_ready held low from %s", time_text($realtime));
+    mem_stall = 1;
+    for (int s = 0; s < SOURCES; s++)
+      disturb_open(s, $realtime, 0);
+    black_allow($realtime, 1.0e15);
+    #(30000.0);
+    mem_stall = 0;
+    stall_end = $realtime;
+    for (int s = 0; s < SOURCES; s++)
+      disturb_close(s, stall_end + 40000.0);
+    wait (out_line0_time > stall_end + 40000.0);
+    black_end[black_end.size() - 1] = out_line0_time;
+    lines = out_lines_checked;
+    wait_frames(2);
+    expect_progress(lines, 1, "after the stall");
+
+    // Some frame was lost to an input FIFO overflow
+    for (int s = 0; s < SOURCES; s++)
+      reg_read(REG_SRC_STATUS + 4 * s, status_after[s]);
+    read_after = $realtime;
+    for (int s = 0; s < SOURCES; s++) begin
+      int sent = 0;
+      for (int id = first_frame(s); id < src_frame_id[s]; id++) begin
+        vwc_tb_frame f = frame_by_id(s, id);
+        if (f.complete && f.t_complete > read_before + MARKER_LATENCY_NS
+            && f.t_complete < read_after - MARKER_LATENCY_NS)
+          sent++;
+      end
+      lost += sent - int'(status_after[s][31:16] - status_before[s][31:16]);
+    end
+    if (lost < 1)
+      fail("the stall overflowed no input FIFO: every frame sent was completed");
+    for (int t = 0; t < TILES; t++)
+      if (out_black_pairs[t] == 0)
+        fail($sformatf("the stall did not empty the output FIFO of tile %0d", t));
+    check_underruns(1);
+  endtask
+
+  // ----------------------------------------------------------------
+  // Run: video errors
+  // ----------------------------------------------------------------
+
+  task automatic run_video_errors();
+    int kinds [SOURCES][4] = '{'{INJECT_SHORT,  INJECT_NO_EAV, INJECT_ODD,    0},
+                               '{INJECT_LONG,   INJECT_SHORT,  INJECT_NO_EAV, 0},
+                               '{INJECT_NO_EAV, INJECT_ODD,    INJECT_LONG,   INJECT_SHORT}};
+    int rows  [SOURCES][4] = '{'{0, 1, 1, 0}, '{1, 0, 0, 0}, '{0, 1, 1, 0}};
+    int frame [SOURCES][4] = '{'{1, 1, 2, 0}, '{1, 1, 2, 0}, '{1, 1, 2, 2}};
+
+    // Two-line 1080p sources: every error lies in a line that is shown
+    scene_clear();
+    for (int s = 0; s < SOURCES; s++) begin
+      scene_source(s, 1920, 2200, 2, 1, 240);
+      inject_count[s] = s == 2 ? 4 : 3;
+      for (int i = 0; i < inject_count[s]; i++) begin
+        inject_frame[s][i] = frame[s][i];
+        inject_line[s][i]  = rows[s][i];
+        inject_kind[s][i]  = kinds[s][i];
+      end
+    end
+    for (int t = 0; t < TILES; t++)
+      scene_window(t, 1280 * (t % 3), 1280, 720 * (t / 3), 8, (t + t / 3) % 3, 640, 0);
+    restart_all();
+    for (int s = 0; s < SOURCES; s++)
+      forever begin
+        vwc_tb_frame f = frame_by_id(s, 3);
+        if (f != null && f.complete)
+          break;
+        #(2000.0);
+      end
+    wait_frames(2);
+    for (int s = 0; s < SOURCES; s++)
+      for (int id = 1; id <= 2; id++)
+        if (!was_shown(s, id))
+          fail($sformatf("source %0d frame %0d, with a line error, was never shown", s, id));
+    check_underruns(0);
+  endtask
+
+  // ----------------------------------------------------------------
+  // Run: frame completion against output frame start
+  // ----------------------------------------------------------------
+
+  // Each source's completion is placed at an offset from the observed
+  // output frame start. A search per source finds the offset where the
+  // reader stops taking the new frame, and the last frames land within a
+  // core cycle or two of it (DR-5).
+  task automatic run_frame_race();
+    localparam int SEARCH = 6;
+    localparam int FINAL  = 6;
+    realtime period;
+    realtime low  [SOURCES];
+    realtime high [SOURCES];
+    realtime target [SOURCES];
+    int      race_id [SOURCES];
+    int      near [SOURCES];
+    realtime finals [FINAL] = '{-12.0, -9.0, -6.0, -3.0, 0.0, 3.0};
+
+    scene_race();
+    for (int s = 0; s < SOURCES; s++) begin
+      src_hold[s] = 1;
+      low[s]      = -600.0;
+      high[s]     = 200.0;
+      near[s]     = 0;
+    end
+    period = scene_v_total * scene_h_total * VOUT_PERIOD_NS;
+    restart_all();
+    wait_frames(1);
+    for (int s = 0; s < SOURCES; s++) begin
+      target[s]         = -20000.0;
+      src_hold_until[s] = out_frame_time + period + target[s];
+    end
+    wait_frames(1);
+    for (int s = 0; s < SOURCES; s++) begin
+      target[s]         = (low[s] + high[s]) / 2.0;
+      src_hold_until[s] = out_frame_time + period + target[s];
+    end
+
+    for (int race = 0; race < SEARCH + FINAL; race++) begin
+      realtime start;
+      wait_frames(1);
+      start = out_frame_time;
+      expect_lines(1, "race frame");
+
+      // Hold mode allows one completion per race, so the newest is this race's
+      for (int s = 0; s < SOURCES; s++)
+        race_id[s] = newest_complete(s);
+      for (int s = 0; s < SOURCES; s++) begin
+        vwc_tb_frame f      = frame_by_id(s, race_id[s]);
+        realtime     offset = f == null ? 0.0 : f.t_complete - start;
+        int          shown  = u_scoreboard.current_frame(s);
+        bit          taken  = shown == race_id[s];
+        realtime     boundary;
+        if (shown != race_id[s] && shown != race_id[s] - 1)
+          fail($sformatf("race %0d source %0d: frame %0d shown, expected %0d or %0d", race, s, shown,
+                         race_id[s] - 1, race_id[s]));
+        if (race < SEARCH) begin
+          if (taken && offset > low[s])
+            low[s] = offset;
+          if (!taken && offset < high[s])
+            high[s] = offset;
+        end
+        boundary = (low[s] + high[s]) / 2.0;
+        if (race >= SEARCH && offset >= high[s] - 2.0 && offset <= high[s] + 9.0)
+          near[s]++;
+        $display("race %0d source %0d: completion %0.1f ns from frame start, %s; boundary between %0.1f and %0.1f ns",
+                 race, s, offset, taken ? "taken" : "not taken", low[s], high[s]);
+        target[s] = race + 1 < SEARCH ? boundary : high[s] + finals[(race + 1 - SEARCH) % FINAL];
+        src_hold_until[s] = start + period + target[s];
+      end
+    end
+    for (int s = 0; s < SOURCES; s++) begin
+      src_hold[s] = 0;
+      src_hold_until[s] = 1.0;
+      $display("frame_race source %0d: %0d of %0d final completions within a core cycle of the boundary",
+               s, near[s], FINAL);
+      if (high[s] - low[s] > 40.0)
+        fail($sformatf("frame_race source %0d: boundary not found (between %0.1f and %0.1f ns)", s, low[s], high[s]));
+    end
+    check_underruns(0);
+  endtask
+
+  // ----------------------------------------------------------------
+  // Run: register map and pass-through
+  // ----------------------------------------------------------------
+
+  task automatic check_static_registers(string what);
+    for (int addr = 0; addr < 12'h118; addr += 4) begin
+      longint expected = cfg_now.read_value(addr);
+      if (addr >= REG_WIN_DATA && addr < REG_WIN_DATA + 16)
+        expected = win_hold[(addr - REG_WIN_DATA) / 4];
+      if (expected >= 0)
+        reg_expect(addr, expected, what);
+    end
+  endtask
+
+  task automatic expect_error(bit write, bit [11:0] addr, string what);
+    bit [31:0] rdata;
+    bit        error;
+    bit        done;
+    access(write, addr, 32'hFFFF_FFFF, rdata, error, done);
+    if (!done || !error || (!write && rdata != 0))
+      fail($sformatf("%s %s of 0x%03h: %s, prdata %h, expected PSLVERR and 0", what, write ? "write" : "read",
+                     addr, !done ? "not completed" : error ? "PSLVERR" : "no PSLVERR", rdata));
+  endtask
+
+  task automatic run_regs();
+    bit [11:0] undefined [22] = '{12'h020, 12'h024, 12'h03C, 12'h058, 12'h07C, 12'h08C, 12'h09C, 12'h0AC,
+                                  12'h0B0, 12'h0BC, 12'h0CC, 12'h0DC, 12'h0EC, 12'h0F0, 12'h0FC, 12'h118,
+                                  12'h11C, 12'h138, 12'h13C, 12'h200, 12'h7FC, 12'hFFC};
+    bit [31:0] patterns [3] = '{32'hFFFF_FFFF, 32'h5A5A_5A5A, 32'hA5A5_A5A5};
+    bit [31:0] value;
+    longint    lines;
+
+    pt_random = 1;
+    scene_standard();
+
+    // Reset values, with the output held in reset
+    sources_gate(0);
+    presetn    = 1'b0;
+    core_rst_n = 1'b0;
+    vin0_rst_n = 1'b0;
+    vin1_rst_n = 1'b0;
+    vin2_rst_n = 1'b0;
+    vout_rst_n = 1'b0;
+    mark_core_reset_begin();
+    black_allow($realtime, 1.0e15);
+    #(RESET_MIN_NS);
+    presetn    = 1'b1;
+    core_rst_n = 1'b1;
+    vin0_rst_n = 1'b1;
+    vin1_rst_n = 1'b1;
+    vin2_rst_n = 1'b1;
+    mark_core_reset_end();
+    reg_read_retry(REG_STATUS, value);
+    for (int i = 0; i < 200 && value[1]; i++)
+      reg_read(REG_STATUS, value);
+    reg_expect(REG_STATUS, 0, "STATUS after reset");
+    reg_expect(REG_SLOT_OVERFLOW, 0, "reset value");
+    reg_expect(REG_RESOLVE_CYCLES, 0, "reset value");
+    for (int s = 0; s < SOURCES; s++)
+      reg_expect(REG_SRC_STATUS + 4 * s, 32'h10, "reset value");
+    for (int t = 0; t < TILES; t++)
+      reg_expect(REG_UNDERRUNS + 4 * t, 0, "reset value");
+    check_static_registers("reset value");
+
+    // Read and write, bits that read 0
+    foreach (patterns[p]) begin
+      for (int addr = 0; addr < REG_WIN_DATA; addr += 4)
+        if (cfg_now.read_value(addr) >= 0 && addr != REG_ID)
+          reg_write(addr, patterns[p]);
+      for (int i = 0; i < 4; i++)
+        reg_write(REG_WIN_DATA + 4 * i, patterns[p] ^ (i << 8));
+      check_static_registers("read back");
+    end
+
+    // Read-only registers ignore writes
+    reg_write(REG_ID, 0);
+    reg_write(REG_STATUS, 32'hFFFF_FFFF);
+    reg_write(REG_SRC_STATUS, 32'hFFFF_FFFF);
+    reg_write(REG_UNDERRUNS, 32'hFFFF_FFFF);
+    reg_write(REG_SLOT_OVERFLOW, 32'hFFFF_FFFF);
+    reg_write(REG_RESOLVE_CYCLES, 32'hFFFF_FFFF);
+    reg_expect(REG_ID, ID_VALUE, "ID after a write");
+    reg_expect(REG_STATUS, 0, "STATUS after a write");
+    reg_expect(REG_SRC_STATUS, 32'h10, "SRC_STATUS after a write");
+    reg_expect(REG_UNDERRUNS, 0, "UNDERRUNS after a write");
+    reg_expect(REG_SLOT_OVERFLOW, 0, "SLOT_OVERFLOW after a write");
+    reg_expect(REG_RESOLVE_CYCLES, 0, "RESOLVE_CYCLES after a write");
+
+    // A window through the holding register and back
+    reg_write(REG_WIN_DATA + 0,  32'hFFFF_FFFF);
+    reg_write(REG_WIN_DATA + 4,  32'h7FFF_FFFF);
+    reg_write(REG_WIN_DATA + 8,  32'hFFFF_FFFF);
+    reg_write(REG_WIN_DATA + 12, 32'hFFFF_FFFF);
+    reg_write(REG_WIN_COMMIT, 32'hFFFF_FF05);
+    for (int i = 0; i < 4; i++)
+      reg_write(REG_WIN_DATA + 4 * i, 0);
+    reg_write(REG_WIN_FETCH, 5);
+    check_static_registers("window fetched back");
+    reg_write(REG_WIN_DATA + 4, 0);
+    reg_write(REG_WIN_COMMIT, 5);
+
+    // Undefined addresses
+    foreach (undefined[i]) begin
+      expect_error(0, undefined[i], "undefined address");
+      expect_error(1, undefined[i], "undefined address");
+    end
+    check_static_registers("after writes to undefined addresses");
+
+    // Transfers while the core is in reset
+    core_rst_n = 1'b0;
+    mark_core_reset_begin();
+    #(100.0);
+    expect_error(0, REG_ID, "core in reset:");
+    expect_error(1, REG_BG_COLOR, "core in reset:");
+    #(RESET_MIN_NS - 100.0);
+    core_rst_n = 1'b1;
+    mark_core_reset_end();
+    reg_write_retry(REG_OUT_H_TOTAL, 1650);
+    check_static_registers("after core reset");
+
+    // Running picture
+    program_timing();
+    program_sources();
+    for (int s = 0; s < SOURCES; s++)
+      src_run[s] = 1;
+    sources_gate(1);
+    program_picture();
+    #(200.0);
+    vout_rst_n = 1'b1;
+    black_end[black_end.size() - 1] = $realtime;
+    wait_source_frames(1);
+    lines = out_lines_checked;
+
+    // STATUS.VBLANK from frame start to line 0 start
+    wait_frames(1);
+    #(3000.0);
+    reg_read(REG_STATUS, value);
+    if (value != 1)
+      fail($sformatf("STATUS reads %h in vertical blanking, expected 1", value));
+    wait (out_line_count > 0 && out_line == 0);
+    #(3000.0);
+    reg_read(REG_STATUS, value);
+    if (value != 0)
+      fail($sformatf("STATUS reads %h in output line 0, expected 0", value));
+
+    // Buffer roles
+    for (int s = 0; s < SOURCES; s++) begin
+      reg_read(REG_SRC_STATUS + 4 * s, value);
+      if (value[1:0] == value[5:4] || value[1:0] > 2 || value[3:2] > 2 || value[5:4] > 2 || !value[6]
+          || value[15:7] != 0 || value[31:16] == 0)
+        fail($sformatf("SRC_STATUS[%0d] reads %h while frames are shown", s, value));
+    end
+
+    // Slot overflow: WINDOW_SLOTS windows cross the lines of tile 2, one
+    // more those of tile 5
+    for (int j = 0; j < WINDOW_SLOTS - 3; j++)
+      scene_window(60 + j, 2600 + 32 * j, 20, 0, 8, j % 3, 4 * j, 0);
+    for (int j = 0; j < WINDOW_SLOTS - 2; j++)
+      scene_window(60 + WINDOW_SLOTS + j, 2590 + 32 * j, 20, 720, 8, j % 3, 4 * j, 0);
+    program_picture();
+    check_slot_overflow("windows against slots");
+
+    // Sticky bits are cleared by writing 1, in vertical blanking
+    wait_frames(1);
+    reg_read(REG_SLOT_OVERFLOW, value);
+    reg_write(REG_SLOT_OVERFLOW, ~value & 32'h3F);
+    reg_expect(REG_SLOT_OVERFLOW, value, "SLOT_OVERFLOW after writing 0 to its set bits");
+    reg_write(REG_SLOT_OVERFLOW, value);
+    reg_expect(REG_SLOT_OVERFLOW, 0, "SLOT_OVERFLOW after writing 1");
+    reg_write(REG_RESOLVE_CYCLES, 0);
+    reg_expect(REG_RESOLVE_CYCLES, 0, "RESOLVE_CYCLES after a write");
+    wait_frames(1);
+    reg_expect(REG_SLOT_OVERFLOW, value, "SLOT_OVERFLOW set again");
+    expect_progress(lines, 3, "regs");
+    check_underruns(0);
+  endtask
+
+  // ----------------------------------------------------------------
+  // Run selection, watchdog and verdict
+  // ----------------------------------------------------------------
+
+  // Simulated time allowed for each run
+  function automatic realtime run_limit(string name);
+    case (name)
+      "workload":     return 1200000.0;
+      "windows":      return 4000000.0;
+      "rst_sweep":    return 2500000.0;
+      "frame_race":   return 1500000.0;
+      default:        return 1000000.0;
+    endcase
+  endfunction
+
+  string   test_name = "";
+  realtime test_limit = 1000000.0;
+  bit      test_known = 1;
+
+  task automatic finish_run();
+    run_done = 1;
+    if (!test_known)
+      fail($sformatf("unknown run '+test=%s'", test_name));
+    if (test_known && out_lines_checked == 0)
+      fail("no output line was checked");
+    if (test_known && pt_checked == 0)
+      fail("the pass-through was never checked");
+    $display("run %s: %0d output lines and %0d pixels checked, %0d core cycles, %0d memory beats, %0d APB transfers",
+             test_name, out_lines_checked, out_pixels_checked, core_cycles, mem_handshakes, u_apb.transfers);
+    if (test_name == "workload")
+      $display("FIGURE cycles %0d", core_cycles);
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors, first: %s", error_count, first_error);
+    $finish;
+  endtask
+
+  initial begin
+    int seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    seed_random(seed);
+    void'($value$plusargs("test=%s", test_name));
+    free_inputs = test_name == "rst_vin";
+    cfg_start();
+    test_limit = run_limit(test_name);
+    case (test_name)
+      "workload":     run_workload();
+      "windows":      run_windows();
+      "rst_core":     run_rst_core();
+      "rst_vout":     run_rst_vout();
+      "rst_vin":      run_rst_vin();
+      "rst_apb":      run_rst_apb();
+      "rst_all":      run_rst_all();
+      "rst_sweep":    run_rst_sweep();
+      "stall":        run_stall();
+      "video_errors": run_video_errors();
+      "frame_race":   run_frame_race();
+      "regs":         run_regs();
+      default:        test_known = 0;
+    endcase
+    finish_run();
+  end
+
+  // Watchdog
+  initial begin
+    #(1.0);
+    #(test_limit);
+    fail($sformatf("watchdog: +test=%s not finished after %0.0f us", test_name, test_limit / 1000.0));
+    finish_run();
+  end
+
+endmodule

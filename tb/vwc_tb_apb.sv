@@ -1,0 +1,100 @@
+// ------------------------------------------------------------------
+// vwc_tb_apb.sv   APB3 master for the register port
+// ------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module vwc_tb_apb
+  import vwc_tb_pkg::*;
+(
+  input  logic        pclk,
+  input  logic        presetn,
+  output logic        psel,
+  output logic        penable,
+  output logic        pwrite,
+  output logic [11:0] paddr,
+  output logic [31:0] pwdata,
+  input  logic [31:0] prdata,
+  input  logic        pready,
+  input  logic        pslverr
+);
+
+  localparam int WAIT_LIMIT = 4000;
+
+  bit      busy      = 0;
+  longint  transfers = 0;
+  realtime last_done = 0.0;
+
+  initial begin
+    psel    = 1'b0;
+    penable = 1'b0;
+    pwrite  = 1'b0;
+    paddr   = '0;
+    pwdata  = '0;
+  end
+
+  // ----------------------------------------------------------------
+  // Output held at 0 in reset
+  // ----------------------------------------------------------------
+
+  always @(posedge pclk)
+    if (!presetn && !run_done && pready !== 1'b0)
+      fail($sformatf("apb_pready is %b while presetn is asserted at %s", pready, time_text($realtime)));
+
+  // ----------------------------------------------------------------
+  // One transfer
+  // ----------------------------------------------------------------
+
+  // The setup phase starts on the next rising edge of pclk. done is 0 when
+  // presetn ended the transfer.
+  task automatic transfer(input bit write, input bit [11:0] addr, input bit [31:0] wdata,
+                          output bit [31:0] rdata, output bit error, output bit done);
+    int waits = 0;
+    wait (!busy);
+    busy  = 1;
+    rdata = '0;
+    error = 0;
+    done  = 0;
+
+    @(posedge pclk);
+    psel    <= 1'b1;
+    penable <= 1'b0;
+    pwrite  <= write;
+    paddr   <= addr;
+    pwdata  <= wdata;
+    @(posedge pclk);
+    if (presetn) begin
+      penable <= 1'b1;
+      forever begin
+        @(posedge pclk);
+        if (!presetn)
+          break;
+        if (pready === 1'b1) begin
+          rdata = prdata;
+          error = pslverr;
+          done  = 1;
+          if ($isunknown(pslverr) || (!write && $isunknown(prdata)))
+            fail($sformatf("APB %s of 0x%03h completes with unknown bits (prdata %h, pslverr %b)",
+                           write ? "write" : "read", addr, prdata, pslverr));
+          break;
+        end
+        if (pready !== 1'b0)
+          fail($sformatf("apb_pready is %b during an access to 0x%03h", pready, addr));
+        waits++;
+        if (waits > WAIT_LIMIT) begin
+          fail($sformatf("APB %s of 0x%03h not completed after %0d wait states at %s",
+                         write ? "write" : "read", addr, waits, time_text($realtime)));
+          break;
+        end
+      end
+    end
+    psel      <= 1'b0;
+    penable   <= 1'b0;
+    if ($test$plusargs("trace_apb"))
+      $display("TRACEA %0.1f %s 0x%03h waits %0d", $realtime, write ? "W" : "R", addr, waits);
+    transfers++;
+    last_done = $realtime;
+    busy      = 0;
+  endtask
+
+endmodule

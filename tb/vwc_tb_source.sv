@@ -1,0 +1,153 @@
+// ------------------------------------------------------------------
+// vwc_tb_source.sv   Video source with embedded timing codes
+// ------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module vwc_tb_source
+  import vwc_tb_pkg::*;
+#(
+  parameter int INDEX = 0
+) (
+  input  logic        clk,
+  output logic [15:0] data
+);
+
+  realtime last_sav;
+  realtime last_blank_sav;
+  realtime before_blank_sav;
+
+  // ----------------------------------------------------------------
+  // Word output
+  // ----------------------------------------------------------------
+
+  task automatic send(bit [15:0] word);
+    @(posedge clk);
+    data <= word;
+  endtask
+
+  function automatic bit [7:0] xy(bit vertical, bit horizontal);
+    return {1'b1, 1'b0, vertical, horizontal, vertical ^ horizontal,
+            horizontal, vertical, vertical ^ horizontal};
+  endfunction
+
+  task automatic send_code(bit vertical, bit horizontal);
+    send(16'hFFFF);
+    send(16'h0000);
+    send(16'h0000);
+    send({2{xy(vertical, horizontal)}});
+  endtask
+
+  // ----------------------------------------------------------------
+  // Lines
+  // ----------------------------------------------------------------
+
+  task automatic send_blank_line(vwc_tb_frame completes);
+    int words = 0;
+    int total = src_h_total[INDEX];
+    int active = src_active[INDEX];
+
+    // The blanking SAV completes the frame before it. In hold mode it
+    // waits for a target time and lands on it.
+    if (completes != null && src_hold[INDEX]) begin
+      while (src_hold_until[INDEX] == 0.0 || $realtime + 4 * VIN_PERIOD_NS < src_hold_until[INDEX])
+        send(BLACK);
+      src_hold_until[INDEX] = 0.0;
+    end
+    before_blank_sav = last_sav;
+    send(16'hFFFF);
+    send(16'h0000);
+    send(16'h0000);
+    send({2{xy(1'b1, 1'b0)}});
+    last_sav       = $realtime;
+    last_blank_sav = $realtime;
+    if (completes != null) begin
+      completes.t_complete = $realtime;
+      completes.complete   = 1;
+      src_in_frame[INDEX]  = 0;
+    end
+    words = 4;
+    repeat (active) begin
+      send(BLACK);
+      words++;
+    end
+    send_code(1'b1, 1'b1);
+    words += 4;
+    while (words < total) begin
+      send(BLACK);
+      words++;
+    end
+  endtask
+
+  task automatic send_active_line(vwc_tb_frame frame, int y);
+    int words = 0;
+    int total = src_h_total[INDEX];
+    int length = src_active[INDEX];
+    bit with_eav = 1;
+
+    for (int i = 0; i < inject_count[INDEX]; i++)
+      if (inject_frame[INDEX][i] == frame.id && inject_line[INDEX][i] == y) begin
+        case (inject_kind[INDEX][i])
+          INJECT_SHORT:  length = length - 2;
+          INJECT_ODD:    length = length - 3;
+          INJECT_LONG:   length = length + 8;
+          INJECT_NO_EAV: with_eav = 0;
+          default: ;
+        endcase
+      end
+
+    src_sav_count[INDEX]++;
+    send_code(1'b0, 1'b0);
+    last_sav = $realtime;
+    if (y == 0)
+      frame.t_start = $realtime;
+    words = 4;
+
+    // Pixels past the programmed width are cut by the frame store
+    frame.line_length.push_back(length > src_active[INDEX] ? src_active[INDEX] : length);
+    for (int x = 0; x < length; x++) begin
+      send(live_pixel(INDEX, frame.id, x, y));
+      words++;
+    end
+    if (with_eav) begin
+      send_code(1'b0, 1'b1);
+      words += 4;
+    end
+    while (words < total) begin
+      send(BLACK);
+      words++;
+    end
+  endtask
+
+  // ----------------------------------------------------------------
+  // Frames
+  // ----------------------------------------------------------------
+
+  initial begin
+    data             = BLACK;
+    last_sav         = 0.0;
+    last_blank_sav   = 0.0;
+    before_blank_sav = 0.0;
+    forever begin
+      if (!src_run[INDEX]) begin
+        send(BLACK);
+      end else if (!src_gate[INDEX]) begin
+        send_blank_line(null);
+      end else begin
+        vwc_tb_frame frame;
+        frame = new(INDEX, src_frame_id[INDEX]);
+        frame.t_blank        = last_blank_sav;
+        frame.t_before_blank = before_blank_sav;
+        frame_ring[INDEX][src_frame_id[INDEX] % FRAME_RING] = frame;
+        src_frame_id[INDEX]++;
+        src_in_frame[INDEX] = 1;
+        for (int y = 0; y < src_lines[INDEX]; y++)
+          send_active_line(frame, y);
+        send_blank_line(frame);
+        for (int line = 1; line < src_blank[INDEX]; line++)
+          send_blank_line(null);
+      end
+    end
+  end
+
+endmodule
