@@ -20,12 +20,16 @@ grt-2    16b819d+    global route     20      +1.53     0.000     -         971 
 grt-3    16b819d+    global route     20      +1.33     0.000     -         110    -            64.1% utilization
 route-1  16b819d+    GDS              20      +1.70     0.000     -0.025    19     0            63.8% utilization
 route-2  16b819d+    GDS              20      +1.41     0.000     +0.004    17     0            64.3%, 121,292 cells
-route-3  16b819d+    GDS              20      +1.72     0.000     +0.063    25     0            64.1%, 119,786 cells
+route-3  f871767     GDS              20      +1.72     0.000     +0.063    25     0            64.1%, 119,786 cells
+so-1     f871767     sign-off         20      +1.93     0.000     +0.034    -      0 (router)   see signoff_1.rst
+route-4  ab7a71b     GDS              20      +1.09     0.000     +0.07     18     0            64%
 =======  ==========  ===============  ======  ========  ========  ========  =====  ===========  ======================
 
 Records: synth_sizing.rst (syn-06, syn-16, syn-20), place_channels.rst
 (place-1 and the trials before it), outline.rst (place-2), power_grid.rst,
-clock_tree.rst and route.rst (grt-1 to grt-3, route-1 to route-3). Hold at
+clock_tree.rst and route.rst (grt-1 to grt-3, route-1 to route-3),
+signoff_1.rst (so-1 and the bench run of commit 581965d). route-4 is
+route-3's flow on the RTL with the APB settle fix; its slack is the flow's. Hold at
 placement is at the fast corner before any hold repair, and overflow is
 that of a global route on the placed design. From global routing on, slack
 is read after the flow's repairs, hold is the worse of the two corners,
