@@ -1354,11 +1354,15 @@ module vwc_tb;
     end
     $display("stall: mem_req_ready held low from %s", time_text($realtime));
     mem_stall = 1;
+    if ($test$plusargs("trace_under"))
+      $display("TRACEU stall start beats %0d reads %0d pending %0d", mem_handshakes, u_memory.reads_accepted, mem_reads_pending);
     for (int s = 0; s < SOURCES; s++)
       disturb_open(s, $realtime, 0);
     black_allow($realtime, 1.0e15);
     #(30000.0);
     mem_stall = 0;
+    if ($test$plusargs("trace_under"))
+      $display("TRACEU stall end beats %0d reads %0d pending %0d", mem_handshakes, u_memory.reads_accepted, mem_reads_pending);
     stall_end = $realtime;
     for (int s = 0; s < SOURCES; s++)
       disturb_close(s, stall_end + 40000.0);

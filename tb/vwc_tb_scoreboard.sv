@@ -158,7 +158,7 @@ module vwc_tb_scoreboard
     build_owner(c, t, yw);
     for (int x = 0; x < TILE_WIDTH; x += 2) begin
       if (DEVTOL && black_ok && x >= 2 && x + 2 < TILE_WIDTH && pixels[t][x] == pixels[t][x-2] && pixels[t][x+1] == pixels[t][x-1]
-          && pixels[t][x+2] == BLACK)
+          && pixels[t][x] != BLACK && pixels[t][x+2] == BLACK)
         continue;
       if (black_ok && pixels[t][x] == BLACK && pixels[t][x+1] == BLACK) begin
         if (!(owner[x] < 0 && owner[x+1] < 0 && bg_black))
