@@ -83,7 +83,7 @@ bench_tile_underruns            0        0
 
 test=windows failed on a directed case (tile 0, wall line 0, CRC 5b156fe8
 against ed1f30b4) and test=rst_sweep on pixel 64 of tile 4 after a swept
-reset. Both stand in tb/pending.
+reset. Both stand in signoff/pending.
 
 5 Not run
 =========

@@ -11,7 +11,7 @@ failed=0
 failures=""
 
 # Steps
-# Mutants join once every bench run passes; until then tb/pending lists them.
+# Mutants join once every bench run passes; until then signoff/pending lists them.
 # Each step runs even when an earlier one failed, so that one landing shows
 # every failure; a step whose inputs are missing fails in its turn.
 steps=(

@@ -17,7 +17,7 @@ The block is **not signed off**. It is routed to a GDS with no router
 violation, and the first sign-off run of the layout (run `so-1`, on the
 layout `route-3` of commit `f871767` with the RTL of `77cb8f2`) passed
 timing in both modes at every corner, equivalence, LVS, routing, antennas
-and the grid. The open items stand in `signoff/pending` and `tb/pending`.
+and the grid. The open items stand in `signoff/pending`.
 What is closed and what is open:
 
 - Closed: full RTL at RTL freeze (`77cb8f2`), outline at 62%, routed GDS,
@@ -89,7 +89,7 @@ its inputs changes.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file; top `vwc` |
-| `tb/` | Self-checking top-level testbench and its open items |
+| `tb/` | Self-checking top-level testbench |
 | `model/` | Reference model and the generator of `tests/cases/` |
 | `tests/` | Directed vectors and tests of the project's own scripts |
 | `constraints/` | Constraints of the functional and scan-shift modes |
