@@ -9,8 +9,11 @@ The sign-off command ran on the layout route-3 (flow of commit f871767, RTL
 of commit 77cb8f2) with the groups logic, timing, layout and decks, both
 modes and the kit's three corners, on eight cores. The function group was
 left out because the bench was still being completed; it ran apart on
-commit 581965d (section 4). The run took about 80 minutes, most of it in
-the kit's extra DRC rules.
+commit 581965d (section 4). Every check but DRC finished within 24
+minutes. Two of the kit's extra-rule decks (extra0 and extra4, one core
+each) were still running after 110 minutes and were stopped at the end of
+the session, so the run wrote no verdict. The DRC result below rests on the
+decks that finished: front, back, wells, extra1, extra2, extra3 and extra5.
 
 2 Results
 =========
@@ -40,7 +43,7 @@ sdc          pass
 constrained  pass
 exceptions   pass     the SRAM multicycle paths rest on the wrappers' assertion
 lvs          pass     the kit's SRAMs compared at their pins
-drc          fail     NW.b1 inside the window-list SRAM (section 3)
+drc          fail     NW.b1 inside the window-list SRAM (section 3); two extra decks unfinished
 ===========  =======  ==================================================
 
 3 Diagnosis and next steps
@@ -89,4 +92,5 @@ reset. Both stand in signoff/pending.
 =========
 
 Coverage, mutants and gate-level simulation were not run, because the bench
-does not pass yet. IR drop was not measured.
+does not pass yet. IR drop was not measured. The extra-rule decks extra0
+and extra4 did not finish.
