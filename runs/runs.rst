@@ -21,7 +21,7 @@ grt-3    16b819d+    global route     20      +1.33     0.000     -         110 
 route-1  16b819d+    GDS              20      +1.70     0.000     -0.025    19     0            63.8% utilization
 route-2  16b819d+    GDS              20      +1.41     0.000     +0.004    17     0            64.3%, 121,292 cells
 route-3  f871767     GDS              20      +1.72     0.000     +0.063    25     0            64.1%, 119,786 cells
-so-1     f871767     sign-off         20      +1.93     0.000     +0.034    -      0 (router)   see signoff_1.rst
+so-1     f871767     sign-off         20      +1.42     0.000     +0.034    -      0 (router)   see signoff_1.rst
 route-4  ab7a71b     GDS              20      +1.09     0.000     +0.07     18     0            64%
 =======  ==========  ===============  ======  ========  ========  ========  =====  ===========  ======================
 

@@ -40,7 +40,7 @@ project's own clock report on the extracted layout at the slow corner.
 |---|---|---|---|---|
 | Cells (planned size) | about 110,000 | 97,301 at WINDOW_SLOTS = 20 | syn at `ab7a71b` | open: 12% under with the parameter at its limit |
 | Utilization | 62% | 62.0% placed, 64.1% routed | place-2, route-3 | met |
-| Setup slack, both modes, all corners | not negative | +1.93 ns worst (func, slow) | so-1 | met |
+| Setup slack, both modes, all corners | not negative | +1.42 ns worst | so-1 | met |
 | Hold slack, both modes, all corners | not negative | +0.034 ns worst (shift, fast) | so-1 | met |
 | core_clk insertion / skew (all sinks and SRAM clock pins) | 3.0 / 0.6 ns | 2.604 / 0.480 ns | route-3 | met |
 | vout_clk insertion / skew | 2.7 / 0.6 ns | 1.356 / 0.410 ns | route-3 | met |
