@@ -1,3 +1,7 @@
+// ------------------------------------------------------------------
+// vwc_tb.f   Files of the vwc testbench, kit models first
+// ------------------------------------------------------------------
+
 -DFUNCTIONAL
 $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
 $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v

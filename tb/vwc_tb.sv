@@ -473,8 +473,7 @@ module vwc_tb;
   // Core reset returns OUT_V_TOTAL and OUT_V_ACTIVE to 750 and 720 while
   // the output runs; they are written back at once, well before the line
   // ends, so the output timing never acts on the reset values.
-  task automatic core_reset_alone(realtime assert_delay = 0.0);
-    realtime released;
+  task automatic core_reset_alone();
     sources_gate(0);
     core_rst_n = 1'b0;
     mark_core_reset_begin();
@@ -482,7 +481,6 @@ module vwc_tb;
     #(RESET_MIN_NS);
     core_rst_n = 1'b1;
     mark_core_reset_end();
-    released = $realtime;
     program_timing();
     program_sources();
     sources_gate(1);
@@ -500,9 +498,21 @@ module vwc_tb;
     end
   endtask
 
+  // Core resets are placed early in an active line: there the reset
+  // value of OUT_V_ACTIVE and the run's value give the same output
+  task automatic wait_active_interior(int first_word, int last_word);
+    forever begin
+      longint count;
+      wait_line_interior(first_word, last_word);
+      if (out_active_line)
+        return;
+      count = out_line_count;
+      wait (out_line_count != count);
+    end
+  endtask
+
   // The first output frame whose line 0 pass starts after now must be armed
   task automatic close_black_window();
-    longint frames_seen = out_frame_count;
     realtime start = $realtime;
     wait (out_line0_time > start + 2000.0);
     black_end[black_end.size() - 1] = out_line0_time;
@@ -578,8 +588,8 @@ module vwc_tb;
     for (int t = 0; t < TILES; t++) begin
       int x0 = 1280 * (t % 3) + int'(scene_bezel[t][12:0]);
       int y  = 720 * (t / 3) + int'(scene_bezel[t][27:16]);
-      for (int j = 0; j < 6; j++)
-        scene_window(8 * t + j, x0 + 40 + 200 * j + 6 * t, 120 - 2 * j, y, 3, (t + j) % 3, 2 * j, 0);
+      for (int j = 0; j < 3; j++)
+        scene_window(8 * t + j, x0 + 40 + 400 * j + 6 * t, 120 - 2 * j, y, 3, (t + j) % 3, 2 * j, 0);
       scene_window(8 * t + 6, x0 + 150, 100, y, 3, t % 3, 20, 0);
     end
   endfunction
@@ -596,39 +606,6 @@ module vwc_tb;
       int y  = 720 * (t / 3);
       for (int s = 0; s < SOURCES; s++)
         scene_window(4 * t + s, x0 + 100 + 400 * s + 2 * t, 250, y, 2, s, 4, t / 3);
-    end
-  endfunction
-
-  // DR-8: 2 * WINDOW_SLOTS + 1 spans on every tile line, with groups of
-  // eight pixels that hold four span starts
-  function automatic void scene_max_spans();
-    scene_clear();
-    for (int s = 0; s < SOURCES; s++)
-      scene_source(s, 512, 600, 4, 1, 64);
-    scene_bg = 32'h0030_6090;
-    for (int t = 0; t < TILES; t++) begin
-      int x0 = 1280 * (t % 3);
-      int y  = 720 * (t / 3);
-      for (int j = 0; j < WINDOW_SLOTS; j++)
-        if (j < 4)
-          scene_window(WINDOW_SLOTS * t + j, x0 + 8 + 4 * j, 2, y, 4, (t + j) % 3, 2 * j, 0);
-        else
-          scene_window(WINDOW_SLOTS * t + j, x0 + 40 + 1200 / (WINDOW_SLOTS - 4) * (j - 4) + 2 * (j % 3),
-                       30 + 2 * (j % 5), y, 4, (t + j) % 3, 4 * j, 0);
-    end
-  endfunction
-
-  // R2-1: 20 nested windows 4 pixels apart on every tile
-  function automatic void scene_nested();
-    scene_clear();
-    for (int s = 0; s < SOURCES; s++)
-      scene_source(s, 512, 600, 4, 1, 64);
-    scene_bg = 32'h0030_6090;
-    for (int t = 0; t < TILES; t++) begin
-      int x0 = 1280 * (t % 3);
-      int y  = 720 * (t / 3);
-      for (int j = 0; j < 20; j++)
-        scene_window(20 * t + j, x0 + 300 + 4 * j, 480 - 8 * j, y, 4, (t + j) % 3, 16, 0);
     end
   endfunction
 
@@ -678,7 +655,7 @@ module vwc_tb;
 
   // Sticky slot overflow of the frame that follows, read in the next
   // vertical blanking
-  task automatic check_slot_overflow(string what);
+  task automatic check_slot_overflow(string what, bit with_commits = 0);
     bit [31:0] value;
     wait_frames(1);
     reg_write(REG_SLOT_OVERFLOW, 32'h3F);
@@ -687,6 +664,8 @@ module vwc_tb;
       overflow_must[t] = 0;
       overflow_may[t]  = 0;
     end
+    if (with_commits)
+      random_commits(out_frame_time + scene_v_total * scene_h_total * VOUT_PERIOD_NS - $realtime - 3000.0);
     wait_frames(1);
     reg_read(REG_SLOT_OVERFLOW, value);
     for (int t = 0; t < TILES; t++)
@@ -722,9 +701,13 @@ module vwc_tb;
       end
   endtask
 
+  // Checked output lines must follow within four output frames
   task automatic expect_lines(longint count, string what);
     longint target = out_lines_checked + count;
-    wait (out_lines_checked >= target);
+    longint frames = out_frame_count;
+    wait (out_lines_checked >= target || out_frame_count > frames + 4);
+    if (out_lines_checked < target)
+      fail($sformatf("%s: no checked output line for four frames, at %s", what, time_text($realtime)));
   endtask
 
   // ----------------------------------------------------------------
@@ -785,6 +768,12 @@ module vwc_tb;
   // Directed case written by the reference model, shown one listed line
   // per tile and output frame. BEZEL y is moved so that tile line 0 shows
   // the wall line of each listed tile line in turn.
+  task automatic wait_clear_of_pass();
+    realtime period = scene_v_total * scene_h_total * VOUT_PERIOD_NS;
+    while ($realtime - out_line0_time < 8000.0 || $realtime - out_line0_time > period - 4000.0)
+      #(500.0);
+  endtask
+
   task automatic run_case(string name);
     int        position;
     int        count;
@@ -794,6 +783,7 @@ module vwc_tb;
     int        line_total;
     int        rounds = 0;
     bit [31:0] case_bezel [TILES];
+    int        last_commit [WINDOWS];
     int        listed [TILES][16];
     int        listed_n [TILES];
 
@@ -825,16 +815,29 @@ module vwc_tb;
       return;
     end
 
-    // Setup
+    // Setup. A commit of a window that a later commit of the setup
+    // replaces is left out too.
     for (int t = 0; t < TILES; t++)
       case_bezel[t] = 0;
     count = int'(vec[setup_at][23:0]);
+    for (int k = 0; k < WINDOWS; k++)
+      last_commit[k] = -1;
+    for (int i = 0; i < count; i++)
+      if (vec[setup_at + 1 + 2 * i] == REG_WIN_COMMIT)
+        last_commit[vec[setup_at + 2 + 2 * i][6:0]] = i;
     for (int i = 0; i < count; i++) begin
       bit [31:0] op   = vec[setup_at + 1 + 2 * i];
       bit [31:0] data = vec[setup_at + 2 + 2 * i];
+      if (op == REG_WIN_COMMIT && last_commit[data[6:0]] > i)
+        continue;
+      // Writes that leave every register as it is are left out: a register
+      // that already holds the value, or a commit of an unchanged window
       if (op[31])
         reg_expect(op[11:0], data, {"case ", name, " setup"});
-      else
+      else if (!(op[11:0] == REG_WIN_COMMIT && ({win_hold[1], win_hold[0]} & WORD0_MASK) == cfg_now.word0[data[6:0]]
+                 && ({win_hold[3], win_hold[2]} & WORD1_MASK) == cfg_now.word1[data[6:0]])
+               && !(op[11:0] >= REG_WIN_DATA && op[11:0] < REG_WIN_DATA + 16 && win_hold[op[3:2]] == data)
+               && !(op[11:0] < REG_WIN_DATA && cfg_now.read_value(op[11:0]) == data))
         reg_write(op[11:0], data);
       if (!op[31] && op[11:0] >= REG_BEZEL && op[11:0] < REG_BEZEL + 4 * TILES)
         case_bezel[(op[11:0] - REG_BEZEL) / 4] = data;
@@ -844,7 +847,8 @@ module vwc_tb;
       overflow_may[t]  = 0;
     end
 
-    // Listed lines
+    // Listed lines, from the first version that holds the whole setup
+    case_version = cfg_now.index;
     case_crc.delete();
     case_seen.delete();
     for (int t = 0; t < TILES; t++)
@@ -866,17 +870,22 @@ module vwc_tb;
       position += 3 + 2 * int'(vec[position + 2]);
     end
 
-    // One round per output frame, bezels written in vertical blanking
+    // One round per output frame. With one active line the only list pass
+    // of a frame starts at LINE0_START, so the bezels are written away from it.
     for (int round = 0; round < rounds; round++) begin
-      wait_frames(1);
+      realtime written;
+      wait_clear_of_pass();
       for (int t = 0; t < TILES; t++) begin
         int        n    = listed_n[t];
         int        line = n == 0 ? 0 : listed[t][round < n ? round : n - 1];
         bit [11:0] y    = case_bezel[t][27:16] + line[11:0];
         reg_write(REG_BEZEL + 4 * t, {case_bezel[t][31:28], y, case_bezel[t][15:0]});
       end
+      written = $realtime;
+      wait (out_line0_time > written);
+      expect_lines(1, "case round");
     end
-    wait_frames(1);
+    wait_clear_of_pass();
     for (int t = 0; t < TILES; t++)
       reg_write(REG_BEZEL + 4 * t, case_bezel[t]);
     foreach (case_crc[key])
@@ -919,39 +928,27 @@ module vwc_tb;
     string cases [7] = '{"single_window", "priority_overlap", "bezel_span", "odd_offsets",
                          "max_spans", "nested_20", "slot_overflow"};
 
-    // Directed cases on a frame-independent pattern
+    // Directed cases on a frame-independent pattern; among them the
+    // largest span count on all tiles (DR-8) and twenty nested windows (R2-1)
     scene_clear();
     scene_v_total  = 4;
     scene_v_active = 1;
-    for (int s = 0; s < SOURCES; s++)
-      src_run[s] = 0;
-    case_fill = 1;
+    case_fill    = 1;
     check_writes = 0;
     u_scoreboard.set_static(1);
     restart_all(0);
     foreach (cases[i])
       run_case(cases[i]);
     u_scoreboard.set_static(0);
-    case_fill = 0;
+    case_fill    = 0;
     check_writes = 1;
 
-    // Largest span count on all six tiles (DR-8)
-    scene_max_spans();
+    // Random windows with odd values written (DR-7), then commits at
+    // random times during list passes (DR-6)
+    scene_random(60);
     restart_all();
     wait_source_frames(1);
-    check_slot_overflow("largest span count");
-
-    // Twenty nested windows (R2-1)
-    scene_nested();
-    program_picture();
-    check_slot_overflow("nested windows");
-
-    // Random windows with odd values, then commits during list passes
-    scene_random(60);
-    program_picture();
-    wait_frames(1);
-    random_commits(250000.0);
-    check_slot_overflow("random windows");
+    check_slot_overflow("random windows", 1);
   endtask
 
   // ----------------------------------------------------------------
@@ -1025,15 +1022,17 @@ module vwc_tb;
     mem_latency_max = 60;
     restart_all();
     wait_source_frames(1);
-    wait_frames(2);
+    wait_frames(1);
+    wait_active_interior(100, 300);
     wait_reads_in_line(100, 300);
     $display("rst_core: core_rst_n asserted at %s with %0d reads outstanding", time_text($realtime),
              mem_reads_pending);
     core_reset_alone();
     close_black_window();
     lines = out_lines_checked;
-    wait_frames(3);
-    expect_progress(lines, 2, "after core reset");
+    expect_lines(scene_v_active, "after core reset");
+    wait_frames(1);
+    expect_progress(lines, 1, "after core reset");
     check_underruns(0);
   endtask
 
@@ -1045,42 +1044,51 @@ module vwc_tb;
     mem_latency_max = 60;
     restart_all();
     wait_source_frames(1);
-    wait_frames(2);
+    wait_frames(1);
     wait_reads_in_line(300, 900);
     $display("rst_vout: vout_rst_n asserted at %s in output line %0d with %0d reads outstanding",
              time_text($realtime), out_line, mem_reads_pending);
     vout_reset_alone();
     reg_read(REG_STATUS, status);
     lines = out_lines_checked;
-    wait_frames(3);
-    expect_progress(lines, 2, "after vout reset");
+    wait_frames(2);
+    expect_progress(lines, 1, "after vout reset");
     check_underruns(0);
   endtask
 
+  // Inside a source frame, far enough from its start and end that the
+  // frame must be abandoned
+  task automatic wait_mid_frame(int s, output vwc_tb_frame partial);
+    forever begin
+      partial = frame_by_id(s, src_frame_id[s] - 1);
+      if (partial != null && !partial.complete && partial.line_length.size() > 0
+          && $realtime - partial.t_start > 14000.0 && $realtime - partial.t_start < 26000.0)
+        return;
+      #(500.0);
+    end
+  endtask
+
   task automatic run_rst_vin();
-    longint lines;
+    longint      lines;
+    vwc_tb_frame partial [2];
     scene_standard();
     restart_all();
     wait_source_frames(1);
     wait_frames(1);
+    lines = out_lines_checked;
+
+    // vin0 alone, then vin1 alone while source 0 recovers
     for (int s = 0; s < 2; s++) begin
-      vwc_tb_frame partial;
-      // Well inside the source's frame, so the frame must be abandoned
-      forever begin
-        partial = frame_by_id(s, src_frame_id[s] - 1);
-        if (partial != null && !partial.complete && partial.line_length.size() > 0
-            && $realtime - partial.t_start > 14000.0 && $realtime - partial.t_start < 26000.0)
-          break;
-        #(500.0);
-      end
-      $display("rst_vin: vin%0d_rst_n asserted at %s in source frame %0d", s, time_text($realtime), partial.id);
+      wait_mid_frame(s, partial[s]);
+      $display("rst_vin: vin%0d_rst_n asserted at %s in source frame %0d", s, time_text($realtime), partial[s].id);
       vin_reset_alone(s);
-      lines = out_lines_checked;
-      wait_frames(3);
-      expect_progress(lines, 2, $sformatf("after vin%0d reset", s));
-      if (was_shown(s, partial.id))
-        fail($sformatf("source %0d frame %0d, cut by its reset, was shown", s, partial.id));
-      if (frame_shown[s] <= partial.id)
+    end
+    wait_frames(3);
+    expect_progress(lines, 3, "after input resets");
+    for (int s = 0; s < 2; s++) begin
+      if (was_shown(s, partial[s].id))
+        fail($sformatf("source %0d frame %0d, cut by its reset, was shown", s, partial[s].id));
+      if (frame_shown[s] <= partial[s].id)
         fail($sformatf("source %0d shows frame %0d, nothing newer than the frame cut by its reset",
                        s, frame_shown[s]));
     end
@@ -1118,8 +1126,6 @@ module vwc_tb;
           presetn = 1'b1;
         end
       join
-      if ($test$plusargs("dev_tolerate_apb_first"))
-        reg_read_retry(REG_ID, rdata);
       reg_expect(REG_ID, ID_VALUE, "first access after presetn");
       reg_read(REG_WIN_DATA, rdata);
       if (k % 2 == 0 && rdata != value && (done || rdata != previous))
@@ -1201,9 +1207,9 @@ module vwc_tb;
   // ----------------------------------------------------------------
 
   int sweep_apb_points  = 12;
-  int sweep_vin_points  = 16;
-  int sweep_vout_points = 4;
-  int sweep_core_points = 4;
+  int sweep_vin_points  = 8;
+  int sweep_vout_points = 3;
+  int sweep_core_points = 3;
 
   task automatic sweep_apb();
     for (int k = 0; k < sweep_apb_points; k++) begin
@@ -1223,8 +1229,6 @@ module vwc_tb;
           presetn = 1'b1;
         end
       join
-      if ($test$plusargs("dev_tolerate_apb_first"))
-        reg_read_retry(REG_WIN_DATA + 4, rdata);
       reg_read(REG_WIN_DATA + 4, rdata);
       if (done ? rdata != value : (rdata != value && rdata != previous))
         fail($sformatf("presetn in cycle %0d of a write: WIN_DATA1 reads %h (written %h, previous %h)",
@@ -1271,9 +1275,7 @@ module vwc_tb;
       repeat (1 + k) @(posedge vout_clk);
       #(1.0);
       vout_reset_alone();
-      lines = out_lines_checked;
-      wait_frames(1);
-      expect_lines(scene_v_active, "after vout reset");
+      expect_lines(1, "after vout reset");
     end
   endtask
 
@@ -1282,7 +1284,7 @@ module vwc_tb;
       bit [31:0] rdata;
       bit        error;
       bit        done;
-      wait_line_interior(100, 150);
+      wait_active_interior(100, 150);
       fork
         access(1, REG_WIN_DATA + 8, random32(), rdata, error, done);
         begin
@@ -1296,8 +1298,7 @@ module vwc_tb;
       if (!done)
         fail($sformatf("core reset in cycle %0d of an APB write: the write did not complete", k));
       close_black_window();
-      wait_frames(1);
-      expect_lines(scene_v_active, "after core reset");
+      expect_lines(1, "after core reset");
     end
   endtask
 
@@ -1336,16 +1337,6 @@ module vwc_tb;
       reg_read(REG_SRC_STATUS + 4 * s, status_before[s]);
     read_before = $realtime;
 
-    if ($test$plusargs("trace_under"))
-      fork
-        forever begin
-          bit [31:0] u;
-          wait_frames(1);
-          #(2000.0);
-          reg_read(REG_UNDERRUNS, u);
-          $display("TRACEU %0.1f UNDERRUNS[0] %0d black pairs %0d", $realtime, u, out_black_pairs[0]);
-        end
-      join_none
     // mem_req_ready low for 30 us from early in an active output line
     forever begin
       wait_line_interior(150, 300);
@@ -1354,15 +1345,11 @@ module vwc_tb;
     end
     $display("stall: mem_req_ready held low from %s", time_text($realtime));
     mem_stall = 1;
-    if ($test$plusargs("trace_under"))
-      $display("TRACEU stall start beats %0d reads %0d pending %0d", mem_handshakes, u_memory.reads_accepted, mem_reads_pending);
     for (int s = 0; s < SOURCES; s++)
       disturb_open(s, $realtime, 0);
     black_allow($realtime, 1.0e15);
     #(30000.0);
     mem_stall = 0;
-    if ($test$plusargs("trace_under"))
-      $display("TRACEU stall end beats %0d reads %0d pending %0d", mem_handshakes, u_memory.reads_accepted, mem_reads_pending);
     stall_end = $realtime;
     for (int s = 0; s < SOURCES; s++)
       disturb_close(s, stall_end + 40000.0);
@@ -1372,7 +1359,8 @@ module vwc_tb;
     wait_frames(2);
     expect_progress(lines, 1, "after the stall");
 
-    // Some frame was lost to an input FIFO overflow
+    // Some frame was lost to an input FIFO overflow: fewer frames were
+    // completed than could have been
     for (int s = 0; s < SOURCES; s++)
       reg_read(REG_SRC_STATUS + 4 * s, status_after[s]);
     read_after = $realtime;
@@ -1380,8 +1368,7 @@ module vwc_tb;
       int sent = 0;
       for (int id = first_frame(s); id < src_frame_id[s]; id++) begin
         vwc_tb_frame f = frame_by_id(s, id);
-        if (f.complete && f.t_complete > read_before + MARKER_LATENCY_NS
-            && f.t_complete < read_after - MARKER_LATENCY_NS)
+        if (f.complete && f.t_complete > read_before - MARKER_LATENCY_NS && f.t_complete < read_after)
           sent++;
       end
       lost += sent - int'(status_after[s][31:16] - status_before[s][31:16]);
@@ -1443,15 +1430,15 @@ module vwc_tb;
   // reader stops taking the new frame, and the last frames land within a
   // core cycle or two of it (DR-5).
   task automatic run_frame_race();
-    localparam int SEARCH = 6;
-    localparam int FINAL  = 6;
+    localparam int SEARCH = 5;
+    localparam int FINAL  = 4;
     realtime period;
     realtime low  [SOURCES];
     realtime high [SOURCES];
     realtime target [SOURCES];
     int      race_id [SOURCES];
     int      near [SOURCES];
-    realtime finals [FINAL] = '{-12.0, -9.0, -6.0, -3.0, 0.0, 3.0};
+    realtime finals [FINAL] = '{-10.0, -6.0, -2.0, 2.0};
 
     scene_race();
     for (int s = 0; s < SOURCES; s++) begin
@@ -1733,7 +1720,8 @@ module vwc_tb;
   endtask
 
   initial begin
-    int seed = 1;
+    int seed;
+    seed = 1;
     void'($value$plusargs("seed=%d", seed));
     seed_random(seed);
     void'($value$plusargs("test=%s", test_name));

@@ -37,9 +37,14 @@ module vwc_tb_apb
   // Output held at 0 in reset
   // ----------------------------------------------------------------
 
-  always @(posedge pclk)
-    if (!presetn && !run_done && pready !== 1'b0)
+  // From the second edge of a reset, so the check does not race its assertion
+  bit reset_held = 0;
+
+  always @(posedge pclk) begin
+    if (!presetn && reset_held && !run_done && pready !== 1'b0)
       fail($sformatf("apb_pready is %b while presetn is asserted at %s", pready, time_text($realtime)));
+    reset_held = !presetn;
+  end
 
   // ----------------------------------------------------------------
   // One transfer
@@ -56,7 +61,10 @@ module vwc_tb_apb
     error = 0;
     done  = 0;
 
-    @(posedge pclk);
+    // Back to back with the transfer that ended on this edge, else on the
+    // next edge
+    if (last_done != $realtime || !presetn)
+      @(posedge pclk);
     psel    <= 1'b1;
     penable <= 1'b0;
     pwrite  <= write;
@@ -90,8 +98,6 @@ module vwc_tb_apb
     end
     psel      <= 1'b0;
     penable   <= 1'b0;
-    if ($test$plusargs("trace_apb"))
-      $display("TRACEA %0.1f %s 0x%03h waits %0d", $realtime, write ? "W" : "R", addr, waits);
     transfers++;
     last_done = $realtime;
     busy      = 0;

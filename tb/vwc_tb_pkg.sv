@@ -569,6 +569,7 @@ package vwc_tb_pkg;
 
   // Lines whose CRC a directed case expects: key {tile, wall line}
   bit [31:0]   case_crc  [int];
+  int          case_version = 0;      // first register version of the case
   bit          case_seen [int];
 
 endpackage

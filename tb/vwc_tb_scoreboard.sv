@@ -37,9 +37,6 @@ module vwc_tb_scoreboard
   realtime     line0_time   = 0.0;
   bit          have_line0   = 0;
   bit          static_mode  = 0;
-  bit          DEVTOL = 0;
-  longint      devtol_count = 0;
-  initial DEVTOL = $test$plusargs("dev_tolerate_double_sav");
   bit [15:0]   pixels [TILES][TILE_WIDTH];
 
   // Source frame candidates of the frame on show, per source
@@ -68,10 +65,20 @@ module vwc_tb_scoreboard
   // ----------------------------------------------------------------
 
   // A core reset returns the frame store's buffer roles to their reset state
+  // A core reset returns the frame store's buffer roles to their reset
+  // state, so lines fetched after it read buffer 0 until the next frame start
   function automatic void core_reset();
     for (int s = 0; s < SOURCES; s++) begin
+      bit present = 0;
       stale_ok[s] = 1;
       floor_id[s] = -1;
+      for (int i = 0; i < cand_n[s]; i++)
+        if (cand[s][i] == CAND_STALE)
+          present = 1;
+      if (!present && !static_mode && cand_n[s] < CAND_MAX) begin
+        cand[s][cand_n[s]] = CAND_STALE;
+        cand_n[s]++;
+      end
     end
     roles_reset = 1;
   endfunction
@@ -157,9 +164,6 @@ module vwc_tb_scoreboard
     black_pairs = 0;
     build_owner(c, t, yw);
     for (int x = 0; x < TILE_WIDTH; x += 2) begin
-      if (DEVTOL && black_ok && x >= 2 && x + 2 < TILE_WIDTH && pixels[t][x] == pixels[t][x-2] && pixels[t][x+1] == pixels[t][x-1]
-          && pixels[t][x] != BLACK && pixels[t][x+2] == BLACK)
-        continue;
       if (black_ok && pixels[t][x] == BLACK && pixels[t][x+1] == BLACK) begin
         if (!(owner[x] < 0 && owner[x+1] < 0 && bg_black))
           black_pairs++;
@@ -292,18 +296,6 @@ module vwc_tb_scoreboard
         cand_n[s]++;
       end
     end
-    if ($test$plusargs("trace_cand"))
-      for (int id = first_frame(0); id < src_frame_id[0]; id++) begin
-        vwc_tb_frame f = frame_by_id(0, id);
-        $display("TRACEF frame %0d start %0.1f blank %0.1f before %0.1f complete %0d %0.1f status %0d", id, f.t_start, f.t_blank, f.t_before_blank, f.complete, f.t_complete, frame_status(f));
-      end
-    if ($test$plusargs("trace_cand"))
-      for (int s = 0; s < SOURCES; s++) begin
-        for (int i = 0; i < cand_n[s]; i++)
-          work[s][i] = cand[s][i];
-        work_n[s] = cand_n[s];
-        $display("TRACEC %0.1f source %0d candidates %s floor %0d", t, s, work_text(s), floor_id[s]);
-      end
     frame_time = t;
     have_line0 = 0;
     out_frame_time = t;
@@ -373,9 +365,6 @@ module vwc_tb_scoreboard
         end
       end
       if (passing.size() == 0) begin
-        if ($test$plusargs("trace_fail"))
-          for (int x = 90; x < 140; x++)
-            $display("TRACEF tile %0d x %0d seen %h", t, x, pixels[t][x]);
         fail($sformatf("output mismatch at %s: %s%s", time_text(now), best_text,
                        black_ok ? " (black allowed)" : ""));
         lost = 1;
@@ -388,15 +377,13 @@ module vwc_tb_scoreboard
         cand_n[s] = merged_n[s];
       end
       out_black_pairs[t] += black_pairs;
-      if ($test$plusargs("trace_black") && black_ok)
-        $display("TRACEB %0.1f tile %0d line %0d black pairs %0d", now, t, line, black_pairs);
       if (all_overflow)
         overflow_must[t] = 1;
       if (any_overflow)
         overflow_may[t] = 1;
 
       // Directed case lines
-      if (case_crc.num() > 0) begin
+      if (case_crc.num() > 0 && versions[0].index >= case_version) begin
         int key = t * 65536 + versions[0].tile_y0(t) + line;
         if (case_crc.exists(key)) begin
           bit [31:0] crc = line_crc(t);
@@ -464,7 +451,6 @@ module vwc_tb_scoreboard
           synced   = 1;
           h        = 0;
           v        = v_active;
-          devtol_count = out_line_count;
         end else begin
           wait_count++;
           if (d[0] != 16'h0000 || wait_count > 64) begin
@@ -477,9 +463,8 @@ module vwc_tb_scoreboard
 
       if (synced && !lost) begin
         bit [15:0] expected;
-        bit        pixel_word = 0;
-        if (DEVTOL && h == 1 && out_line_count == devtol_count && d[0] == 16'hFFFF)
-          h = 0;
+        bit        pixel_word;
+        pixel_word = 0;
         if (h == 0) begin
           blank_line = v >= v_active;
           line_time  = $realtime;
