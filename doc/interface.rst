@@ -353,11 +353,17 @@ value clears it. A line measured in the cycle of the clear is kept.
 **BG_COLOR.** Background pixels are sent as {Y, Cb} on even pixels and
 {Y, Cr} on odd pixels.
 
-**OUT_H_TOTAL, OUT_V_TOTAL, OUT_V_ACTIVE.** These set the output timing and
-are written only while vout_rst_n is asserted. A write at any other time
-gives an undefined output timing until the next vout reset. The active width
-is fixed at 1280. OUT_H_TOTAL must be at least 1300, and OUT_V_ACTIVE must be
-1 to OUT_V_TOTAL - 3.
+**OUT_H_TOTAL, OUT_V_TOTAL, OUT_V_ACTIVE.** These set the output timing.
+The output unit takes them when vout_rst_n is released and keeps them until
+its next reset; the composed frames have OUT_V_ACTIVE lines of that timing.
+The last write before a release must end at least two vout_clk periods
+before vout_rst_n rises; a write closer to the release gives an undefined
+output timing until the next vout reset. A write at any other time takes
+effect at the next release. A core reset returns the registers to their
+reset values and does not change the timing in use, so software writes them
+again before the next vout reset if that timing is to be kept. The active
+width is fixed at 1280. OUT_H_TOTAL must be at least 1300, and OUT_V_ACTIVE
+must be 1 to OUT_V_TOTAL - 3.
 
 **BEZEL[T].** The offsets move tile T's origin on the wall to
 (1280 (T mod 3) + x offset, 720 (T div 3) + y offset). Bit 0 of the x offset
@@ -450,7 +456,7 @@ valid, the source's windows show whatever its buffer 0 holds.
 
 To move windows between frames, software waits for STATUS VBLANK, and for
 each window writes WIN_DATA0 to WIN_DATA3 and then WIN_COMMIT. The VBLANK
-window lasts OUT_V_TOTAL - 2 - OUT_V_ACTIVE lines, 28 lines or 622 us at the
+window lasts OUT_V_TOTAL - 2 - OUT_V_ACTIVE lines of the timing in use, 28 lines or 622 us at the
 reset timing. A commit made while lines are being composed is seen from the
 next line, and a window is never seen with one new and one old word.
 
@@ -527,8 +533,10 @@ resource is listed below.
 | Write to RESOLVE_CYCLES in the cycle of  | The new measurement is kept.                         |
 | a new measurement                        |                                                      |
 +------------------------------------------+------------------------------------------------------+
-| Output timing write while vout_rst_n is  | Undefined output timing until the next vout reset.   |
-| high                                     |                                                      |
+| Output timing write while vout_rst_n is  | No effect on the timing in use; the value is taken   |
+| high                                     | at the next release of vout_rst_n. A write that ends |
+|                                          | less than two vout_clk periods before that release   |
+|                                          | gives an undefined timing until the next vout reset. |
 +------------------------------------------+------------------------------------------------------+
 | BEZEL or BG_COLOR write during active    | The line in progress can use either value.           |
 | lines                                    |                                                      |

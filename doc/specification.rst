@@ -77,7 +77,22 @@ synthesis gives 97,209 cells.
 The RTL was frozen at commit 77cb8f2, and the outline of section 10.1 was
 computed from the placement of that RTL. A later change of the RTL needs a
 reason from a report, a review or a failing test, and is listed with it in
-the commit that makes it.
+the commit that makes it. The changes made since are listed below.
+
+=======  ==============================================  ==============================================
+Change   Reason                                          Effect
+=======  ==============================================  ==============================================
+APB      Bench run of presetn alone: the first transfer  The APB side adds wait states until its copy
+settle   after the release saw PSLVERR while the core    of the core reset state is valid, two pclk
+         was running                                     edges after release (commit ab7a71b)
+Output   Review of the core reset alone: it returned     The output unit keeps the timing taken at the
+timing   the output timing registers to their reset      release of vout_rst_n (section 6.1), and the
+kept     values, which changed the running output        scanner composes the lines of that timing
+         timing and phase mid-frame
+Reset    Four-state simulation: the frame store and      Assertions are disabled while a reset is
+checks   SRAM wrapper assertions fired before the first  asserted or unknown
+         reset, while the reset input was unknown
+=======  ==============================================  ==============================================
 
 
 2 Clocks, resets and modes
@@ -359,11 +374,16 @@ with mem_req_valid and mem_req_ready both high.
 ----------------------------
 
 The output unit generates one timing for all six tiles from OUT_H_TOTAL,
-OUT_V_TOTAL and OUT_V_ACTIVE, with an active width of 1280 pixels. These
-registers are static for the vout domain and are written only while
-vout_rst_n is asserted. After the vout reset ends, the timing starts at h = 0
-of line v = OUT_V_ACTIVE, the first blanking line, and a frame start follows
-at once.
+OUT_V_TOTAL and OUT_V_ACTIVE, with an active width of 1280 pixels. It takes
+the three values, through synchronizers, in the first vout_clk cycle after
+its reset ends, and keeps them until its next reset. The window scanner
+composes as many lines per frame as that timing shows: the output unit's
+copy of OUT_V_ACTIVE returns to the core through a synchronizer, and it
+changes only while a vout reset clears the output path. A core reset, which
+returns the registers to their reset values, therefore leaves the running
+timing and its phase unchanged. After the vout reset ends, the timing starts
+at h = 0 of line v = OUT_V_ACTIVE, the first blanking line, and a frame start
+follows at once.
 
 Three events cross between the vout and core domains through toggle
 synchronizers (vwc_pulse_sync). They are listed below.
@@ -563,8 +583,9 @@ two counts stay equal because a frame is started exactly when it is armed.
 --------------------------
 
 After a core reset alone, the output unit disarms the frame in progress, its
-FIFOs are empty and its owed counts are 0. It shows black until the first
-frame that the core starts after its list clear.
+FIFOs are empty and its owed counts are 0. Its timing and phase do not
+change. It shows black until the first frame that the core starts after its
+list clear, and that frame has the lines of the timing in use.
 
 After a vout reset alone, the core keeps its tracking entries, accepts and
 discards the reads that return, and restarts at the first LINE0_START after

@@ -454,10 +454,34 @@ module vwc
   logic [127:0]     window_data;
   logic             pass_done;
 
+  // The scanner composes as many lines per frame as the output timing
+  // in use shows. The output unit takes its timing when vout_rst_n is
+  // released and keeps it until its next reset, so its OUT_V_ACTIVE is
+  // brought back through a synchronizer; it changes only while the
+  // output path is cleared by a vout reset.
+  logic [10:0] v_active_used_vout;
+  logic [10:0] v_active_used_core;
+  cfg_t        scan_cfg;
+
+  vwc_sync #(
+    .WIDTH       (11),
+    .RESET_VALUE (OUT_V_ACTIVE_RESET)
+  ) u_v_active_sync (
+    .clk   (core_clk),
+    .rst_n (core_rst_sync_n),
+    .d     (v_active_used_vout),
+    .q     (v_active_used_core)
+  );
+
+  always_comb begin
+    scan_cfg              = cfg;
+    scan_cfg.out_v_active = v_active_used_core;
+  end
+
   vwc_window_scan u_window_scan (
     .clk            (core_clk),
     .rst_n          (core_rst_sync_n),
-    .cfg            (cfg),
+    .cfg            (scan_cfg),
     .frame_start    (frame_start_core),
     .line0_start    (line0_start_core),
     .frame_ack      (frame_ack_core),
@@ -999,8 +1023,9 @@ module vwc
   // Output timing and tiles
   // ----------------------------------------------------------------
 
-  // The output timing registers are written only while vout_rst_n is
-  // asserted, so each bit is passed through its own synchronizer. These
+  // The output unit takes the output timing registers in the first cycle
+  // after vout_rst_n is released, and they are static around that
+  // release, so each bit is passed through its own synchronizer. These
   // synchronizers are reset with the registers (core_rst_n), not with
   // vout_rst_n, so that they hold the programmed values when the output
   // unit leaves reset and samples them.
@@ -1033,6 +1058,7 @@ module vwc
     .h_total       (out_h_total),
     .v_total       (out_v_total),
     .v_active      (out_v_active),
+    .v_active_used (v_active_used_vout),
     .core_in_reset (vout_core_in_reset),
     .frame_ack     (frame_ack_vout),
     .frame_start   (frame_start_vout),

@@ -10,6 +10,7 @@ module vwc_output
   input  logic [11:0]      h_total,
   input  logic [10:0]      v_total,
   input  logic [10:0]      v_active,
+  output logic [10:0]      v_active_used,
   input  logic             core_in_reset,
   input  logic             frame_ack,
   output logic             frame_start,
@@ -34,28 +35,44 @@ module vwc_output
   // Timing generator
   // ----------------------------------------------------------------
 
-  // Counting starts at the first blanking line, so a frame start is
-  // sent straight after reset.
+  // The timing is taken from the synchronized registers in the first
+  // cycle after reset and kept until the next reset, so that a core
+  // reset, which returns the registers to their reset values, leaves the
+  // running output timing and its phase unchanged. Counting starts at
+  // the first blanking line, so a frame start is sent straight after
+  // reset.
   logic        position_valid;
   logic [11:0] h;
   logic [10:0] v;
+  logic [11:0] h_total_q;
+  logic [10:0] v_total_q;
+  logic [10:0] v_active_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       position_valid <= 1'b0;
       h              <= '0;
       v              <= '0;
+      h_total_q      <= OUT_H_TOTAL_RESET;
+      v_total_q      <= OUT_V_TOTAL_RESET;
+      v_active_q     <= OUT_V_ACTIVE_RESET;
     end else if (!position_valid) begin
       position_valid <= 1'b1;
       h              <= '0;
       v              <= v_active;
-    end else if (h == h_total - 1'b1) begin
+      h_total_q      <= h_total;
+      v_total_q      <= v_total;
+      v_active_q     <= v_active;
+    end else if (h == h_total_q - 1'b1) begin
       h <= '0;
-      v <= (v == v_total - 1'b1) ? '0 : v + 1'b1;
+      v <= (v == v_total_q - 1'b1) ? '0 : v + 1'b1;
     end else begin
       h <= h + 1'b1;
     end
   end
+
+  // The window scanner composes as many lines as this timing shows.
+  assign v_active_used = v_active_q;
 
   // ----------------------------------------------------------------
   // Decode
@@ -66,7 +83,7 @@ module vwc_output
   logic       eav;
   logic [15:0] code_word;
 
-  assign blank_line = v >= v_active;
+  assign blank_line = v >= v_active_q;
   assign eav        = h >= EAV_FIRST;
   assign code_xy    = {1'b1, 1'b0, blank_line, eav, blank_line ^ eav, eav, blank_line, blank_line ^ eav};
 
@@ -103,8 +120,8 @@ module vwc_output
       decode_low    <= ~h[0];
       decode_line0  <= position_valid & (h == 12'd0) & (v == 11'd0);
       decode_word   <= code_word;
-      frame_start   <= position_valid & (h == 12'd0) & (v == v_active);
-      line0_start   <= position_valid & (h == 12'd0) & (v == v_total - 11'd2);
+      frame_start   <= position_valid & (h == 12'd0) & (v == v_active_q);
+      line0_start   <= position_valid & (h == 12'd0) & (v == v_total_q - 11'd2);
     end
   end
 

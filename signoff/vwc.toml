@@ -77,7 +77,12 @@ reason = "Gray-coded underrun counts, stepping by one pair at most per vout_clk 
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_apb_regs.out_h_total_q", "u_apb_regs.out_v_active_q", "u_apb_regs.out_v_total_q"]
-reason = "output timing registers, written only while vout_rst_n is asserted, so they are static whenever the output unit runs"
+reason = "output timing registers, static around the release of vout_rst_n, when the output unit takes them; later values are not used until the next release"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_output.v_active_q"]
+reason = "the output unit's copy of OUT_V_ACTIVE, changing only at a vout reset, while the scanner's output path is cleared and no line is composed"
 
 [[crossing]]
 scheme = "qualified"
