@@ -89,9 +89,6 @@ Output   Review of the core reset alone: it returned     The output unit keeps t
 timing   the output timing registers to their reset      release of vout_rst_n (section 6.1), and the
 kept     values, which changed the running output        scanner composes the lines of that timing
          timing and phase mid-frame
-Reset    Four-state simulation: the frame store and      Assertions are disabled while a reset is
-checks   SRAM wrapper assertions fired before the first  asserted or unknown
-         reset, while the reset input was unknown
 =======  ==============================================  ==============================================
 
 

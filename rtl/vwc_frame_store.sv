@@ -343,7 +343,7 @@ module vwc_frame_store
       end
     end
 
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) role_write_q != role_read_q)
+    assert property (@(posedge clk) disable iff (!rst_n) role_write_q != role_read_q)
       else $error("write buffer equals read buffer");
 
     // ----------------------------------------------------------------

@@ -65,7 +65,7 @@ module vwc_sram_2p_256x32 #(
   // The read access exceeds one core_clk period at the slow corner, so the
   // read port must stay idle in the cycle after a read.
   if (TWO_CYCLE_READ) begin : g_two_cycle
-    assert property (@(posedge rd_clk) disable iff (rd_rst_n !== 1'b1) rd_en |=> !rd_en)
+    assert property (@(posedge rd_clk) disable iff (!rd_rst_n) rd_en |=> !rd_en)
       else $error("read followed by a read in the next cycle");
   end
 

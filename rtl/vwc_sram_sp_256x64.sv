@@ -49,7 +49,7 @@ module vwc_sram_sp_256x64 #(
   // The read access exceeds one core_clk period at the slow corner, so the
   // port must stay idle in the cycle after a read.
   if (TWO_CYCLE_READ) begin : g_two_cycle
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) read |=> !en)
+    assert property (@(posedge clk) disable iff (!rst_n) read |=> !en)
       else $error("read followed by an access in the next cycle");
   end
 

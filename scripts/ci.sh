@@ -18,6 +18,7 @@ steps=(
   "model:make model"
   "own-check-tests:make test-own"
   "bench:make bench"
+  "coverage:make coverage"
   "synthesis:make synth"
   "equivalence-synth:make equiv-synth"
   "layout:make finish"
