@@ -11,7 +11,6 @@ failed=0
 failures=""
 
 # Steps
-# Mutants join once every bench run passes; until then signoff/pending lists them.
 # Each step runs even when an earlier one failed, so that one landing shows
 # every failure; a step whose inputs are missing fails in its turn.
 steps=(
@@ -19,6 +18,7 @@ steps=(
   "own-check-tests:make test-own"
   "bench:make bench"
   "coverage:make coverage"
+  "mutants:make mutants"
   "synthesis:make synth"
   "equivalence-synth:make equiv-synth"
   "layout:make finish"
