@@ -20,12 +20,12 @@ FINAL_DEF     ?= $(FLOW_RESULTS)/6_final.def
 FINAL_NETLIST ?= $(FLOW_RESULTS)/6_final.v
 
 .PHONY: own-checks clock-report clock-report-estimate scan-shift scan-shift-placed \
-        utilization power-sources test-own
+        utilization power-sources macro-wells test-own
 
 # Every check runs even when an earlier one fails
 own-checks:
 	$(MAKE) -k clock-report scan-shift reset-xcheck-rtl reset-xcheck-synth \
-	    utilization power-sources
+	    utilization power-sources macro-wells
 
 # ------------------------------------------------------------------
 # Corners
@@ -138,6 +138,16 @@ utilization:
 
 power-sources:
 	python3 scripts/power_sources.py --def $(FINAL_DEF) --output signoff/vwc_power.toml
+
+# ------------------------------------------------------------------
+# Well rules inside the SRAM macros
+# ------------------------------------------------------------------
+
+# The block's DRC sees the macros as black boxes, so the kit's well rules
+# are run on each macro's whole layout here.
+macro-wells:
+	python3 scripts/macro_wells.py --gds $(foreach sram,$(OWN_SRAMS),$(KIT_REF)/sg13g2_sram/gds/$(sram).gds) \
+	    --work $(OWN_DIR)/macro_wells
 
 # ------------------------------------------------------------------
 # Tests of these checks

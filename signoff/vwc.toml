@@ -108,3 +108,13 @@ reason = "each reset pin asserts its own domain's reset synchronizer and reaches
 [[goal]]
 figure = "die_area_um2"
 max    = 6500800
+
+# ------------------------------------------------------------------
+# Layout decks
+# ------------------------------------------------------------------
+
+# The kit's extra rule decks are left out, as at a release of a block of
+# over 10,000 cells. Two of them had not finished after 110 minutes on
+# this die in run so-1.
+[decks]
+extra_rules = false

@@ -374,6 +374,32 @@ class OwnChecks(unittest.TestCase):
         self.assertIn("FAIL  mem_req_write is unknown", output)
         self.assertNotIn("FAIL  mem_req_valid", output)
 
+    # Kit well rules on macro layouts
+
+    def macro_wells(self, *gds):
+        return script("macro_wells.py", "--gds", *gds, "--work", os.path.join(self.folder, "wells"))
+
+    def test_macro_wells_passes_on_kit_macro(self):
+        gds = os.path.join(KIT, "sg13g2_sram", "gds", SRAMS["list"] + ".gds")
+        status, output = self.macro_wells(gds)
+        self.assertEqual(status, 0, output)
+        self.assertIn("macro-wells: PASS", output)
+
+    def test_macro_wells_fails_on_close_wells(self):
+        import klayout.db as db
+        layout = db.Layout()
+        layout.dbu = 0.001
+        top = layout.create_cell("close_wells")
+        nwell = layout.layer(31, 0)
+        top.shapes(nwell).insert(db.DBox(0.0, 0.0, 5.0, 20.0))
+        top.shapes(nwell).insert(db.DBox(6.0, 0.0, 11.0, 20.0))
+        gds = os.path.join(self.folder, "close_wells.gds")
+        layout.write(gds)
+        status, output = self.macro_wells(gds)
+        self.assertNotEqual(status, 0, output)
+        self.assertIn("NW.b1", output)
+        self.assertIn("macro-wells: FAIL", output)
+
 
 if __name__ == "__main__":
     unittest.main(verbosity=2)
