@@ -216,10 +216,12 @@ proc drive_scan_out {block name q_net location} {
     $loaded disconnect
     $loaded connect $q_net
   } else {
-    # No buffer on the way, so one is added at the last flop
+    # No buffer on the way, so one is added at the last flop. Its name
+    # has no brackets, because a bracket inside an instance name is not
+    # matched when the extracted parasitics are read back.
     $driver disconnect
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] \
-      "${name}_scan_buffer"]
+    set buffer_name "[string map {\[ _ \] {}} $name]_buffer"
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] $buffer_name]
     $buffer setLocation {*}$location
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $q_net
