@@ -89,6 +89,10 @@ Output   Review of the core reset alone: it returned     The output unit keeps t
 timing   the output timing registers to their reset      release of vout_rst_n (section 6.1), and the
 kept     values, which changed the running output        scanner composes the lines of that timing
          timing and phase mid-frame
+Reset    Sign-off crossing report: every reset pin       The domain's reset comes from the second
+path     reached all its domain's registers through an   synchronizer flop alone outside scan_mode
+         AND gate beside its synchronizer (21,730
+         registers for core_rst_n)
 =======  ==============================================  ==============================================
 
 
@@ -123,10 +127,12 @@ scan_en and scan_mode are 1, and the scan chains shift (section 13).
 2.3 Reset structure
 -------------------
 
-Each clock domain has its own active-low reset pin. The pin resets its
-domain's registers asynchronously and is released through a two-flop reset
-synchronizer (vwc_reset_sync) in that domain. In scan_mode the synchronizer is
-bypassed and the pin drives the registers directly.
+Each clock domain has its own active-low reset pin. The pin clears the two
+flops of its domain's reset synchronizer (vwc_reset_sync) asynchronously, and
+the domain's registers take their reset from the second flop, so a reset is
+asserted at once and released on the domain's clock. No other register sees
+the pin. In scan_mode the synchronizer is bypassed and the pin drives the
+registers directly.
 
 No domain uses another domain's reset pin as an asynchronous clear. A domain
 that must react to another domain's reset takes that pin through a two-flop

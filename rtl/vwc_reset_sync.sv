@@ -23,9 +23,9 @@ module vwc_reset_sync (
   end
 
   // Scan mode hands the reset pin straight to the domain so that the
-  // tester controls every flop's reset. The bypass is an AND-OR rather
-  // than a multiplexer, because stage2_q is low whenever the pin is low,
-  // and the reset net then never glitches when scan_mode is steady.
-  assign rst_n_sync = (stage2_q | scan_mode) & rst_n;
+  // tester controls every flop's reset. In functional mode the domain
+  // sees only stage2_q, which the pin clears at once, so the raw pin
+  // reaches no register but the two synchronizer stages.
+  assign rst_n_sync = scan_mode ? rst_n : stage2_q;
 
 endmodule
