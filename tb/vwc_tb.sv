@@ -291,7 +291,7 @@ module vwc_tb;
   endtask
 
   // A write that may meet a core in reset, as seen from the APB side,
-  // and is repeated ends it completes without PSLVERR
+  // and is repeated until it completes without PSLVERR
   task automatic reg_write_retry(bit [11:0] addr, bit [31:0] data);
     bit [31:0] rdata;
     bit        error;
@@ -469,10 +469,10 @@ module vwc_tb;
     black_end[black_end.size() - 1] = $realtime;
   endtask
 
-  // A core reset alone, asserted in the active part of an output line.
-  // Core reset returns OUT_V_TOTAL and OUT_V_ACTIVE to 750 and 720 while
-  // the output runs; they are written back at once, well before the line
-  // ends, so the output timing never acts on the reset values.
+  // A core reset alone while the output runs. The output timing registers
+  // are left at their reset values on purpose, because the output unit
+  // must keep the timing that it took at its last release and the scanner
+  // must compose the lines of that timing.
   task automatic core_reset_alone();
     sources_gate(0);
     core_rst_n = 1'b0;
@@ -481,13 +481,12 @@ module vwc_tb;
     #(RESET_MIN_NS);
     core_rst_n = 1'b1;
     mark_core_reset_end();
-    program_timing();
     program_sources();
     sources_gate(1);
     program_picture();
   endtask
 
-  // Waits ends the output is early in the active part of a line
+  // Waits until the output is in the given part of a line
   task automatic wait_line_interior(int first_word = 100, int last_word = 400);
     forever begin
       realtime since;
@@ -498,13 +497,11 @@ module vwc_tb;
     end
   endtask
 
-  // Core resets are placed early in an active line: there the reset
-  // value of OUT_V_ACTIVE and the run's value give the same output
-  task automatic wait_active_interior(int first_word, int last_word);
+  task automatic wait_output_line(int line, int first_word, int last_word);
     forever begin
       longint count;
       wait_line_interior(first_word, last_word);
-      if (out_active_line)
+      if (out_line == line)
         return;
       count = out_line_count;
       wait (out_line_count != count);
@@ -522,6 +519,45 @@ module vwc_tb;
     longint target = out_frame_count + count;
     wait (out_frame_count >= target);
   endtask
+
+  // Each of the next frames must show composed video on every active line
+  // of the timing in use
+  task automatic expect_composed_frames(int count, string what);
+    for (int i = 0; i < count; i++) begin
+      wait_frames(1);
+      if (out_composed_lines != out_v_active_used)
+        fail($sformatf("%s: %0d lines of the output frame ending at %s showed composed video, the timing in use has %0d",
+                       what, out_composed_lines, time_text(out_frame_time), out_v_active_used));
+    end
+  endtask
+
+  // Output timing in use and a frame start, kept to compare across a reset
+  longint  kept_timing_count;
+  int      kept_h_total;
+  int      kept_v_total;
+  longint  kept_frames;
+  realtime kept_frame_time;
+
+  function automatic void keep_timing();
+    kept_timing_count = out_timing_count;
+    kept_h_total      = out_h_total_used;
+    kept_v_total      = out_v_total_used;
+    kept_frames       = out_frame_count;
+    kept_frame_time   = out_frame_time;
+  endfunction
+
+  // With no vout reset in between, frame starts stay on the grid of the
+  // kept timing. The scoreboard itself checks every code and blanking word.
+  function automatic void check_timing_kept(string what);
+    realtime period = kept_h_total * kept_v_total * VOUT_PERIOD_NS;
+    realtime moved  = out_frame_time - kept_frame_time - (out_frame_count - kept_frames) * period;
+    if (out_timing_count != kept_timing_count)
+      fail($sformatf("%s: the output timing was taken again with no vout reset", what));
+    if (out_frame_count <= kept_frames || moved > 1.0 || moved < -1.0)
+      fail($sformatf("%s: output frame start at %s is %0.1f ns off the grid of %0d frames of %0.1f ns from %s",
+                     what, time_text(out_frame_time), moved, out_frame_count - kept_frames, period,
+                     time_text(kept_frame_time)));
+  endfunction
 
   // ----------------------------------------------------------------
   // Scenes
@@ -1007,7 +1043,7 @@ module vwc_tb;
   endtask
 
   task automatic expect_progress(longint lines_before, int frames, string what);
-    if (out_lines_checked < lines_before + frames * scene_v_active)
+    if (out_lines_checked < lines_before + frames * out_v_active_used)
       fail($sformatf("%s: only %0d output lines checked", what, out_lines_checked - lines_before));
   endtask
 
@@ -1023,35 +1059,63 @@ module vwc_tb;
     restart_all();
     wait_source_frames(1);
     wait_frames(1);
-    wait_active_interior(100, 300);
-    wait_reads_in_line(100, 300);
-    $display("rst_core: core_rst_n asserted at %s with %0d reads outstanding", time_text($realtime),
-             mem_reads_pending);
+    wait_reads_in_line(500, 1100);
+    keep_timing();
+    $display("rst_core: core_rst_n asserted at %s in output line %0d with %0d reads outstanding",
+             time_text($realtime), out_line, mem_reads_pending);
     core_reset_alone();
+
+    // Registers back at reset values, output timing kept
+    reg_expect(REG_OUT_H_TOTAL, 1650, "after core reset");
+    reg_expect(REG_OUT_V_TOTAL, 750, "after core reset");
+    reg_expect(REG_OUT_V_ACTIVE, 720, "after core reset");
     close_black_window();
     lines = out_lines_checked;
-    expect_lines(scene_v_active, "after core reset");
-    wait_frames(1);
-    expect_progress(lines, 1, "after core reset");
+    expect_lines(out_v_active_used, "after core reset");
+    expect_composed_frames(1, "after core reset");
+
+    // Written while the output runs, taken only at its next reset. The
+    // frame that follows fails if the scanner composed the lines of the
+    // register values.
+    reg_write(REG_OUT_H_TOTAL, 1480);
+    reg_write(REG_OUT_V_TOTAL, 9);
+    reg_write(REG_OUT_V_ACTIVE, 6);
+    expect_composed_frames(1, "after core reset and a timing write");
+    expect_progress(lines, 2, "after core reset");
+    check_timing_kept("after core reset");
+    reg_expect(REG_OUT_V_ACTIVE, 6, "timing register while the output runs");
     check_underruns(0);
   endtask
 
   task automatic run_rst_vout();
     longint lines;
     bit [31:0] status;
+    longint frames;
     scene_standard();
     mem_latency_min = 20;
     mem_latency_max = 60;
     restart_all();
-    wait_source_frames(1);
+
+    // A timing written just after a frame start must leave the next frame
+    // as it was, and is taken at the vout reset
     wait_frames(1);
+    keep_timing();
+    scene_h_total  = 1400;
+    scene_v_total  = 4;
+    scene_v_active = 1;
+    program_timing();
+    frames = out_frame_count;
+    wait_source_frames(1);
+    wait (out_frame_count > frames);
     wait_reads_in_line(300, 900);
+    check_timing_kept("after a timing write");
     $display("rst_vout: vout_rst_n asserted at %s in output line %0d with %0d reads outstanding",
              time_text($realtime), out_line, mem_reads_pending);
     vout_reset_alone();
     reg_read(REG_STATUS, status);
     lines = out_lines_checked;
-    wait_frames(2);
+    wait_frames(1);
+    expect_composed_frames(1, "after vout reset");
     expect_progress(lines, 1, "after vout reset");
     check_underruns(0);
   endtask
@@ -1279,12 +1343,16 @@ module vwc_tb;
     end
   endtask
 
+  // Each core reset meets an APB write. The second also falls just after
+  // a line-0 start, in vertical blanking, with the frame acknowledged.
   task automatic sweep_core();
+    int reset_line [3] = '{1, scene_v_total - 2, 1};
+    keep_timing();
     for (int k = 0; k < sweep_core_points; k++) begin
       bit [31:0] rdata;
       bit        error;
       bit        done;
-      wait_active_interior(100, 150);
+      wait_output_line(reset_line[k % 3], 100, 150);
       fork
         access(1, REG_WIN_DATA + 8, random32(), rdata, error, done);
         begin
@@ -1300,6 +1368,7 @@ module vwc_tb;
       close_black_window();
       expect_lines(1, "after core reset");
     end
+    check_timing_kept("core resets of the sweep");
   endtask
 
   task automatic run_rst_sweep();

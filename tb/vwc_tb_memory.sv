@@ -146,7 +146,7 @@ module vwc_tb_memory
                        mem_req_valid, mem_rsp_ready, time_text($realtime)));
 
       // Request held while not ready
-      if (held && (mem_req_valid !== 1'b1 || mem_req_write !== held_write || mem_req_addr !== held_addr
+      if (reset_seen && held && (mem_req_valid !== 1'b1 || mem_req_write !== held_write || mem_req_addr !== held_addr
                    || (held_write && mem_req_wdata !== held_data)))
         fail($sformatf("request changed while mem_req_ready was low at %s (was %s 0x%07h)",
                        time_text($realtime), held_write ? "write" : "read", held_addr));
@@ -204,7 +204,9 @@ module vwc_tb_memory
         mem_rsp_valid <= 1'b0;
       end
 
-      mem_req_ready <= !mem_stall && random_range(1, 100) <= mem_ready_pct;
+      // Until its first reset the controller shares the block's unknown
+      // power-up state, so it takes no request and judges none.
+      mem_req_ready <= reset_seen && !mem_stall && random_range(1, 100) <= mem_ready_pct;
     end
   end
 

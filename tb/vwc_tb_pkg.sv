@@ -539,6 +539,16 @@ package vwc_tb_pkg;
   longint      out_lines_checked  = 0;
   longint      out_black_pairs [TILES] = '{0, 0, 0, 0, 0, 0};
 
+  // Output timing in use, taken at each release of vout_rst_n
+  int          out_h_total_used  = 0;
+  int          out_v_total_used  = 0;
+  int          out_v_active_used = 0;
+  longint      out_timing_count  = 0;
+
+  // Lines of the last complete output frame that showed composed video
+  // on every tile, with no black pair standing in for a pixel
+  int          out_composed_lines = 0;
+
   // Intervals in which a black pair may stand in for any expected pair
   realtime     black_begin [$];
   realtime     black_end   [$];

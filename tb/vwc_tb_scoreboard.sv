@@ -24,6 +24,8 @@ module vwc_tb_scoreboard
   bit          reset_seen   = 0;
   int          reset_samples = 0;
   bit          synced       = 0;
+  bit          timing_due   = 0;
+  int          composed     = 0;
   bit          lost         = 0;
   int          wait_count   = 0;
   int          h            = 0;
@@ -64,7 +66,6 @@ module vwc_tb_scoreboard
   // Controls used by the test sequences
   // ----------------------------------------------------------------
 
-  // A core reset returns the frame store's buffer roles to their reset state
   // A core reset returns the frame store's buffer roles to their reset
   // state, so lines fetched after it read buffer 0 until the next frame start
   function automatic void core_reset();
@@ -296,6 +297,9 @@ module vwc_tb_scoreboard
         cand_n[s]++;
       end
     end
+    out_composed_lines = composed;
+    composed           = 0;
+
     frame_time = t;
     have_line0 = 0;
     out_frame_time = t;
@@ -308,6 +312,7 @@ module vwc_tb_scoreboard
     vwc_tb_cfg      versions [$];
     bit             black_ok = black_allowed(line_time, now);
     int             first = cfg_history[0].index;
+    bit             line_composed;
 
     // Versions that a list pass for this line can have used
     for (int i = 0; i < cfg_history.size(); i++) begin
@@ -324,6 +329,7 @@ module vwc_tb_scoreboard
       return;
     end
 
+    line_composed = 1;
     for (int t = 0; t < TILES; t++) begin
       vwc_tb_cfg passing [$];
       int        black_pairs = 0;
@@ -377,6 +383,8 @@ module vwc_tb_scoreboard
         cand_n[s] = merged_n[s];
       end
       out_black_pairs[t] += black_pairs;
+      if (black_pairs > 0)
+        line_composed = 0;
       if (all_overflow)
         overflow_must[t] = 1;
       if (any_overflow)
@@ -395,6 +403,8 @@ module vwc_tb_scoreboard
       end
     end
     version_floor = versions[0].index;
+    if (line_composed)
+      composed++;
     out_lines_checked++;
     out_pixels_checked += TILES * TILE_WIDTH;
   endfunction
@@ -436,18 +446,31 @@ module vwc_tb_scoreboard
       synced          = 0;
       lost            = 0;
       wait_count      = 0;
+      timing_due      = 1;
       out_active_line = 0;
     end else if (reset_seen && !lost && !run_done) begin
       reset_samples = 0;
+
+      // The output unit takes its timing at the release and keeps it until
+      // its next reset. Later writes, and core resets, must not change it.
+      if (timing_due) begin
+        h_total           = cfg_now.out_h_total;
+        v_total           = cfg_now.out_v_total;
+        v_active          = cfg_now.out_v_active;
+        out_h_total_used  = h_total;
+        out_v_total_used  = v_total;
+        out_v_active_used = v_active;
+        out_timing_count++;
+        composed          = 0;
+        timing_due        = 0;
+      end
+
       if ($isunknown({vout0_data, vout1_data, vout2_data, vout3_data, vout4_data, vout5_data})) begin
         fail($sformatf("tile outputs unknown at %s", time_text($realtime)));
         lost = 1;
       end else if (!synced) begin
         // Output timing starts with the first blanking line
         if (d[0] == 16'hFFFF) begin
-          h_total  = cfg_now.out_h_total;
-          v_total  = cfg_now.out_v_total;
-          v_active = cfg_now.out_v_active;
           synced   = 1;
           h        = 0;
           v        = v_active;
