@@ -91,8 +91,36 @@ R2-5   Another domain's raw reset      high         Other domains' resets arrive
                                                     at least 400 ns.
 =====  ==============================  ===========  ====================================  ======================
 
-3 Status
+3 Review of later changes
+=========================
+
+Reports, failing runs and the review of each change after the first full
+RTL found the faults below. Each was fixed in the RTL or the layout flow,
+and the specification lists the RTL changes made after RTL freeze.
+
+=====  ==============================  ===========  ====================================  ======================
+ID     Failing case                    Severity     Fix, or reason for none               Covered by
+=====  ==============================  ===========  ====================================  ======================
+L-1    The first APB transfer after    medium       The APB side adds wait states until   test=rst_apb
+       presetn alone ends with                      its copy of the core reset state is
+       PSLVERR while the core runs.                 valid.
+L-2    A core reset alone returns the  high         The output unit keeps the timing      test=rst_core,
+       output timing registers, and                 taken at the release of vout_rst_n,   test=rst_vout,
+       with them the running output                 and the scanner composes the lines    test=rst_sweep
+       timing, to 1650/750/720.                     of that timing.
+L-3    Each reset pin reaches all      medium       The scan bypass is a multiplexer, so  sign-off crossings
+       registers of its domain through              outside scan_mode the registers see
+       the scan-bypass AND gate beside              only the second synchronizer flop.
+       its synchronizer.
+L-4    The scan-out buffers' names     low          Names without brackets.               sign-off parasitics
+       hold brackets, so the timer
+       reading the extracted
+       parasitics does not find them.
+=====  ==============================  ===========  ====================================  ======================
+
+4 Status
 ========
 
-None of the covering runs has been made yet. A row is closed when its run
-passes, and the run is then recorded in the run table.
+Every covering bench run passes on the RTL at commit 4c94dbb. The gate-level
+runs of test=regs, test=rst_core and test=rst_sweep fail and are listed as
+open in signoff/pending.

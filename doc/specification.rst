@@ -988,6 +988,6 @@ check in CI holds the placed design and the flow settings to the
 utilization, keep-outs, pin sides, macro orientation, chains and routing
 layers.
 
-No synthesis, layout or bench run has been made for this version of the
-specification. The figures here are derived, and the cell counts, areas and
-SRAM timing are estimates.
+The figures in this specification are derived, and its cell counts, areas
+and SRAM timing are estimates. Measured figures, with the run that made each,
+are in the run table and the README.
