@@ -64,6 +64,9 @@ corner_libs = $(subst $(OWN_SPACE),$(OWN_COMMA),$(strip $(KIT_REF)/sg13g2_stdcel
 SIGNOFF_SPEF_DIR ?= build/signoff/vwc/parasitics
 spef_of = $(if $(shell [ $(SIGNOFF_SPEF_DIR)/$(CELL_CORNER_$(1)).spef -nt $(FINAL_DEF) ] && echo newer),$(SIGNOFF_SPEF_DIR)/$(CELL_CORNER_$(1)).spef,$(OWN_DIR)/parasitics/$(1).spef)
 
+.PHONY: parasitics
+parasitics: $(foreach corner,$(CORNERS),$(call spef_of,$(corner)))
+
 $(OWN_DIR)/parasitics/%.spef: $(FINAL_DEF) scripts/extract_rc.tcl
 	@mkdir -p $(@D)
 	RC_LEFS="$(OWN_LEFS)" RC_DEF=$(FINAL_DEF) RC_RULES=$(RC_RULES) RC_SCALE=$(RC_SCALE_$*) RC_SPEF=$@.part \
