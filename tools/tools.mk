@@ -186,3 +186,33 @@ reset-xcheck-rtl:
 
 reset-xcheck-synth: $(SYNTH_DIR)/vwc.v
 	python3 scripts/reset_xcheck.py --name "synthesized netlist" --log $(XCHECK_DIR)/synth.log -- $(XCHECK_SIM_SYNTH)
+
+# ------------------------------------------------------------------
+# Views for chip integration
+# ------------------------------------------------------------------
+
+VIEWS_DIR   ?= build/views
+VIEW_ODB     = $(FLOW_RESULTS)/6_final.odb
+
+.PHONY: views
+# Each corner's timing model is written in a session of its own, because
+# with several corners loaded every model takes the slow delays.
+views: $(VIEW_ODB) parasitics
+	@test -n "$(OPENROAD_EXE)" || { echo "$(PNR) is not on the path"; exit 1; }
+	mkdir -p $(VIEWS_DIR)
+	VIEW_ODB=$(VIEW_ODB) VIEW_LEF=$(VIEWS_DIR)/vwc.lef \
+	    $(PNR) -no_init -no_splash -exit scripts/views.tcl > $(VIEWS_DIR)/vwc_lef.log 2>&1 \
+	    || { tail -n 20 $(VIEWS_DIR)/vwc_lef.log; exit 1; }
+	$(foreach corner,$(CORNERS), \
+	    VIEW_ODB=$(VIEW_ODB) VIEW_CORNER=$(CELL_CORNER_$(corner)) VIEW_SPEF=$(call spef_of,$(corner)) \
+	    VIEW_LIBS="$(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_$(CELL_CORNER_$(corner)).lib \
+	               $(foreach sram,$(SRAMS),$(KIT_REF)/sg13g2_sram/lib/$(sram)_$(SRAM_CORNER_$(corner)).lib)" \
+	    VIEW_SDC=$(FUNC_SDC) VIEW_LIB=$(VIEWS_DIR)/vwc_$(CELL_CORNER_$(corner)).lib \
+	    $(PNR) -no_init -no_splash -exit scripts/views.tcl > $(VIEWS_DIR)/vwc_$(corner).log 2>&1 \
+	    || { tail -n 20 $(VIEWS_DIR)/vwc_$(corner).log; exit 1; };)
+	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS_DIR)/vwc.gds
+	cp $(FLOW_RESULTS)/6_final.v $(VIEWS_DIR)/vwc.v
+	$(foreach corner,$(CORNERS),cp $(call spef_of,$(corner)) $(VIEWS_DIR)/vwc_$(CELL_CORNER_$(corner)).spef;)
+	cp constraints/func.sdc $(VIEWS_DIR)/vwc_func.sdc
+	cp constraints/shift.sdc $(VIEWS_DIR)/vwc_shift.sdc
+	ls -l $(VIEWS_DIR)
