@@ -163,7 +163,8 @@ foreach macro [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] {
     set read_data [get_pins $name/${port}_DOUT*]
     # The slow-corner access time of 5.2 to 6.7 ns leaves no room in a
     # 7.5 ns cycle. The wrapper holds the port idle in the cycle after a
-    # read and takes the data on the second edge.
+    # read and takes the data on the second edge. Its assertion of that
+    # idle cycle runs in every bench run.
     set_multicycle_path 2 -setup -from $clock_pin -through $read_data
     set_multicycle_path 1 -hold  -from $clock_pin -through $read_data
 }

@@ -20,7 +20,7 @@ FINAL_DEF     ?= $(FLOW_RESULTS)/6_final.def
 FINAL_NETLIST ?= $(FLOW_RESULTS)/6_final.v
 
 .PHONY: own-checks clock-report clock-report-estimate scan-shift scan-shift-placed \
-        utilization power-sources macro-wells test-own
+        utilization power-sources macro-wells picture test-own
 
 # Every check runs even when an earlier one fails
 own-checks:
@@ -158,3 +158,18 @@ macro-wells:
 
 test-own: $(OWN_CELL_MODELS)
 	OWN_CELL_MODELS=$(OWN_CELL_MODELS) python3 tests/test_own_checks.py
+
+# ------------------------------------------------------------------
+# Layout picture
+# ------------------------------------------------------------------
+
+PICTURE_PNG   ?= $(OWN_DIR)/vwc_routed.png
+PICTURE_WIDTH ?= 1200
+
+.PHONY: picture
+picture:
+	@mkdir -p $(dir $(PICTURE_PNG))
+	PICTURE_LEFS="$(OWN_LEFS)" PICTURE_DEF=$(FINAL_DEF) PICTURE_WIDTH=$(PICTURE_WIDTH) PICTURE_PNG=$(PICTURE_PNG) \
+	    QT_QPA_PLATFORM=offscreen $(TIMER) -gui -no_splash flow/picture.tcl > $(OWN_DIR)/picture.log 2>&1 \
+	    || { tail -n 20 $(OWN_DIR)/picture.log; exit 1; }
+	@test -s $(PICTURE_PNG) || { echo "no picture written"; exit 1; }
