@@ -204,16 +204,41 @@ module vwc_tb;
   bit [135:0]   pt_sent [2];
   int           pt_valid = 0;
   bit           pt_armed = 0;
+  bit           pt_in_reset = 0;
+  bit           pt_known = 0;
   longint       pt_checked = 0;
+
+  // The pin clears the core reset synchronizer at once, so both stages
+  // hold 0 before the next core_clk edge. The power-up reset is left out,
+  // because its first edge can still show the flops' initial values.
+  always @(negedge core_rst_n) begin
+    #(0.1);
+    if (pt_known && !core_rst_n && !run_done && pt_out !== '0)
+      fail($sformatf("pt_out is %h just after core_rst_n fell at %s", pt_out, time_text($realtime)));
+  end
 
   // Checked only once a core reset has acted
   always @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       pt_valid = 0;
       pt_armed = 1;
-      if ($realtime > core_reset_begin + 3 * core_period && !run_done && pt_out !== '0)
+
+      // Not at the pin's own edge, whose clear lands in the same time step
+      if (pt_known && pt_in_reset && !run_done && pt_out !== '0)
         fail($sformatf("pt_out is %h while core_rst_n is asserted at %s", pt_out, time_text($realtime)));
+      if (pt_in_reset)
+        pt_known = 1;
+      pt_in_reset = 1;
     end else begin
+      pt_in_reset = 0;
+
+      // Both stages leave reset holding 0, and pt_out keeps 0 until the
+      // first pt_in sampled after the release reaches it, at the fifth
+      // edge after the pin rises, or the sixth if the synchronizer is late
+      if (pt_known && pt_valid < 5 && !run_done && pt_out !== '0 && !(pt_valid == 4 && pt_out === pt_sent[1]))
+        fail($sformatf("pt_out is %h at core_clk edge %0d after core_rst_n rose, at %s", pt_out, pt_valid + 1,
+                       time_text($realtime)));
+
       // The synchronized reset releases on the third edge after the pin
       // rises; pt_out carries that edge's pt_in two edges later
       if (pt_valid >= 5 && pt_armed) begin
@@ -1054,6 +1079,7 @@ module vwc_tb;
   task automatic run_rst_core();
     longint lines;
     scene_standard();
+    pt_random       = 1;
     mem_latency_min = 20;
     mem_latency_max = 60;
     restart_all();
@@ -1373,6 +1399,7 @@ module vwc_tb;
 
   task automatic run_rst_sweep();
     scene_small();
+    pt_random = 1;
     restart_all();
     wait_source_frames(2);
     wait_frames(1);
@@ -1742,6 +1769,11 @@ module vwc_tb;
     reg_expect(REG_SLOT_OVERFLOW, value, "SLOT_OVERFLOW after writing 0 to its set bits");
     reg_write(REG_SLOT_OVERFLOW, value);
     reg_expect(REG_SLOT_OVERFLOW, 0, "SLOT_OVERFLOW after writing 1");
+
+    // Tile 2 keeps its last line's windows in all its slots until the next
+    // pass. A fetch of one of them is no list pass and must not reach them.
+    reg_write(REG_WIN_FETCH, 60);
+    reg_expect(REG_SLOT_OVERFLOW, 0, "SLOT_OVERFLOW after a window fetch");
     reg_write(REG_RESOLVE_CYCLES, 0);
     reg_expect(REG_RESOLVE_CYCLES, 0, "RESOLVE_CYCLES after a write");
     wait_frames(1);
