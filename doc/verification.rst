@@ -49,7 +49,38 @@ and draws mutants of the RTL that the runs must catch. The project's own
 scripts simulate the scan shift through all chains and check, in a
 four-state simulation, that no control output is unknown after reset.
 
-3 Known weaknesses
+3 Mutants left
+==============
+
+The mutant check leaves three survivors. Each was studied and found to
+change no output under the inputs that the interface allows. They are
+listed below.
+
+==========================================  ==================================================
+Mutant                                      Reason it changes no output
+==========================================  ==================================================
+vwc_resolver: bit 1 of LINE_END inverted    The slot end is read only by the coverage mask.
+in the right-edge clip of a slot            At 642 instead of 640 it keeps group 160, whose
+                                            low bits count only when the group counter is
+                                            160, which it reaches only after a line ends
+                                            with every valid flag low.
+vwc_resolver: previous_owner loaded in      previous_owner counts only in a valid cycle of a
+every cycle                                 group other than 0, and the valid cycles of a line
+                                            run back to back, so the cycle before always holds
+                                            the previous group.
+vwc_window_scan: line below OUT_V_ACTIVE    The frame flag falls in the edge that ends the pass
+stuck at 1 in pass_ready                    of the last line. The only other case is a vout
+                                            reset at line 720 or later with OUT_V_ACTIVE above
+                                            720, where a pass may start and is aborted before
+                                            it reads a window.
+==========================================  ==================================================
+
+For the two resolver mutants, a proof of equality with the original
+resolver, every input free, held at 2 slots for both and at 6 slots for
+the second. At 20 slots the proof did not finish, so the argument above
+stands alone there.
+
+4 Known weaknesses
 ==================
 
 These limits of the testbench are known and not yet removed:
@@ -90,3 +121,7 @@ These limits of the testbench are known and not yet removed:
 11. test=rst_all starts with every reset pin high and runs 100 ns from a
     random state before its first reset. The memory model takes no request
     and judges none before its first reset.
+12. Nothing checks that a WIN_FETCH during a line leaves the picture
+    unchanged; only its effect on SLOT_OVERFLOW is checked.
+13. No run uses OUT_V_ACTIVE above 720, and no run measures how long an
+    APB access to the window list waits.
