@@ -27,8 +27,9 @@ set ::vwc_wide_channels [dict create u_queue_lo [um 160.0] u_queue_hi [um 160.0]
                                      u_win_list [um 160.0]]
 
 # Keep-out around each macro: south and north edges, side facing the
-# centre. Rows are cut by the same margins below.
+# centre. Rows are cut by the centre margin and the row margin below.
 set ::vwc_halo [list [um 2.0] [um 2.0] [um 12.0]]
+set ::vwc_row_margin [um 2.5]
 
 # ------------------------------------------------------------------
 # Find the macros by name
@@ -94,8 +95,12 @@ proc place_strip {block macros fragments side} {
     $inst setPlacementStatus FIRM
 
     # The outer side of the halo lies beyond the core edge, where it
-    # costs nothing, and a symmetric halo is what cut_rows reads.
-    odb::dbBox_create $inst $halo_centre $halo_south $halo_centre $halo_north
+    # costs nothing, and a symmetric halo is what cut_rows reads. Rows
+    # stop 2.5 um above and below a macro: the window-list SRAM has n-well
+    # up to its top edge, and the cells' n-well reaches 0.39 um past their
+    # row, which left 1.79 um of the 1.8 um that wells of different nets
+    # need at the 2.0 um of the placement halo.
+    odb::dbBox_create $inst $halo_centre $::vwc_row_margin $halo_centre $::vwc_row_margin
 
     set cursor [expr {$y + $height}]
     lappend placed $inst
