@@ -132,6 +132,16 @@ foreach reset {core_rst_n vin0_rst_n vin1_rst_n vin2_rst_n vout_rst_n presetn} {
     set_false_path -hold -from [get_ports $reset]
 }
 
+# Each domain's registers take their reset from the second flop of its
+# synchronizer through the scan bypass. In shift mode the pin drives the
+# same tree within 7.5 ns, so the tree is held to 5.5 ns here as well,
+# which leaves 2.0 ns for the pin's way to the bypass and for recovery.
+set reset_synchronizers {}
+foreach domain {core vout_cfg vout pclk vin0 vin1 vin2} {
+    lappend reset_synchronizers u_${domain}_rst_sync.stage2_q*
+}
+set_max_delay 5.5 -ignore_clock_latency -from [get_cells $reset_synchronizers]
+
 # ------------------------------------------------------------------
 # Clock-domain crossings
 # ------------------------------------------------------------------
