@@ -121,6 +121,6 @@ L-4    The scan-out buffers' names     low          Names without brackets.     
 4 Status
 ========
 
-Every covering bench run passes on the RTL at commit 4c94dbb. The gate-level
-runs of test=regs, test=rst_core and test=rst_sweep fail and are listed as
-open in signoff/pending.
+Every covering bench run passes on the RTL in the sign-off run so-3
+(commit bf19a01). The gate-level runs of test=regs, test=rst_core and
+test=rst_sweep fail there and are listed as open in signoff/pending.

@@ -6,78 +6,106 @@ flat as one level on IHP SG13G2. It captures three source-synchronous
 source triple-buffered in external DRAM through a 128-bit valid/ready memory
 port, and composes up to 128 windows of those sources onto a 3x2 wall of
 1280x720p60 tiles, one 16-bit output per tile. core_clk runs at 133.33 MHz.
-The block holds twelve SRAM macros and, at `WINDOW_SLOTS = 20`, about
-97,300 synthesized cells on a 3109.92 x 2090.34 um die.
+The block holds twelve SRAM macros and, at `WINDOW_SLOTS = 20`, 97,370
+synthesized cells on a 3109.92 x 2090.34 um die.
 
 ![Routed layout](runs/vwc_routed.png)
 
 ## Status
 
-The block is **not signed off**. It is routed to a GDS with no router
-violation, and the first sign-off run of the layout (run `so-1`, on the
-layout `route-3` of commit `f871767` with the RTL of `77cb8f2`) passed
-timing in both modes at every corner, equivalence, LVS, routing, antennas
-and the grid. The open items stand in `signoff/pending`.
-What is closed and what is open:
+The block is **not signed off**: the whole sign-off run `so-3` (layout
+`route-11`, rebuilt by make in a clean clone of commit `bf19a01`) ended
+SIGNOFF OPEN. Every check passed there but one, the gate-level simulation,
+in which three of the twelve bench runs fail on both netlists. The project's
+own checks passed on the same layout.
 
-- Closed: full RTL at RTL freeze (`77cb8f2`), outline at 62%, routed GDS,
-  setup and hold in `func` and `shift`, clock insertion and skew, the input
-  capture timing and lane table, scan shift through all 17 chains, the
-  four-state reset check, equivalence of the synthesized and routed
-  netlists with the RTL, and ten of the twelve bench runs.
-- Open: the bench runs `test=windows` and `test=rst_sweep` (failing, causes
-  not found), mutants and coverage (wait for a passing bench), power and IR
-  drop (need the workload run on the final netlist to pass), DRC (the kit's
-  window-list SRAM layout shows NW.b1 markers), parasitics of the scan-out
-  nets, and the cell count, which stays under the plan with
-  `WINDOW_SLOTS` at its limit.
+- Closed: the RTL, frozen at `77cb8f2` with the later changes listed in the
+  specification (section 1.3); the outline at 62%; a routed GDS with no
+  router, DRC or LVS fault; setup and hold in `func` and `shift` at every
+  corner; crossings, power and IR drop; all twelve bench runs on the RTL,
+  with coverage and mutants above their bars; equivalence of the
+  synthesized and routed netlists with the RTL; clock insertion and skew,
+  the input lane table, scan shift through all 17 chains, the four-state
+  reset check and utilization.
+- Open: the gate-level runs `test=regs`, `test=rst_core` and
+  `test=rst_sweep` (cause suspected in the bench, not shown), and the cell
+  count, which stays 12% under the plan with `WINDOW_SLOTS` at its limit.
 
 The targets of the specification against the measured results are listed
-below. Slack is that of the sign-off run; clock figures come from the
-project's own clock report on the extracted layout at the slow corner.
+below. Figures come from the sign-off run `so-3` unless the row names
+another; clock figures come from the project's own clock report on the
+extracted layout at the slow corner.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Cells (planned size) | about 110,000 | 97,301 at WINDOW_SLOTS = 20 | syn at `ab7a71b` | open: 12% under with the parameter at its limit |
-| Utilization | 62% | 62.0% placed, 64.1% routed | place-2, route-3 | met |
-| Setup slack, both modes, all corners | not negative | +1.42 ns worst | so-1 | met |
-| Hold slack, both modes, all corners | not negative | +0.034 ns worst (shift, fast) | so-1 | met |
-| core_clk insertion / skew (all sinks and SRAM clock pins) | 3.0 / 0.6 ns | 2.604 / 0.480 ns | route-3 | met |
-| vout_clk insertion / skew | 2.7 / 0.6 ns | 1.356 / 0.410 ns | route-3 | met |
-| Input clock pin to capture flops | 1.2 ns | 0.642 ns worst | route-3 | met |
-| Clock-minus-data spread over 16 lanes | 0.5 ns | 0.053 ns worst | route-3 | met |
-| Router DRC violations | 0 | 0 | route-3 | met |
-| DRC, kit deck | no marker | 518 NW.b1 markers, all inside the window-list SRAM | so-1 | open |
-| LVS | clean | clean | so-1 | met |
-| Static IR drop per rail | 3% | not measured | so-1 | open: workload did not run on the netlist |
-| Memory port occupancy, sustained workload | at most 55% | 41.55% | bench at `581965d` | met |
-| Resolver rate | at least 8 pixels per cycle | 8 | bench at `581965d` | met |
-| Tile underruns, sustained workload | 0 | 0 | bench at `581965d` | met |
+| Cells (planned size) | about 110,000 | 97,370 at WINDOW_SLOTS = 20 | so-3 | open: 12% under with the parameter at its limit |
+| Utilization | 62% | 62.1% placed, 64.4% routed | route-11, so-3 | met |
+| Setup slack, both modes, all corners | not negative | +1.057 ns worst | so-3 | met |
+| Hold slack, both modes, all corners | not negative | +0.064 ns worst | so-3 | met |
+| core_clk insertion / skew (all sinks and SRAM clock pins) | 3.0 / 0.6 ns | 2.638 / 0.599 ns | route-11 | met, with 1 ps of skew in hand |
+| vout_clk insertion / skew | 2.7 / 0.6 ns | 1.218 / 0.256 ns | route-11 | met |
+| Input clock pin to capture flops | 1.2 ns | 0.629 ns worst | route-11 | met |
+| Clock-minus-data spread over 16 lanes | 0.5 ns | 0.048 ns worst | route-11 | met |
+| Router DRC violations | 0 | 0 | so-3 | met |
+| DRC, kit's main rules | no marker | 0 | so-3 | met (extra rules left out, as at a release) |
+| LVS | clean | clean | so-3 | met |
+| Static IR drop per rail | 3% | 0.13% (1.60 mV) | so-3 | met |
+| Power on the workload, typical corner | reported | 142.0 mW | so-3 | - |
+| Memory port occupancy, sustained workload | at most 55% | 41.55% | so-3 | met |
+| Resolver rate | at least 8 pixels per cycle | 8 | so-3 | met |
+| Tile underruns, sustained workload | 0 | 0 | so-3 | met |
+| Coverage of lines / branches | 90% | 99.6% / 98.9% | so-3 | met |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 29 / 18 | so-3 | met |
+| Gate-level runs of the bench | all pass | 9 of 12 | so-3 | open |
 
 The SRAM timing rests on the kit's Liberty views, so figures on SRAM paths
 are estimates. The block is one level, so its flat timing is its own
 timing. [runs/runs.rst](runs/runs.rst) holds every run and its record.
 
+## Open items
+
+Every item that the sign-off command does not pass stands in
+`signoff/pending` with its figure and reason. They are:
+
+- `vwc:gatesim`: the three gate-level failures above. The RTL passes these
+  runs. The bench changes the block's inputs at the clock edge that samples
+  them, which a netlist without delays, clocked through tree cells, can
+  take a cycle early; a bench that drives its inputs away from the edges
+  is the fix under way, and it is not yet shown to be the cause.
+- `cell_count`: 97,370 synthesized cells against the planned 110,000. No
+  logic is added to reach the size.
+
+The kit's extra DRC rules are left out of the runs (`[decks] extra_rules =
+false`), as a release of over 10,000 cells leaves them out; in so-1 two of
+them had not finished after 110 minutes.
+
+Known limits of the testbench, and the mutants that it leaves with the
+reason each changes no output, are listed in
+[doc/verification.rst](doc/verification.rst).
+
 ## Use
 
 The project needs the installed sign-off command `signoff` (only SIGNOFF
-PASS is signed off), the IHP SG13G2 kit in `$PDK_ROOT`, and
-OpenROAD-flow-scripts in `$FLOW_HOME`. The synthesis, layout, simulation
-and equivalence tools, their versions and which of them runs each step are
-listed in [tools/README.rst](tools/README.rst).
+PASS is signed off), the IHP SG13G2 kit in `$PDK_ROOT`,
+OpenROAD-flow-scripts in `$FLOW_HOME`, and KLayout. The synthesis, layout,
+simulation and equivalence tools, their versions and which of them runs
+each step are listed in [tools/README.rst](tools/README.rst).
 
 | Command | What it does |
 |---|---|
 | `make ci` | The landing checks (the test command of `.ci/run`) |
 | `make model` | Reference model, its budget and self-tests, vector check |
 | `make bench` | Testbench runs through the sign-off command |
+| `make coverage`, `make mutants` | Line and branch coverage, and mutants, through the sign-off command |
 | `make synth` | Synthesis into `build/synth/vwc.v` |
 | `make place`, `make finish` | Layout to placement, or to the final GDS |
 | `make check-floorplan` | Floorplan and scan rule check on the placed design |
 | `make early` | Early sign-off on the placed design |
 | `make flow-check` | Sign-off's timing, constraint and routing checks on the layout |
 | `make equiv`, `make equiv-final` | Equivalence of the synthesized and routed netlists with the RTL |
-| `make own-checks` | Clock report, lane table, scan shift, reset check, utilization |
+| `make own-checks` | Clock report, lane table, scan shift, reset check, utilization, IR feed points, SRAM wells |
+| `make views` | Hand-off views in `build/views`: GDS, abstract LEF, netlist, SPEF and Liberty per corner, constraints per mode |
+| `make picture` | Picture of the routed layout |
 | `make signoff` | The whole sign-off from a clean checkout, with the own checks |
 
 `build/` holds every result and is never committed. Make rebuilds each
@@ -93,9 +121,9 @@ its inputs changes.
 | `model/` | Reference model and the generator of `tests/cases/` |
 | `tests/` | Directed vectors and tests of the project's own scripts |
 | `constraints/` | Constraints of the functional and scan-shift modes |
-| `flow/` | Floorplan, pins, power grid, clock trees, scan and layout settings |
-| `scripts/` | The project's own checks and the CI driver |
+| `flow/` | Floorplan, pins, power grid, clock trees, scan, hold repair and layout settings |
+| `scripts/` | The project's own checks, the hand-off views and the CI driver |
 | `signoff/` | Sign-off configuration, the specification's limits, open items |
-| `doc/` | Specification, interface, design review and integration notes |
-| `runs/` | Run table, run records and layout pictures |
+| `doc/` | Specification, interface, design review, verification and integration notes |
+| `runs/` | Run table, run records, recorded sign-off figures and the layout picture |
 | `tools/` | Tool-specific make rules, synthesis script and versions |
