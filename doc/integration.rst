@@ -164,8 +164,9 @@ points adds to it, so the chip's own budget must leave room for the block's
 8 Hand-off views
 ================
 
-The block's Makefile builds the hand-off views from a clean checkout, as
-the README describes. They are listed below.
+The block's Makefile builds the hand-off views from a clean checkout with
+make views, into build/views, and the per-lane tables with make
+own-checks, into build/own. They are listed below.
 
 ===================  ==============================================================
 View                 Content
@@ -173,7 +174,11 @@ View                 Content
 GDS                  Final layout, merged with the cell and SRAM layouts
 LEF                  Abstract with pins, obstructions on Metal1 to Metal5 and
                      TopMetal1, and the supply straps
-Liberty              Timing model of the block at the slow and fast corners
+Liberty              Timing model of the block at the slow, typical and fast
+                     corners, each written alone, from the functional
+                     constraints without the input driving cell on the clock
+                     pins. Paths with -through or -to exceptions are left out
+                     of the model, which can make it tighter than the block.
 Netlist              Final Verilog netlist with the scan chains stitched
 SPEF                 Parasitics extracted from the final layout, at each corner
 SDC                  One constraint file for each mode, func and shift
