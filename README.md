@@ -17,7 +17,8 @@ The block is **not signed off**: the whole sign-off run `so-3` (layout
 `route-11`, rebuilt by make in a clean clone of commit `bf19a01`) ended
 SIGNOFF OPEN. Every check passed there but one, the gate-level simulation,
 in which three of the twelve bench runs fail on both netlists. The project's
-own checks passed on the same layout.
+own checks passed on the same layout, and `.ci/run` passed end to end in a
+clean clone of commit `44a86d6` with an empty HOME (12 steps, 36 minutes).
 
 - Closed: the RTL, frozen at `77cb8f2` with the later changes listed in the
   specification (section 1.3); the outline at 62%; a routed GDS with no
