@@ -49,6 +49,17 @@ and draws mutants of the RTL that the runs must catch. The project's own
 scripts simulate the scan shift through all chains and check, in a
 four-state simulation, that no control output is unknown after reset.
 
+The APB master and the video sources are tasks of initial blocks. Until
+the bench drove every input after the clock edge, they changed the inputs
+at the sampling edge itself with non-blocking assignments, which the
+simulator of the sign-off runs executes as blocking ones there. The
+netlists reach their flops' clock pins through continuous assignments and,
+after layout, through the clock trees, so those flops took the new values
+one cycle early, and test=regs, test=rst_core and test=rst_sweep failed on
+both netlists in the sign-off runs so-2 and so-3. With only the drive
+timing changed, all twelve runs passed on both netlists of route-11 from
+the four starts that the sign-off command uses.
+
 3 Mutants left
 ==============
 
@@ -91,10 +102,12 @@ These limits of the testbench are known and not yet removed:
 2. The reset sweeps are quantized (12 presetn points, 8 vinN, 3 vout and 3
    core, at fixed phases). Not every cycle of every crossing is hit, and
    test=frame_race finds its boundary to within one or two core cycles.
-3. The sources, the APB master and the memory model change the block's
-   inputs at the clock edge that samples them. The input window of the
-   video ports and the output delays are not modelled. In a netlist without
-   delays this can move a sampled value by one cycle.
+3. The models change the block's inputs at one fixed time after the clock
+   edge that they act on, inside each port's budget: 3.0 ns on the video
+   inputs, 1.0 ns on the memory port and pt_in, and 2.0 ns on the APB port.
+   The edges of the input windows are not swept, the output delays are not
+   modelled, and a netlist simulation without delays shows nothing of the
+   block's timing there.
 4. The simulator used by the sign-off runs is two-state, so the checks for
    unknown values on the outputs, the memory port and the APB port can
    hardly fire there. Unknowns are checked only by the four-state reset

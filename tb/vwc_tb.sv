@@ -252,7 +252,7 @@ module vwc_tb;
       if (pt_valid < 5)
         pt_valid++;
       if (pt_random)
-        pt_in <= {random32(), random32(), random32(), random32(), random32()};
+        pt_in <= #(PT_DRIVE_NS) {random32(), random32(), random32(), random32(), random32()};
     end
   end
 

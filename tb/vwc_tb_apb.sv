@@ -51,7 +51,9 @@ module vwc_tb_apb
   // ----------------------------------------------------------------
 
   // The setup phase starts on the next rising edge of pclk. done is 0 when
-  // presetn ended the transfer.
+  // presetn ended the transfer. The master samples the response at the
+  // edge and changes its outputs APB_DRIVE_NS after it; the task returns
+  // at that point, so a transfer that follows at once is back to back.
   task automatic transfer(input bit write, input bit [11:0] addr, input bit [31:0] wdata,
                           output bit [31:0] rdata, output bit error, output bit done);
     int waits = 0;
@@ -61,18 +63,21 @@ module vwc_tb_apb
     error = 0;
     done  = 0;
 
-    // Back to back with the transfer that ended on this edge, else on the
+    // Back to back with the transfer that ended at this edge, else from the
     // next edge
-    if (last_done != $realtime || !presetn)
+    if (last_done != $realtime || !presetn) begin
       @(posedge pclk);
-    psel    <= 1'b1;
-    penable <= 1'b0;
-    pwrite  <= write;
-    paddr   <= addr;
-    pwdata  <= wdata;
+      #(APB_DRIVE_NS);
+    end
+    psel    = 1'b1;
+    penable = 1'b0;
+    pwrite  = write;
+    paddr   = addr;
+    pwdata  = wdata;
     @(posedge pclk);
     if (presetn) begin
-      penable <= 1'b1;
+      #(APB_DRIVE_NS);
+      penable = 1'b1;
       forever begin
         @(posedge pclk);
         if (!presetn)
@@ -96,8 +101,9 @@ module vwc_tb_apb
         end
       end
     end
-    psel      <= 1'b0;
-    penable   <= 1'b0;
+    #(APB_DRIVE_NS);
+    psel      = 1'b0;
+    penable   = 1'b0;
     transfers++;
     last_done = $realtime;
     busy      = 0;

@@ -119,8 +119,8 @@ module vwc_tb_memory
       queue_data.delete();
       queue_due.delete();
       mem_reads_pending = 0;
-      mem_req_ready <= 1'b0;
-      mem_rsp_valid <= 1'b0;
+      mem_req_ready <= #(MEM_DRIVE_NS) 1'b0;
+      mem_rsp_valid <= #(MEM_DRIVE_NS) 1'b0;
       held       = 0;
       reset_seen = 1;
       if (core_rst_n === 1'b0 && !run_done && reset_seen && $realtime > core_reset_begin + 3 * 7.5
@@ -198,15 +198,15 @@ module vwc_tb_memory
 
       // Read data in order, held until taken
       if (queue_write.size() > 0 && !queue_write[0] && queue_due[0] <= cycle) begin
-        mem_rsp_valid <= 1'b1;
-        mem_rsp_data  <= mem_read(queue_addr[0]);
+        mem_rsp_valid <= #(MEM_DRIVE_NS) 1'b1;
+        mem_rsp_data  <= #(MEM_DRIVE_NS) mem_read(queue_addr[0]);
       end else begin
-        mem_rsp_valid <= 1'b0;
+        mem_rsp_valid <= #(MEM_DRIVE_NS) 1'b0;
       end
 
       // Until its first reset the controller shares the block's unknown
       // power-up state, so it takes no request and judges none.
-      mem_req_ready <= reset_seen && !mem_stall && random_range(1, 100) <= mem_ready_pct;
+      mem_req_ready <= #(MEM_DRIVE_NS) reset_seen && !mem_stall && random_range(1, 100) <= mem_ready_pct;
     end
   end
 

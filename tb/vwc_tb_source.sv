@@ -21,9 +21,12 @@ module vwc_tb_source
   // Word output
   // ----------------------------------------------------------------
 
+  // Each word is driven VIN_DRIVE_NS after a rising edge of the clock and
+  // sampled at the next one
   task automatic send(bit [15:0] word);
     @(posedge clk);
-    data <= word;
+    #(VIN_DRIVE_NS);
+    data = word;
   endtask
 
   function automatic bit [7:0] xy(bit vertical, bit horizontal);
