@@ -102,12 +102,14 @@ These limits of the testbench are known and not yet removed:
 2. The reset sweeps are quantized (12 presetn points, 8 vinN, 3 vout and 3
    core, at fixed phases). Not every cycle of every crossing is hit, and
    test=frame_race finds its boundary to within one or two core cycles.
-3. The models change the block's inputs at one fixed time after the clock
-   edge that they act on, inside each port's budget: 3.0 ns on the video
-   inputs, 1.0 ns on the memory port and pt_in, and 2.0 ns on the APB port.
-   The edges of the input windows are not swept, the output delays are not
-   modelled, and a netlist simulation without delays shows nothing of the
-   block's timing there.
+3. core_clk, vout_clk and the input clocks are high for a third of their
+   period, and the models change the block's inputs at their falling edge:
+   2.5 ns after core_clk rises on the memory port and pt_in, and 4.49 ns
+   after an input clock rises on the video inputs. The APB master changes
+   its outputs 2.0 ns after pclk rises. Each lies inside its port's budget,
+   but the edges of the input windows are not swept, the output delays are
+   not modelled, and a netlist simulation without delays shows nothing of
+   the block's timing there.
 4. The simulator used by the sign-off runs is two-state, so the checks for
    unknown values on the outputs, the memory port and the APB port can
    hardly fire there. Unknowns are checked only by the four-state reset

@@ -26,39 +26,81 @@ module vwc_tb;
   // steps; every crossing still goes to or from core_clk.
   bit   free_inputs = 0;
 
+  // core_clk, vout_clk and the input clocks are high for the first third
+  // of each period. The block uses rising edges alone, and the models
+  // change its inputs at the falling edge, which then lies inside each
+  // port's budget: 2.5 ns after core_clk rises (3.0 ns allowed on pt_in,
+  // 3.4 ns on the memory port) and 4.49 ns after an input clock rises
+  // (1.5 to 6.7 ns allowed). The falling edges add no time step of their
+  // own to the simulation.
   initial begin
     real period;
     if ($value$plusargs("period_ns=%f", period))
       core_period = period;
-    #(0.9);
-    forever #(core_period / 2.0) core_clk = ~core_clk;
+    #(0.9 + core_period / 2.0);
+    forever begin
+      core_clk = 1'b1;
+      #(core_period / 3.0);
+      core_clk = 1'b0;
+      #(core_period - core_period / 3.0);
+    end
   end
 
-  initial begin #(2.2); forever #(13.4680 / 2.0) vout_clk = ~vout_clk; end
-  initial begin #(0.4); forever #(20.0    / 2.0) pclk     = ~pclk;     end
+  initial begin
+    #(2.2 + 13.4680 / 2.0);
+    forever begin
+      vout_clk = 1'b1;
+      #(13.4680 / 3.0);
+      vout_clk = 1'b0;
+      #(13.4680 - 13.4680 / 3.0);
+    end
+  end
+
+  initial begin #(0.4); forever #(20.0 / 2.0) pclk = ~pclk; end
 
   initial begin
     #(1.3);
-    if (free_inputs)
-      forever #(13.4680 / 2.0) vin0_clk = ~vin0_clk;
-    else
+    if (free_inputs) begin
+      #(13.4680 / 2.0);
+      forever begin
+        vin0_clk = 1'b1;
+        #(13.4680 / 3.0);
+        vin0_clk = 1'b0;
+        #(13.4680 - 13.4680 / 3.0);
+      end
+    end else begin
       forever @(vout_clk) vin0_clk = vout_clk;
+    end
   end
 
   initial begin
     #(4.1);
-    if (free_inputs)
-      forever #(13.4707 / 2.0) vin1_clk = ~vin1_clk;
-    else
+    if (free_inputs) begin
+      #(13.4707 / 2.0);
+      forever begin
+        vin1_clk = 1'b1;
+        #(13.4707 / 3.0);
+        vin1_clk = 1'b0;
+        #(13.4707 - 13.4707 / 3.0);
+      end
+    end else begin
       forever @(vout_clk) vin1_clk = vout_clk;
+    end
   end
 
   initial begin
     #(8.7);
-    if (free_inputs)
-      forever #(13.4653 / 2.0) vin2_clk = ~vin2_clk;
-    else
+    if (free_inputs) begin
+      #(13.4653 / 2.0);
+      forever begin
+        vin2_clk = 1'b1;
+        #(13.4653 / 3.0);
+        vin2_clk = 1'b0;
+        #(13.4653 - 13.4653 / 3.0);
+      end
+    end else begin
       forever @(vout_clk) vin2_clk = vout_clk;
+    end
   end
 
   // ----------------------------------------------------------------
@@ -207,6 +249,11 @@ module vwc_tb;
   bit           pt_in_reset = 0;
   bit           pt_known = 0;
   longint       pt_checked = 0;
+  bit [135:0]   pt_next = '0;
+
+  // The word chosen at a rising edge reaches the pin at the falling edge
+  always @(negedge core_clk)
+    pt_in = pt_next;
 
   // The pin clears the core reset synchronizer at once, so both stages
   // hold 0 before the next core_clk edge. The power-up reset is left out,
@@ -252,7 +299,7 @@ module vwc_tb;
       if (pt_valid < 5)
         pt_valid++;
       if (pt_random)
-        pt_in <= #(PT_DRIVE_NS) {random32(), random32(), random32(), random32(), random32()};
+        pt_next = {random32(), random32(), random32(), random32(), random32()};
     end
   end
 

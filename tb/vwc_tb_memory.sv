@@ -111,6 +111,18 @@ module vwc_tb_memory
   // Port
   // ----------------------------------------------------------------
 
+  // The model decides at a rising edge of core_clk, and its outputs reach
+  // the pins at the falling edge
+  logic         ready_next     = 1'b0;
+  logic         rsp_valid_next = 1'b0;
+  logic [127:0] rsp_data_next  = '0;
+
+  always @(negedge core_clk) begin
+    mem_req_ready = ready_next;
+    mem_rsp_valid = rsp_valid_next;
+    mem_rsp_data  = rsp_data_next;
+  end
+
   always @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       // The controller drops every request it accepted and did not complete
@@ -119,8 +131,8 @@ module vwc_tb_memory
       queue_data.delete();
       queue_due.delete();
       mem_reads_pending = 0;
-      mem_req_ready <= #(MEM_DRIVE_NS) 1'b0;
-      mem_rsp_valid <= #(MEM_DRIVE_NS) 1'b0;
+      ready_next = 1'b0;
+      rsp_valid_next = 1'b0;
       held       = 0;
       reset_seen = 1;
       if (core_rst_n === 1'b0 && !run_done && reset_seen && $realtime > core_reset_begin + 3 * 7.5
@@ -198,15 +210,15 @@ module vwc_tb_memory
 
       // Read data in order, held until taken
       if (queue_write.size() > 0 && !queue_write[0] && queue_due[0] <= cycle) begin
-        mem_rsp_valid <= #(MEM_DRIVE_NS) 1'b1;
-        mem_rsp_data  <= #(MEM_DRIVE_NS) mem_read(queue_addr[0]);
+        rsp_valid_next = 1'b1;
+        rsp_data_next  = mem_read(queue_addr[0]);
       end else begin
-        mem_rsp_valid <= #(MEM_DRIVE_NS) 1'b0;
+        rsp_valid_next = 1'b0;
       end
 
       // Until its first reset the controller shares the block's unknown
       // power-up state, so it takes no request and judges none.
-      mem_req_ready <= #(MEM_DRIVE_NS) reset_seen && !mem_stall && random_range(1, 100) <= mem_ready_pct;
+      ready_next = reset_seen && !mem_stall && random_range(1, 100) <= mem_ready_pct;
     end
   end
 

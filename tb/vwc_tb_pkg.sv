@@ -61,17 +61,12 @@ package vwc_tb_pkg;
   localparam realtime VOUT_PERIOD_NS     = 13.468;
   localparam realtime PCLK_PERIOD_NS     = 20.0;
 
-  // The models change the block's inputs this long after the clock edge
-  // that they act on, inside each port's budget (vwc Interface
-  // Specification, section 1): a video word 3.0 ns after its clock edge
-  // (1.5 to 6.7 allowed), the memory controller and the pass-through 1.0 ns
-  // (3.4 and 3.0 allowed) and the APB master 2.0 ns (9.0 allowed). An input
-  // changed at the sampling edge itself would race the clock to the flops,
-  // and a netlist whose clock passes through buffers would take it a cycle
-  // early.
-  localparam realtime VIN_DRIVE_NS       = 3.0;
-  localparam realtime MEM_DRIVE_NS       = 1.0;
-  localparam realtime PT_DRIVE_NS        = 1.0;
+  // The APB master changes its outputs this long after a rising edge of
+  // pclk, inside the port's 9.0 ns budget (vwc Interface Specification,
+  // section 1). An input changed at the sampling edge itself would race the
+  // clock to the flops, and a netlist whose clock passes through buffers
+  // would take it a cycle early. The other models drive at the falling
+  // edge of their clock (see vwc_tb).
   localparam realtime APB_DRIVE_NS       = 2.0;
 
   // Latest time from a marker at the input pins to its effect in the frame

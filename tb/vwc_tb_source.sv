@@ -21,11 +21,10 @@ module vwc_tb_source
   // Word output
   // ----------------------------------------------------------------
 
-  // Each word is driven VIN_DRIVE_NS after a rising edge of the clock and
-  // sampled at the next one
+  // Each word is driven at a falling edge of the clock and sampled at the
+  // next rising one
   task automatic send(bit [15:0] word);
-    @(posedge clk);
-    #(VIN_DRIVE_NS);
+    @(negedge clk);
     data = word;
   endtask
 
