@@ -121,6 +121,8 @@ L-4    The scan-out buffers' names     low          Names without brackets.     
 4 Status
 ========
 
-Every covering bench run passes on the RTL in the sign-off run so-3
-(commit bf19a01). The gate-level runs of test=regs, test=rst_core and
-test=rst_sweep fail there and are listed as open in signoff/pending.
+Every covering bench run passes on the RTL and on both netlists in the
+sign-off run so-5 (commit 9977a2d), which ended SIGNOFF PASS. The
+gate-level failures of test=regs, test=rst_core and test=rst_sweep in
+so-2 and so-3 came from the bench, which changed the block's inputs at
+the sampling edge; it now drives them after the edge.

@@ -58,7 +58,8 @@ after layout, through the clock trees, so those flops took the new values
 one cycle early, and test=regs, test=rst_core and test=rst_sweep failed on
 both netlists in the sign-off runs so-2 and so-3. With only the drive
 timing changed, all twelve runs passed on both netlists of route-11 from
-the four starts that the sign-off command uses.
+the four starts that the sign-off command uses, and the gate-level check
+passed in the sign-off runs so-4 and so-5.
 
 3 Mutants left
 ==============

@@ -13,68 +13,72 @@ synthesized cells on a 3109.92 x 2090.34 um die.
 
 ## Status
 
-The block is **not signed off**: the whole sign-off run `so-3` (layout
-`route-11`, rebuilt by make in a clean clone of commit `bf19a01`) ended
-SIGNOFF OPEN. Every check passed there but one, the gate-level simulation,
-in which three of the twelve bench runs fail on both netlists. The project's
-own checks passed on the same layout, and `.ci/run` passed end to end in a
-clean clone of commit `44a86d6` with an empty HOME (12 steps, 36 minutes).
+The block is **signed off**: the whole sign-off run `so-5` (layout
+`route-11`, rebuilt by make in a clean clone of commit `9977a2d`) ended
+SIGNOFF PASS, with all 29 checks passed in both modes at the kit's three
+corners. The project's own checks passed on the same layout (run on the
+build of `so-4`, commit `cf43ef0`, whose layout is identical). `.ci/run`
+last passed end to end in a clean clone of commit `44a86d6` with an empty
+HOME (12 steps, 36 minutes); it has not been repeated on the bench
+changes since.
 
 - Closed: the RTL, frozen at `77cb8f2` with the later changes listed in the
   specification (section 1.3); the outline at 62%; a routed GDS with no
   router, DRC or LVS fault; setup and hold in `func` and `shift` at every
-  corner; crossings, power and IR drop; all twelve bench runs on the RTL,
-  with coverage and mutants above their bars; equivalence of the
-  synthesized and routed netlists with the RTL; clock insertion and skew,
-  the input lane table, scan shift through all 17 chains, the four-state
-  reset check and utilization.
-- Open: the gate-level runs `test=regs`, `test=rst_core` and
-  `test=rst_sweep` (cause suspected in the bench, not shown), and the cell
-  count, which stays 12% under the plan with `WINDOW_SLOTS` at its limit.
+  corner; crossings, power and IR drop; all twelve bench runs on the RTL
+  and on the synthesized and routed netlists, with coverage and mutants
+  above their bars; equivalence of both netlists with the RTL; clock
+  insertion and skew, the input lane table, scan shift through all 17
+  chains, the four-state reset check and utilization.
+- Open: the cell count, which stays 12% under the plan with
+  `WINDOW_SLOTS` at its limit.
 
 The targets of the specification against the measured results are listed
-below. Figures come from the sign-off run `so-3` unless the row names
+below. Figures come from the sign-off run `so-5` unless the row names
 another; clock figures come from the project's own clock report on the
-extracted layout at the slow corner.
+sign-off extraction, worst over the corners.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Cells (planned size) | about 110,000 | 97,370 at WINDOW_SLOTS = 20 | so-3 | open: 12% under with the parameter at its limit |
-| Utilization | 62% | 62.1% placed, 64.4% routed | route-11, so-3 | met |
-| Setup slack, both modes, all corners | not negative | +1.057 ns worst | so-3 | met |
-| Hold slack, both modes, all corners | not negative | +0.064 ns worst | so-3 | met |
-| core_clk insertion / skew (all sinks and SRAM clock pins) | 3.0 / 0.6 ns | 2.638 / 0.599 ns | route-11 | met, with 1 ps of skew in hand |
-| vout_clk insertion / skew | 2.7 / 0.6 ns | 1.218 / 0.256 ns | route-11 | met |
-| Input clock pin to capture flops | 1.2 ns | 0.629 ns worst | route-11 | met |
-| Clock-minus-data spread over 16 lanes | 0.5 ns | 0.048 ns worst | route-11 | met |
-| Router DRC violations | 0 | 0 | so-3 | met |
-| DRC, kit's main rules | no marker | 0 | so-3 | met (extra rules left out, as at a release) |
-| LVS | clean | clean | so-3 | met |
-| Static IR drop per rail | 3% | 0.13% (1.60 mV) | so-3 | met |
-| Power on the workload, typical corner | reported | 142.0 mW | so-3 | - |
-| Memory port occupancy, sustained workload | at most 55% | 41.55% | so-3 | met |
-| Resolver rate | at least 8 pixels per cycle | 8 | so-3 | met |
-| Tile underruns, sustained workload | 0 | 0 | so-3 | met |
-| Coverage of lines / branches | 90% | 99.6% / 98.9% | so-3 | met |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 29 / 18 | so-3 | met |
-| Gate-level runs of the bench | all pass | 9 of 12 | so-3 | open |
+| Cells (planned size) | about 110,000 | 97,370 at WINDOW_SLOTS = 20 | so-5 | open: 12% under with the parameter at its limit |
+| Utilization | 62% | 62.1% placed, 64.4% routed | so-4 own checks, so-5 | met |
+| Setup slack, both modes, all corners | not negative | +1.057 ns worst | so-5 | met |
+| Hold slack, both modes, all corners | not negative | +0.064 ns worst | so-5 | met |
+| core_clk insertion / skew (all sinks and SRAM clock pins) | 3.0 / 0.6 ns | 2.591 / 0.579 ns | so-4 own checks | met |
+| vout_clk insertion / skew | 2.7 / 0.6 ns | 1.210 / 0.267 ns | so-4 own checks | met |
+| Input clock pin to capture flops | 1.2 ns | 0.627 ns worst | so-4 own checks | met |
+| Clock-minus-data spread over 16 lanes | 0.5 ns | 0.048 ns worst | so-4 own checks | met |
+| Router DRC violations | 0 | 0 | so-5 | met |
+| DRC, kit's main rules | no marker | 0 | so-5 | met (extra rules left out, as at a release) |
+| LVS | clean | clean | so-5 | met |
+| Static IR drop per rail | 3% | 0.13% (1.60 mV) | so-5 | met |
+| Power on the workload, typical corner | reported | 142.2 mW | so-5 | - |
+| Memory port occupancy, sustained workload | at most 55% | 41.54% | so-5 | met |
+| Resolver rate | at least 8 pixels per cycle | 8 | so-5 | met |
+| Tile underruns, sustained workload | 0 | 0 | so-5 | met |
+| Coverage of lines / branches | 90% | 99.6% / 98.9% | so-5 | met |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 29 / 18 | so-5 | met |
+| Gate-level runs of the bench | all pass | 12 of 12 on both netlists, 4 starts | so-5 | met |
+| Bench run time, twelve runs | under 40 s | 24.6 s | so-5 | met |
 
 The SRAM timing rests on the kit's Liberty views, so figures on SRAM paths
 are estimates. The block is one level, so its flat timing is its own
-timing. [runs/runs.rst](runs/runs.rst) holds every run and its record.
+timing. [runs/runs.rst](runs/runs.rst) holds every run and its record;
+so-4 and so-5 are described in [runs/signoff_4.rst](runs/signoff_4.rst).
 
 ## Open items
 
 Every item that the sign-off command does not pass stands in
-`signoff/pending` with its figure and reason. They are:
+`signoff/pending` with its figure and reason. Only one project target is
+open:
 
-- `vwc:gatesim`: the three gate-level failures above. The RTL passes these
-  runs. The bench changes the block's inputs at the clock edge that samples
-  them, which a netlist without delays, clocked through tree cells, can
-  take a cycle early; a bench that drives its inputs away from the edges
-  is the fix under way, and it is not yet shown to be the cause.
 - `cell_count`: 97,370 synthesized cells against the planned 110,000. No
   logic is added to reach the size.
+
+The gate-level failures of so-2 and so-3 came from the bench, which
+changed the block's inputs at the clock edge that samples them; it now
+drives them after the edge, inside each port's budget, and the runs pass
+on both netlists (doc/verification.rst, section 2).
 
 The kit's extra DRC rules are left out of the runs (`[decks] extra_rules =
 false`), as a release of over 10,000 cells leaves them out; in so-1 two of
