@@ -18,9 +18,8 @@ The block is **signed off**: the whole sign-off run `so-5` (layout
 SIGNOFF PASS, with all 29 checks passed in both modes at the kit's three
 corners. The project's own checks passed on the same layout (run on the
 build of `so-4`, commit `cf43ef0`, whose layout is identical). `.ci/run`
-last passed end to end in a clean clone of commit `44a86d6` with an empty
-HOME (12 steps, 36 minutes); it has not been repeated on the bench
-changes since.
+passed end to end in a clean clone of commit `0b562f7` with an empty HOME
+(12 steps, 35 minutes).
 
 - Closed: the RTL, frozen at `77cb8f2` with the later changes listed in the
   specification (section 1.3); the outline at 62%; a routed GDS with no
