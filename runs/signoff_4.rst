@@ -76,6 +76,14 @@ drc, lvs     pass                        pass
 routing      no violation                no router violation, open or short
 ===========  ==========================  ===================================
 
+The end of so-5's report, in the command's own words::
+
+    PASS  bench        20 of 20 items passed, 127 s
+    PASS  gatesim      24 of 24 items passed, 1614 s
+    PASS  mutants      2 of 2 items passed, 2029 s
+    PASS  goals        4 of 4 items passed, 0 s
+    SIGNOFF PASS vwc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
 The three mutants that survive are those of so-3, argued in the vwc
 Verification document, section 3. runs/signoff.csv holds the figures of
 so-5; those of so-4 were not kept.
