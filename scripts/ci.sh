@@ -1,24 +1,30 @@
 #!/usr/bin/env bash
 # ------------------------------------------------------------------
-# ci.sh   Landing checks of vwc, one step after another
+# ci.sh   Landing checks of vwc in two lanes
 # ------------------------------------------------------------------
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 mkdir -p build/ci
-passed=0
-failed=0
-failures=""
+rm -f build/ci/*.verdict
 
 # Steps
 # Each step runs even when an earlier one failed, so that one landing shows
 # every failure; a step whose inputs are missing fails in its turn.
-steps=(
+first=(
   "model:make model"
   "own-check-tests:make test-own"
   "bench:make bench"
-  "coverage:make coverage"
-  "mutants:make mutants"
+)
+
+# The bench runs alone because sign-off times it. The layout lane then
+# takes eight threads and the function lane six, which keeps both on the
+# cores of the machine and ends the function lane well before the layout's.
+function_lane=(
+  "coverage:make coverage JOBS=6"
+  "mutants:make mutants JOBS=6"
+)
+layout_lane=(
   "synthesis:make synth"
   "equivalence-synth:make equiv-synth"
   "layout:make finish"
@@ -28,24 +34,46 @@ steps=(
   "equivalence-final:make equiv-final"
 )
 
-for step in "${steps[@]}"; do
+run_steps() {
+  for step in "$@"; do
+    local name="${step%%:*}"
+    local command="${step#*:}"
+    local start verdict
+    start=$(date +%s)
+    if $command > "build/ci/$name.log" 2>&1; then
+      verdict=PASS
+    else
+      verdict=FAIL
+    fi
+    printf '%-18s %s  %4d s  %s\n' "$name" "$verdict" "$(( $(date +%s) - start ))" "$command" \
+      | tee "build/ci/$name.verdict"
+  done
+}
+
+start=$(date +%s)
+run_steps "${first[@]}"
+run_steps "${function_lane[@]}" &
+function_pid=$!
+run_steps "${layout_lane[@]}" &
+layout_pid=$!
+wait "$function_pid" "$layout_pid"
+
+# Summary
+passed=0
+failed=0
+failures=""
+for step in "${first[@]}" "${function_lane[@]}" "${layout_lane[@]}"; do
   name="${step%%:*}"
-  command="${step#*:}"
-  start=$(date +%s)
-  if $command > "build/ci/$name.log" 2>&1; then
+  if grep -q " PASS " "build/ci/$name.verdict" 2>/dev/null; then
     passed=$((passed + 1))
-    verdict=PASS
   else
     failed=$((failed + 1))
     failures="$failures $name"
-    verdict=FAIL
-  fi
-  printf '%-16s %s  %4d s  %s\n' "$name" "$verdict" "$(( $(date +%s) - start ))" "$command"
-  if [ "$verdict" = FAIL ]; then
-    tail -n 25 "build/ci/$name.log" | sed 's/^/    /'
+    echo "--- $name"
+    tail -n 25 "build/ci/$name.log" 2>/dev/null | sed 's/^/    /'
   fi
 done
 
 [ -n "$failures" ] && echo "failed steps:$failures"
-echo "$passed passed, $failed failed"
+echo "$passed passed, $failed failed in $(( $(date +%s) - start )) s"
 [ "$failed" -eq 0 ]
