@@ -1671,10 +1671,20 @@ module vwc_tb;
                      addr, !done ? "not completed" : error ? "PSLVERR" : "no PSLVERR", rdata));
   endtask
 
+  // An access that the APB side answers without the core, as while it
+  // sees the core in reset, takes at most one wait state
+  task automatic expect_quick_error(bit write, bit [11:0] addr, string what);
+    expect_error(write, addr, what);
+    if (u_apb.last_waits > u_apb.DECODE_WAITS)
+      fail($sformatf("%s %s of 0x%03h took %0d wait states, at most %0d allowed", what,
+                     write ? "write" : "read", addr, u_apb.last_waits, u_apb.DECODE_WAITS));
+  endtask
+
   task automatic run_regs();
     bit [11:0] undefined [22] = '{12'h020, 12'h024, 12'h03C, 12'h058, 12'h07C, 12'h08C, 12'h09C, 12'h0AC,
                                   12'h0B0, 12'h0BC, 12'h0CC, 12'h0DC, 12'h0EC, 12'h0F0, 12'h0FC, 12'h118,
                                   12'h11C, 12'h138, 12'h13C, 12'h200, 12'h7FC, 12'hFFC};
+    bit [11:0] misaligned [4] = '{12'h001, 12'h012, 12'h10B, 12'h116};
     bit [31:0] patterns [3] = '{32'hFFFF_FFFF, 32'h5A5A_5A5A, 32'hA5A5_A5A5};
     bit [31:0] value;
     longint    lines;
@@ -1753,14 +1763,19 @@ module vwc_tb;
       expect_error(0, undefined[i], "undefined address");
       expect_error(1, undefined[i], "undefined address");
     end
+    foreach (misaligned[i]) begin
+      expect_error(0, misaligned[i], "misaligned address");
+      expect_error(1, misaligned[i], "misaligned address");
+    end
     check_static_registers("after writes to undefined addresses");
 
     // Transfers while the core is in reset
     core_rst_n = 1'b0;
     mark_core_reset_begin();
     #(100.0);
-    expect_error(0, REG_ID, "core in reset:");
-    expect_error(1, REG_BG_COLOR, "core in reset:");
+    expect_quick_error(0, REG_ID, "core in reset:");
+    expect_quick_error(1, REG_BG_COLOR, "core in reset:");
+    expect_quick_error(1, REG_WIN_COMMIT, "core in reset:");
     #(RESET_MIN_NS - 100.0);
     core_rst_n = 1'b1;
     mark_core_reset_end();
@@ -1858,6 +1873,8 @@ module vwc_tb;
       fail("the pass-through was never checked");
     $display("run %s: %0d output lines and %0d pixels checked, %0d core cycles, %0d memory beats, %0d APB transfers",
              test_name, out_lines_checked, out_pixels_checked, core_cycles, mem_handshakes, u_apb.transfers);
+    $display("run %s: most APB wait states %0d for a decode error, %0d for a register, %0d for a list access",
+             test_name, u_apb.most_decode_waits, u_apb.most_register_waits, u_apb.most_list_waits);
     if (test_name == "workload")
       $display("FIGURE cycles %0d", core_cycles);
     if (error_count == 0)

@@ -19,11 +19,41 @@ module vwc_tb_apb
   input  logic        pslverr
 );
 
-  localparam int WAIT_LIMIT = 4000;
+  // Wait states allowed for each kind of access. A list access may wait
+  // for a list pass or the list clear, 4.5 us on top of the handshake.
+  localparam int DECODE_WAITS   = 1;
+  localparam int REGISTER_WAITS = 16;
+  localparam int LIST_WAITS     = 16 + int'(4500.0 / PCLK_PERIOD_NS);
 
   bit      busy      = 0;
   longint  transfers = 0;
   realtime last_done = 0.0;
+
+  // Setup edge, completion edge and wait states of the last transfer
+  realtime last_start = 0.0;
+  realtime last_end   = 0.0;
+  int      last_waits = 0;
+
+  // Most wait states seen, by kind of access
+  int      most_decode_waits   = 0;
+  int      most_register_waits = 0;
+  int      most_list_waits     = 0;
+
+  function automatic int wait_bound(bit [11:0] addr);
+    if (!defined_address(addr))
+      return DECODE_WAITS;
+    if (addr == REG_WIN_COMMIT || addr == REG_WIN_FETCH)
+      return LIST_WAITS;
+    return REGISTER_WAITS;
+  endfunction
+
+  function automatic void note_waits(bit [11:0] addr, int waits);
+    case (wait_bound(addr))
+      DECODE_WAITS:   if (waits > most_decode_waits)   most_decode_waits   = waits;
+      REGISTER_WAITS: if (waits > most_register_waits) most_register_waits = waits;
+      default:        if (waits > most_list_waits)     most_list_waits     = waits;
+    endcase
+  endfunction
 
   initial begin
     psel    = 1'b0;
@@ -57,6 +87,7 @@ module vwc_tb_apb
   task automatic transfer(input bit write, input bit [11:0] addr, input bit [31:0] wdata,
                           output bit [31:0] rdata, output bit error, output bit done);
     int waits = 0;
+    int bound = wait_bound(addr);
     wait (!busy);
     busy  = 1;
     rdata = '0;
@@ -75,6 +106,7 @@ module vwc_tb_apb
     paddr   = addr;
     pwdata  = wdata;
     @(posedge pclk);
+    last_start = $realtime;
     if (presetn) begin
       #(APB_DRIVE_NS);
       penable = 1'b1;
@@ -86,6 +118,7 @@ module vwc_tb_apb
           rdata = prdata;
           error = pslverr;
           done  = 1;
+          note_waits(addr, waits);
           if ($isunknown(pslverr) || (!write && $isunknown(prdata)))
             fail($sformatf("APB %s of 0x%03h completes with unknown bits (prdata %h, pslverr %b)",
                            write ? "write" : "read", addr, prdata, pslverr));
@@ -94,13 +127,15 @@ module vwc_tb_apb
         if (pready !== 1'b0)
           fail($sformatf("apb_pready is %b during an access to 0x%03h", pready, addr));
         waits++;
-        if (waits > WAIT_LIMIT) begin
-          fail($sformatf("APB %s of 0x%03h not completed after %0d wait states at %s",
-                         write ? "write" : "read", addr, waits, time_text($realtime)));
+        if (waits > bound) begin
+          fail($sformatf("APB %s of 0x%03h not completed after %0d wait states, %0d allowed, at %s",
+                         write ? "write" : "read", addr, waits, bound, time_text($realtime)));
           break;
         end
       end
     end
+    last_end   = $realtime;
+    last_waits = waits;
     #(APB_DRIVE_NS);
     psel      = 1'b0;
     penable   = 1'b0;
