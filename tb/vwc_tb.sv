@@ -530,6 +530,7 @@ module vwc_tb;
     vin1_rst_n = 1'b1;
     vin2_rst_n = 1'b1;
     mark_core_reset_end();
+    check_list_busy(1);
     program_timing();
     program_sources();
     for (int s = 0; s < SOURCES; s++)
@@ -553,9 +554,56 @@ module vwc_tb;
     #(RESET_MIN_NS);
     core_rst_n = 1'b1;
     mark_core_reset_end();
+    check_list_busy(0);
     program_sources();
     sources_gate(1);
     program_picture();
+  endtask
+
+  // STATUS LIST_BUSY polled from the release of core_rst_n. The core takes
+  // each read somewhere between the setup edge and the completion edge, so
+  // a read is judged over that span. The list clear starts at the
+  // synchronized release, two or three core_clk edges after the pin, and
+  // two more cycles either way are allowed for the register stages.
+  // PSLVERR is taken only where the APB side may still see the reset
+  // (retry set) and only in the first four pclk cycles.
+  task automatic check_list_busy(bit retry);
+    realtime released  = core_reset_end;
+    realtime busy_from = released + (3 + 2) * core_period;
+    realtime busy_to   = released + (2 + 256 - 2) * core_period;
+    realtime clear_at  = released + (3 + 256 + 2) * core_period;
+    int      busy_reads = 0;
+    forever begin
+      bit [31:0] value;
+      bit        error;
+      bit        done;
+      access(0, REG_STATUS, 0, value, error, done);
+      if (!done || (error && !(retry && u_apb.last_start <= released + 4 * PCLK_PERIOD_NS))) begin
+        fail($sformatf("STATUS read from %s after core_rst_n rose: %s", time_text(u_apb.last_start - released),
+                       done ? "PSLVERR" : "not completed"));
+        return;
+      end
+      if (!error) begin
+        if (value[31:2] != 0)
+          fail($sformatf("STATUS reads %h after a core reset, bits 31:2 must read 0", value));
+        if (value[1]) begin
+          busy_reads++;
+          if (u_apb.last_start >= clear_at)
+            fail($sformatf("LIST_BUSY reads 1 in a read from %0.0f core cycles after core_rst_n rose, at %s",
+                           (u_apb.last_start - released) / core_period, time_text(u_apb.last_start)));
+        end else begin
+          if (u_apb.last_start >= busy_from && u_apb.last_end <= busy_to)
+            fail($sformatf("LIST_BUSY reads 0 in a read from %0.0f to %0.0f core cycles after core_rst_n rose",
+                           (u_apb.last_start - released) / core_period, (u_apb.last_end - released) / core_period));
+          if (u_apb.last_start >= busy_from)
+            break;
+        end
+      end
+      if ($realtime > clear_at + 2000.0)
+        break;
+    end
+    if (busy_reads == 0)
+      fail($sformatf("LIST_BUSY never read 1 after the core reset released at %s", time_text(released)));
   endtask
 
   // Waits until the output is in the given part of a line
@@ -1310,6 +1358,7 @@ module vwc_tb;
 
     // The output starts on its reset timing, whose first lines are checked.
     // The first access may still find the core in reset and end with PSLVERR.
+    check_list_busy(1);
     reg_read_retry(REG_ID, status);
     if (status != ID_VALUE)
       fail($sformatf("ID reads %h after all resets", status));
@@ -1709,9 +1758,7 @@ module vwc_tb;
     vin1_rst_n = 1'b1;
     vin2_rst_n = 1'b1;
     mark_core_reset_end();
-    reg_read_retry(REG_STATUS, value);
-    for (int i = 0; i < 200 && value[1]; i++)
-      reg_read(REG_STATUS, value);
+    check_list_busy(1);
     reg_expect(REG_STATUS, 0, "STATUS after reset");
     reg_expect(REG_SLOT_OVERFLOW, 0, "reset value");
     reg_expect(REG_RESOLVE_CYCLES, 0, "reset value");
@@ -1779,6 +1826,7 @@ module vwc_tb;
     #(RESET_MIN_NS - 100.0);
     core_rst_n = 1'b1;
     mark_core_reset_end();
+    check_list_busy(1);
     reg_write_retry(REG_OUT_H_TOTAL, 1650);
     check_static_registers("after core reset");
 
