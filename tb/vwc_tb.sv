@@ -844,6 +844,63 @@ module vwc_tb;
     end
   endtask
 
+  // Frames of source s that the frame store can have completed since the
+  // last core reset, for a read taken between a and b. low counts the
+  // frames sure to be stored that ended long before a, high every frame
+  // that may have been stored and ended before b. known is 0 where frames
+  // since the reset have left the bench's ring.
+  function automatic void frame_count_range(int s, realtime a, realtime b,
+                                            output int low, output int high, output bit known);
+    low   = 0;
+    high  = 0;
+    known = first_frame(s) == 0 || frame_by_id(s, first_frame(s)).t_blank <= core_reset_begin;
+    for (int id = first_frame(s); id < src_frame_id[s]; id++) begin
+      vwc_tb_frame f = frame_by_id(s, id);
+      int          status;
+      if (!f.complete || f.t_complete <= core_reset_begin || f.t_complete >= b)
+        continue;
+      status = frame_status(f);
+      if (status == STATUS_NEVER)
+        continue;
+      high++;
+      if (status == STATUS_SURE && f.t_complete + MARKER_LATENCY_NS < a)
+        low++;
+    end
+  endfunction
+
+  // SRC_STATUS: distinct roles, reset roles until the first completed
+  // frame, and the frame count against the frames sent
+  task automatic read_src_status(int s, string what, output bit [31:0] value);
+    int      low;
+    int      high;
+    bit      known;
+    int      count;
+    bit [1:0] read_buffer;
+    bit [1:0] newest;
+    bit [1:0] write_buffer;
+    reg_read(REG_SRC_STATUS + 4 * s, value);
+    frame_count_range(s, u_apb.last_start, u_apb.last_end, low, high, known);
+    count        = int'(value[31:16]);
+    read_buffer  = value[1:0];
+    newest       = value[3:2];
+    write_buffer = value[5:4];
+    if (value[15:7] != 0 || read_buffer == 3 || newest == 3 || write_buffer == 3 || write_buffer == read_buffer
+        || (value[6] && write_buffer == newest))
+      fail($sformatf("%s: SRC_STATUS[%0d] reads %h, roles not three distinct buffers", what, s, value));
+    else if (count == 0 ? value[15:0] != 16'h0010 : !value[6])
+      fail($sformatf("%s: SRC_STATUS[%0d] reads %h, roles do not fit a count of %0d", what, s, value, count));
+    if (known && (count < low || count > high))
+      fail($sformatf("%s: SRC_STATUS[%0d] counts %0d frames since the core reset, the inputs allow %0d to %0d",
+                     what, s, count, low, high));
+  endtask
+
+  task automatic check_frame_counts(string what);
+    for (int s = 0; s < SOURCES; s++) begin
+      bit [31:0] value;
+      read_src_status(s, what, value);
+    end
+  endtask
+
   task automatic wait_source_frames(int count);
     int first [SOURCES];
     for (int s = 0; s < SOURCES; s++)
@@ -913,6 +970,7 @@ module vwc_tb;
              measure_beats, measure_cycles, resolve[15:0]);
     if (resolve[15:0] != 160)
       fail($sformatf("RESOLVE_CYCLES reads %0d: a resolver stalled inside a line", resolve[15:0]));
+    check_frame_counts("workload");
   endtask
 
   // ----------------------------------------------------------------
@@ -1205,6 +1263,7 @@ module vwc_tb;
     expect_progress(lines, 2, "after core reset");
     check_timing_kept("after core reset");
     reg_expect(REG_OUT_V_ACTIVE, 6, "timing register while the output runs");
+    check_frame_counts("after core reset");
     check_underruns(0);
   endtask
 
@@ -1238,6 +1297,7 @@ module vwc_tb;
     wait_frames(1);
     expect_composed_frames(1, "after vout reset");
     expect_progress(lines, 1, "after vout reset");
+    check_frame_counts("after vout reset");
     check_underruns(0);
   endtask
 
@@ -1277,6 +1337,7 @@ module vwc_tb;
         fail($sformatf("source %0d shows frame %0d, nothing newer than the frame cut by its reset",
                        s, frame_shown[s]));
     end
+    check_frame_counts("after input resets");
     check_underruns(0);
   endtask
 
@@ -1329,6 +1390,7 @@ module vwc_tb;
     end
     wait_frames(2);
     expect_progress(lines, 2, "across presetn");
+    check_frame_counts("across presetn");
     check_underruns(0);
   endtask
 
@@ -1369,7 +1431,7 @@ module vwc_tb;
     program_picture();
     wait_source_frames(1);
     for (int s = 0; s < SOURCES; s++) begin
-      reg_read(REG_SRC_STATUS + 4 * s, status);
+      read_src_status(s, "after all resets", status);
       if (status[31:16] == 0 || !status[6])
         fail($sformatf("source %0d: SRC_STATUS %h, no frame completed after all resets", s, status));
     end
@@ -1435,7 +1497,7 @@ module vwc_tb;
       repeat (k) vin_clock_edge(s);
       #(1.0);
       vin_reset_alone(s);
-      reg_read(REG_SRC_STATUS + 4 * s, previous);
+      read_src_status(s, "after a vin reset", previous);
       first = src_frame_id[s];
       forever begin
         vwc_tb_frame f = frame_by_id(s, first + 1);
@@ -1443,7 +1505,7 @@ module vwc_tb;
           break;
         #(1000.0);
       end
-      reg_read(REG_SRC_STATUS + 4 * s, after);
+      read_src_status(s, "after a vin reset", after);
       if (after[31:16] == previous[31:16])
         fail($sformatf("vin%0d reset in cycle %0d of a line start: no frame completed after it", s, k));
     end
@@ -1526,7 +1588,7 @@ module vwc_tb;
     wait_source_frames(1);
     wait_frames(1);
     for (int s = 0; s < SOURCES; s++)
-      reg_read(REG_SRC_STATUS + 4 * s, status_before[s]);
+      read_src_status(s, "before the stall", status_before[s]);
     read_before = $realtime;
 
     // mem_req_ready low for 30 us from early in an active output line
@@ -1554,7 +1616,7 @@ module vwc_tb;
     // Some frame was lost to an input FIFO overflow: fewer frames were
     // completed than could have been
     for (int s = 0; s < SOURCES; s++)
-      reg_read(REG_SRC_STATUS + 4 * s, status_after[s]);
+      read_src_status(s, "after the stall", status_after[s]);
     read_after = $realtime;
     for (int s = 0; s < SOURCES; s++) begin
       int sent = 0;
@@ -1610,6 +1672,7 @@ module vwc_tb;
       for (int id = 1; id <= 2; id++)
         if (!was_shown(s, id))
           fail($sformatf("source %0d frame %0d, with a line error, was never shown", s, id));
+    check_frame_counts("after line errors");
     check_underruns(0);
   endtask
 
@@ -1693,6 +1756,7 @@ module vwc_tb;
       if (high[s] - low[s] > 40.0)
         fail($sformatf("frame_race source %0d: boundary not found (between %0.1f and %0.1f ns)", s, low[s], high[s]));
     end
+    check_frame_counts("after the races");
     check_underruns(0);
   endtask
 
@@ -1857,7 +1921,7 @@ module vwc_tb;
 
     // Buffer roles
     for (int s = 0; s < SOURCES; s++) begin
-      reg_read(REG_SRC_STATUS + 4 * s, value);
+      read_src_status(s, "while frames are shown", value);
       if (value[1:0] == value[5:4] || value[1:0] > 2 || value[3:2] > 2 || value[5:4] > 2 || !value[6]
           || value[15:7] != 0 || value[31:16] == 0)
         fail($sformatf("SRC_STATUS[%0d] reads %h while frames are shown", s, value));
