@@ -1126,16 +1126,51 @@ module vwc_tb;
     $display("case %s: %0d listed lines in %0d frames, %0d checks", name, line_total, rounds, count);
   endtask
 
-  // Windows rewritten at random times while lines are resolved (DR-6)
+  // Holding register against the window last committed
+  task automatic fetch_window(int k, string what);
+    reg_write(REG_WIN_FETCH, k);
+    for (int i = 0; i < 4; i++)
+      reg_expect(REG_WIN_DATA + 4 * i, win_hold[i], $sformatf("%s, window %0d", what, k));
+  endtask
+
+  // Windows rewritten at random times while lines are resolved (DR-6),
+  // each followed by a fetch of it or of another window
   task automatic random_commits(realtime duration);
     realtime stop = $realtime + duration;
     while ($realtime < stop) begin
       bit [63:0] word0;
       bit [63:0] word1;
+      int        k = random_range(0, WINDOWS - 1);
       #(random_range(500, 6000) * 1.0);
       random_window(word0, word1);
-      write_window(random_range(0, WINDOWS - 1), word0, word1);
+      write_window(k, word0, word1);
+      fetch_window(random_range(0, 1) == 0 ? k : random_range(0, WINDOWS - 1), "fetch after a commit");
     end
+  endtask
+
+  // Window fetches back to back for whole frames. A fetch only loads the
+  // holding register, so every line must still show the list as committed.
+  task automatic fetches_in_lines(int frames);
+    int fetches  = 0;
+    int in_lines = 0;
+    bit stop     = 0;
+    wait_frames(1);
+    fork
+      begin
+        expect_composed_frames(frames, "window fetches during active lines");
+        stop = 1;
+      end
+      while (!stop) begin
+        bit active = out_active_line;
+        fetch_window(random_range(0, WINDOWS - 1), "fetch during active lines");
+        fetches++;
+        if (active || out_active_line)
+          in_lines++;
+      end
+    join
+    $display("windows: %0d window fetches, %0d of them in active output lines", fetches, in_lines);
+    if (in_lines == 0)
+      fail("no window fetch fell in an active output line");
   endtask
 
   task automatic run_windows();
@@ -1163,6 +1198,7 @@ module vwc_tb;
     restart_all();
     wait_source_frames(1);
     check_slot_overflow("random windows", 1);
+    fetches_in_lines(2);
   endtask
 
   // ----------------------------------------------------------------
