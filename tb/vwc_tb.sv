@@ -1432,6 +1432,7 @@ module vwc_tb;
 
   task automatic run_rst_all();
     longint lines;
+    longint frames;
     bit [31:0] status;
     scene_standard();
 
@@ -1474,15 +1475,24 @@ module vwc_tb;
     if (out_line_count < 3)
       fail($sformatf("only %0d output lines after all resets", out_line_count));
 
-    // Output timing of the checked frames, written with the output in reset
+    // Output timing of the checked frames, written with the output in
+    // reset. The last write ends just over two vout_clk periods before the
+    // release, the shortest gap allowed. A write three periods after the
+    // release is taken only at the next vout reset.
     vout_rst_n = 1'b0;
     #(RESET_MIN_NS);
     program_timing();
+    #(2.0 * VOUT_PERIOD_NS - APB_DRIVE_NS + 0.5);
+    frames = out_frame_count;
     vout_rst_n = 1'b1;
     black_end[black_end.size() - 1] = $realtime;
     lines = out_lines_checked;
-    wait_frames(3);
+    #(3.0 * VOUT_PERIOD_NS);
+    reg_write(REG_OUT_V_ACTIVE, scene_v_active - 1);
+    wait (out_frame_count > frames);
+    expect_composed_frames(2, "after all resets");
     expect_progress(lines, 2, "after all resets");
+    check_frame_counts("after all resets");
     check_underruns(0);
   endtask
 
@@ -1603,6 +1613,8 @@ module vwc_tb;
       sweep_vout();
     join
     sweep_core();
+    expect_composed_frames(2, "after the core resets of the sweep");
+    check_frame_counts("after the sweep");
     check_underruns(0);
   endtask
 
