@@ -20,11 +20,27 @@ module vwc_tb;
   logic vout_clk = 1'b0;
   logic pclk     = 1'b0;
 
-  // Runs about the inputs use free-running input clocks that differ
-  // slightly from each other and from vout_clk (well within 1%). Elsewhere
-  // the input clocks follow vout_clk, which halves the simulator's time
+  // In runs where the sources matter the input clocks run free, with
+  // periods that differ slightly from each other and from vout_clk (well
+  // within 1%). Periods and phases are drawn from the run's name, so each
+  // run starts from its own phase relations. Elsewhere the input clocks
+  // follow vout_clk, which saves about a third of the simulator's time
   // steps; every crossing still goes to or from core_clk.
-  bit   free_inputs = 0;
+  bit      free_inputs = 0;
+  realtime vin_period [SOURCES] = '{13.4680, 13.4707, 13.4653};
+  realtime vin_phase  [SOURCES];
+
+  function automatic void choose_input_clocks(string name);
+    int      hash = 17;
+    realtime periods [SOURCES];
+    periods = vin_period;
+    for (int i = 0; i < name.len(); i++)
+      hash = (hash * 31 + int'(name[i])) % 1000003;
+    for (int s = 0; s < SOURCES; s++) begin
+      vin_period[s] = periods[(s + hash) % SOURCES];
+      vin_phase[s]  = 13.468 * ((hash / (7 + 89 * s)) % 256) / 256.0;
+    end
+  endfunction
 
   // core_clk, vout_clk and the input clocks are high for the first third
   // of each period. The block uses rising edges alone, and the models
@@ -59,14 +75,14 @@ module vwc_tb;
   initial begin #(0.4); forever #(20.0 / 2.0) pclk = ~pclk; end
 
   initial begin
-    #(1.3);
+    #(1.0);
+    #(vin_phase[0]);
     if (free_inputs) begin
-      #(13.4680 / 2.0);
       forever begin
         vin0_clk = 1'b1;
-        #(13.4680 / 3.0);
+        #(vin_period[0] / 3.0);
         vin0_clk = 1'b0;
-        #(13.4680 - 13.4680 / 3.0);
+        #(vin_period[0] - vin_period[0] / 3.0);
       end
     end else begin
       forever @(vout_clk) vin0_clk = vout_clk;
@@ -74,14 +90,14 @@ module vwc_tb;
   end
 
   initial begin
-    #(4.1);
+    #(1.0);
+    #(vin_phase[1]);
     if (free_inputs) begin
-      #(13.4707 / 2.0);
       forever begin
         vin1_clk = 1'b1;
-        #(13.4707 / 3.0);
+        #(vin_period[1] / 3.0);
         vin1_clk = 1'b0;
-        #(13.4707 - 13.4707 / 3.0);
+        #(vin_period[1] - vin_period[1] / 3.0);
       end
     end else begin
       forever @(vout_clk) vin1_clk = vout_clk;
@@ -89,14 +105,14 @@ module vwc_tb;
   end
 
   initial begin
-    #(8.7);
+    #(1.0);
+    #(vin_phase[2]);
     if (free_inputs) begin
-      #(13.4653 / 2.0);
       forever begin
         vin2_clk = 1'b1;
-        #(13.4653 / 3.0);
+        #(vin_period[2] / 3.0);
         vin2_clk = 1'b0;
-        #(13.4653 - 13.4653 / 3.0);
+        #(vin_period[2] - vin_period[2] / 3.0);
       end
     end else begin
       forever @(vout_clk) vin2_clk = vout_clk;
@@ -2050,7 +2066,9 @@ module vwc_tb;
     void'($value$plusargs("seed=%d", seed));
     seed_random(seed);
     void'($value$plusargs("test=%s", test_name));
-    free_inputs = test_name == "rst_vin";
+    free_inputs = test_name == "workload" || test_name == "rst_vin" || test_name == "rst_sweep"
+                  || test_name == "stall" || test_name == "video_errors" || test_name == "frame_race";
+    choose_input_clocks(test_name);
     cfg_start();
     test_limit = run_limit(test_name);
     case (test_name)
