@@ -12,6 +12,24 @@ A watchdog ends any run that stalls. The two-cycle SRAM read assertion of
 the wrappers is active in every run. Each run is selected by its test
 argument and passes when its last line is BENCH PASS.
 
+Some checks are made in every run. Each APB access must complete within
+the wait states that the interface allows for its kind (1 for an undefined
+address, 16 pclk cycles for a register, 16 cycles plus 4.5 us for
+WIN_COMMIT and WIN_FETCH), and each run prints the most that it saw. After
+every release of core_rst_n, STATUS is polled and LIST_BUSY must read 1 in
+a read that lies wholly inside the 256 cycles of the list clear and 0 in
+one that starts after them. Each read is judged over the span from its
+setup edge to its completion, with two cycles either way for the register
+stages. Every read of SRC_STATUS must show three distinct buffer roles,
+the reset roles while the count is 0, and a count of frames since the core
+reset that lies between the frames sure to have been stored and those that
+may have been.
+
+In test=workload, rst_vin, rst_sweep, stall, video_errors and frame_race
+the input clocks run free, at periods within 0.02% of 13.468 ns and with
+periods and start phases drawn from the run's name. In the other runs
+they follow vout_clk.
+
 The twelve runs are listed below.
 
 ==================  ==============================================================
@@ -20,24 +38,32 @@ Run                 Content
 test=workload       Sustained workload of the specification, with the three
                     figures of its section 8.5 (DR-4, DR-8)
 test=windows        Window placement, overlap, clipping and the slot limit
-                    (DR-6, DR-7, DR-8, R2-1)
+                    (DR-6, DR-7, DR-8, R2-1), each random commit followed by a
+                    checked fetch, and two frames of back-to-back WIN_FETCH
+                    accesses that must leave every line as committed
 test=rst_core       Core reset alone in mid-traffic with reads outstanding, an
                     access in the first cycle after it, output timing kept
                     (DR-1, DR-3, L-2)
 test=rst_vout       vout reset alone, reads returned and discarded, output timing
                     taken at the release (DR-3, R2-2, L-2)
-test=rst_vin        Each vinN reset alone, abandoned frames (DR-2, R2-4)
+test=rst_vin        Each vinN reset alone, abandoned frames left out of the
+                    SRC_STATUS count (DR-2, R2-4)
 test=rst_apb        presetn alone during transfers (L-1)
 test=rst_all        All resets together at their minimum length from a random
-                    start (DR-1, R2-5)
+                    start, the vout release just over two vout_clk periods
+                    after the timing write, a timing write after the release
+                    that must not act, and two whole composed frames
+                    (DR-1, R2-5)
 test=rst_sweep      Resets at their minimum length in each phase of a transfer
-                    between clocks (DR-1, R2-5)
+                    between clocks, and two whole composed frames after the
+                    last core reset (DR-1, R2-5)
 test=stall          Memory port held off, underrun and recovery (DR-3)
 test=video_errors   Bad timing codes and lost sync on the inputs (DR-2, R2-4)
 test=frame_race     Source frame completion against the output frame start
                     (DR-5, R2-3)
-test=regs           Register map, access types, undefined addresses and
-                    request ordering (DR-7)
+test=regs           Register map, access types, undefined and misaligned
+                    addresses, accesses during a core reset within one wait
+                    state, and request ordering (DR-7)
 ==================  ==============================================================
 
 2 Other checks
@@ -97,9 +123,9 @@ stands alone there.
 
 These limits of the testbench are known and not yet removed:
 
-1. The input clocks copy vout_clk in every run except test=rst_vin, and all
-   clocks have fixed periods and offsets without jitter, so their phase
-   relations repeat.
+1. The input clocks follow vout_clk in test=windows, rst_core, rst_vout,
+   rst_apb, rst_all and regs, to keep the runs' total time down. Every
+   clock has a fixed period without jitter.
 2. The reset sweeps are quantized (12 presetn points, 8 vinN, 3 vout and 3
    core, at fixed phases). Not every cycle of every crossing is hit, and
    test=frame_race finds its boundary to within one or two core cycles.
@@ -118,26 +144,29 @@ These limits of the testbench are known and not yet removed:
 5. Pixel checks accept any register version within 500 ns of a line pass
    and several candidate source frames, and a black pair is accepted for
    any pixel in the windows after a reset or a stall.
-6. Some fields are not checked: the APB wait-state bound (the bench allows
-   4,000 cycles), the 256-cycle length of LIST_BUSY, the SRC_STATUS frame
-   count beyond being nonzero or changed, the wrap of UNDERRUNS, wrong F
-   and protection bits on the inputs, and a memory response with no read
-   outstanding.
+6. Some fields are not checked: the wrap of UNDERRUNS and of the SRC_STATUS
+   count, wrong F and protection bits on the inputs, and a memory response
+   with no read outstanding.
 7. Only short frames are simulated (4 to 7 output lines, at most 6 source
    lines), so upper counter bits and the full vertical blanking are not
-   exercised.
-8. The output timing is taken at the first vout_clk falling edge after the
-   release of vout_rst_n. A design that took it a few cycles later would
-   pass, and a write ending less than two vout_clk periods before the
-   release is not tested.
+   exercised. No run uses OUT_V_ACTIVE above 720.
+8. The scoreboard takes the output timing at the first vout_clk falling
+   edge after the release of vout_rst_n. The write in test=rst_all that
+   must not act reaches the core about six vout_clk periods after the
+   release, so a design that took the timing up to about three cycles late
+   would still pass.
 9. Every run uses one seed, WINDOW_SLOTS is fixed at 20 and scan_mode is
    tied off. pt_in is random only in test=workload and test=regs.
-10. After a core reset only test=rst_core checks the frame after the first
-    composed one.
-11. test=rst_all starts with every reset pin high and runs 100 ns from a
+10. test=rst_all starts with every reset pin high and runs 100 ns from a
     random state before its first reset. The memory model takes no request
     and judges none before its first reset.
-12. Nothing checks that a WIN_FETCH during a line leaves the picture
-    unchanged; only its effect on SLOT_OVERFLOW is checked.
-13. No run uses OUT_V_ACTIVE above 720, and no run measures how long an
-    APB access to the window list waits.
+11. LIST_BUSY is resolved only to the span of one APB read, 20 to 30 core
+    cycles, at each core reset. The phases of the resets differ between the
+    runs, but no run sweeps them.
+12. The lower bound of the SRC_STATUS count, like the scoreboard's choice
+    of source frame, takes a frame as stored 12 us after its last marker at
+    the pins. The specification gives no such latency.
+13. An undefined address is allowed one wait state, and the APB side adds
+    wait states after presetn until it knows the core's reset state. No run
+    makes an undefined access in the first cycles after presetn, where the
+    two meet.
