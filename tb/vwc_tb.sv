@@ -887,13 +887,14 @@ module vwc_tb;
   // SRC_STATUS: distinct roles, reset roles until the first completed
   // frame, and the frame count against the frames sent
   task automatic read_src_status(int s, string what, output bit [31:0] value);
-    int      low;
-    int      high;
-    bit      known;
-    int      count;
+    int       low;
+    int       high;
+    bit       known;
+    int       count;
     bit [1:0] read_buffer;
     bit [1:0] newest;
     bit [1:0] write_buffer;
+
     reg_read(REG_SRC_STATUS + 4 * s, value);
     frame_count_range(s, u_apb.last_start, u_apb.last_end, low, high, known);
     count        = int'(value[31:16]);
