@@ -85,7 +85,10 @@ one cycle early, and test=regs, test=rst_core and test=rst_sweep failed on
 both netlists in the sign-off runs so-2 and so-3. With only the drive
 timing changed, all twelve runs passed on both netlists of route-11 from
 the four starts that the sign-off command uses, and the gate-level check
-passed in the sign-off runs so-4 and so-5.
+passed in the sign-off runs so-4 and so-5. With the checks added since
+(section 1), the twelve runs passed on the RTL and both netlists in the
+sign-off run so-6, whose twelve RTL runs took 42 s, over the bench's
+limit of 40 s (Run record: stronger bench, sign-off so-6, section 3).
 
 3 Mutants left
 ==============

@@ -13,13 +13,12 @@ synthesized cells on a 3109.92 x 2090.34 um die.
 
 ## Status
 
-The block is **signed off**: the whole sign-off run `so-5` (layout
-`route-11`, rebuilt by make in a clean clone of commit `9977a2d`) ended
+The block is **signed off**: the whole sign-off run `so-6` (layout
+`route-11`, rebuilt by make in a clean clone of commit `e50ca83`) ended
 SIGNOFF PASS, with all 29 checks passed in both modes at the kit's three
-corners. The project's own checks passed on the same layout (run on the
-build of `so-4`, commit `cf43ef0`, whose layout is identical). `.ci/run`
+corners, and the project's own checks passed on the same build. `.ci/run`
 passed end to end in a clean clone of commit `0b562f7` with an empty HOME
-(12 steps, 35 minutes).
+(12 steps, 35 minutes); it now runs in two lanes.
 
 - Closed: the RTL, frozen at `77cb8f2` with the later changes listed in the
   specification (section 1.3); the outline at 62%; a routed GDS with no
@@ -30,49 +29,57 @@ passed end to end in a clean clone of commit `0b562f7` with an empty HOME
   insertion and skew, the input lane table, scan shift through all 17
   chains, the four-state reset check and utilization.
 - Open: the cell count, which stays 12% under the plan with
-  `WINDOW_SLOTS` at its limit.
+  `WINDOW_SLOTS` at its limit, and the bench's time in so-6, 42 s against
+  40 s, after checks that add 19% to its CPU time, on a host that ran the
+  previous bench about a quarter slower than in so-5.
 
 The targets of the specification against the measured results are listed
-below. Figures come from the sign-off run `so-5` unless the row names
+below. Figures come from the sign-off run `so-6` unless the row names
 another; clock figures come from the project's own clock report on the
-sign-off extraction, worst over the corners.
+sign-off extraction of so-6, worst over the corners.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Cells (planned size) | about 110,000 | 97,370 at WINDOW_SLOTS = 20 | so-5 | open: 12% under with the parameter at its limit |
-| Utilization | 62% | 62.1% placed, 64.4% routed | so-4 own checks, so-5 | met |
-| Setup slack, both modes, all corners | not negative | +1.057 ns worst | so-5 | met |
-| Hold slack, both modes, all corners | not negative | +0.064 ns worst | so-5 | met |
-| core_clk insertion / skew (all sinks and SRAM clock pins) | 3.0 / 0.6 ns | 2.591 / 0.579 ns | so-4 own checks | met |
-| vout_clk insertion / skew | 2.7 / 0.6 ns | 1.210 / 0.267 ns | so-4 own checks | met |
-| Input clock pin to capture flops | 1.2 ns | 0.627 ns worst | so-4 own checks | met |
-| Clock-minus-data spread over 16 lanes | 0.5 ns | 0.048 ns worst | so-4 own checks | met |
-| Router DRC violations | 0 | 0 | so-5 | met |
-| DRC, kit's main rules | no marker | 0 | so-5 | met (extra rules left out, as at a release) |
-| LVS | clean | clean | so-5 | met |
-| Static IR drop per rail | 3% | 0.13% (1.60 mV) | so-5 | met |
-| Power on the workload, typical corner | reported | 142.2 mW | so-5 | - |
-| Memory port occupancy, sustained workload | at most 55% | 41.54% | so-5 | met |
-| Resolver rate | at least 8 pixels per cycle | 8 | so-5 | met |
-| Tile underruns, sustained workload | 0 | 0 | so-5 | met |
-| Coverage of lines / branches | 90% | 99.6% / 98.9% | so-5 | met |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 29 / 18 | so-5 | met |
-| Gate-level runs of the bench | all pass | 12 of 12 on both netlists, 4 starts | so-5 | met |
-| Bench run time, twelve runs | under 40 s | 24.6 s | so-5 | met |
+| Cells (planned size) | about 110,000 | 97,370 at WINDOW_SLOTS = 20 | so-6 | open: 12% under with the parameter at its limit |
+| Utilization | 62% | 62.1% placed, 64.4% routed | so-6 own checks, so-6 | met |
+| Setup slack, both modes, all corners | not negative | +1.057 ns worst | so-6 | met |
+| Hold slack, both modes, all corners | not negative | +0.064 ns worst | so-6 | met |
+| core_clk insertion / skew (all sinks and SRAM clock pins) | 3.0 / 0.6 ns | 2.591 / 0.579 ns | so-6 own checks | met |
+| vout_clk insertion / skew | 2.7 / 0.6 ns | 1.210 / 0.267 ns | so-6 own checks | met |
+| Input clock pin to capture flops | 1.2 ns | 0.627 ns worst | so-6 own checks | met |
+| Clock-minus-data spread over 16 lanes | 0.5 ns | 0.048 ns worst | so-6 own checks | met |
+| Router DRC violations | 0 | 0 | so-6 | met |
+| DRC, kit's main rules | no marker | 0 | so-6 | met (extra rules left out, as at a release) |
+| LVS | clean | clean | so-6 | met |
+| Static IR drop per rail | 3% | 0.13% (1.60 mV) | so-6 | met |
+| Power on the workload, typical corner | reported | 142.1 mW | so-6 | - |
+| Memory port occupancy, sustained workload | at most 55% | 41.55% | so-6 | met |
+| Resolver rate | at least 8 pixels per cycle | 8 | so-6 | met |
+| Tile underruns, sustained workload | 0 | 0 | so-6 | met |
+| Coverage of lines / branches | 90% | 99.6% / 99.1% | so-6 | met |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 29 / 18 | so-6 | met |
+| Gate-level runs of the bench | all pass | 12 of 12 on both netlists, 4 starts | so-6 | met |
+| Bench run time, twelve runs | under 40 s | 42.0 s (about 29 s at so-5's host speed) | so-6 | open, see runs/signoff_5.rst |
 
 The SRAM timing rests on the kit's Liberty views, so figures on SRAM paths
 are estimates. The block is one level, so its flat timing is its own
 timing. [runs/runs.rst](runs/runs.rst) holds every run and its record;
-so-4 and so-5 are described in [runs/signoff_4.rst](runs/signoff_4.rst).
+so-4 and so-5 are described in [runs/signoff_4.rst](runs/signoff_4.rst),
+and so-6 in [runs/signoff_5.rst](runs/signoff_5.rst).
 
 ## Open items
 
 Every item that the sign-off command does not pass stands in
-`signoff/pending` with its figure and reason. Only one project target is
+`signoff/pending` with its figure and reason. Two project targets are
 open:
 
 - `cell_count`: 97,370 synthesized cells against the planned 110,000. No
   logic is added to reach the size.
+- `bench_time`: the twelve RTL runs took 42.0 s in so-6 against 40 s. The
+  checks added to the bench since so-5 take 1.19 times its CPU time, and
+  the host ran the unchanged bench of so-5 in 31.6 s against 24.6 s in
+  so-5, so at so-5's speed the runs would take about 29 s. The sign-off
+  command passes the bench with a note.
 
 The gate-level failures of so-2 and so-3 came from the bench, which
 changed the block's inputs at the clock edge that samples them; it now
