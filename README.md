@@ -17,8 +17,8 @@ The block is **signed off**: the whole sign-off run `so-6` (layout
 `route-11`, rebuilt by make in a clean clone of commit `e50ca83`) ended
 SIGNOFF PASS, with all 29 checks passed in both modes at the kit's three
 corners, and the project's own checks passed on the same build. `.ci/run`
-passed end to end in a clean clone of commit `0b562f7` with an empty HOME
-(12 steps, 35 minutes); it now runs in two lanes.
+passed end to end in a clean clone of commit `3eae661` with an empty HOME
+(12 steps in two lanes, 27 minutes, against 35 minutes in one lane).
 
 - Closed: the RTL, frozen at `77cb8f2` with the later changes listed in the
   specification (section 1.3); the outline at 62%; a routed GDS with no
@@ -78,7 +78,8 @@ open:
 - `bench_time`: the twelve RTL runs took 42.0 s in so-6 against 40 s. The
   checks added to the bench since so-5 take 1.19 times its CPU time, and
   the host ran the unchanged bench of so-5 in 31.6 s against 24.6 s in
-  so-5, so at so-5's speed the runs would take about 29 s. The sign-off
+  so-5, so at so-5's speed the runs would take about 29 s. The bench step
+  of the CI run of `3eae661`, alone on the host, read 40.7 s. The sign-off
   command passes the bench with a note.
 
 The gate-level failures of so-2 and so-3 came from the bench, which
