@@ -82,8 +82,11 @@ module vwc_tb_apb
 
   // The setup phase starts on the next rising edge of pclk. done is 0 when
   // presetn ended the transfer. The master samples the response at the
-  // edge and changes its outputs APB_DRIVE_NS after it; the task returns
-  // at that point, so a transfer that follows at once is back to back.
+  // rising edge and changes its outputs at the falling edge, inside the
+  // port's 9.0 ns budget. An input changed at the sampling edge itself
+  // would race the clock to the flops, and a netlist whose clock passes
+  // through buffers would take it a cycle early. The task returns at the
+  // falling edge, so a transfer that follows at once is back to back.
   task automatic transfer(input bit write, input bit [11:0] addr, input bit [31:0] wdata,
                           output bit [31:0] rdata, output bit error, output bit done);
     int waits = 0;
@@ -98,7 +101,7 @@ module vwc_tb_apb
     // next edge
     if (last_done != $realtime || !presetn) begin
       @(posedge pclk);
-      #(APB_DRIVE_NS);
+      @(negedge pclk);
     end
     psel    = 1'b1;
     penable = 1'b0;
@@ -108,7 +111,7 @@ module vwc_tb_apb
     @(posedge pclk);
     last_start = $realtime;
     if (presetn) begin
-      #(APB_DRIVE_NS);
+      @(negedge pclk);
       penable = 1'b1;
       forever begin
         @(posedge pclk);
@@ -136,7 +139,7 @@ module vwc_tb_apb
     end
     last_end   = $realtime;
     last_waits = waits;
-    #(APB_DRIVE_NS);
+    @(negedge pclk);
     psel      = 1'b0;
     penable   = 1'b0;
     transfers++;
