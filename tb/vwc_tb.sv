@@ -858,7 +858,7 @@ module vwc_tb;
       overflow_may[t]  = 0;
     end
     if (with_commits)
-      random_commits(out_frame_time + scene_v_total * scene_h_total * VOUT_PERIOD_NS - $realtime - 3000.0);
+      random_commits(out_frame_time + scene_v_total * scene_h_total * VOUT_PERIOD_NS - $realtime - 10000.0);
     wait_frames(1);
     reg_read(REG_SLOT_OVERFLOW, value);
     for (int t = 0; t < TILES; t++)
@@ -1172,14 +1172,19 @@ module vwc_tb;
   endtask
 
   // Windows rewritten at random times while lines are resolved (DR-6),
-  // each followed by a fetch of it or of another window
+  // each followed by a fetch of it or of another window. No commit starts
+  // after the duration, so the last one and its fetch end within about
+  // 8 us of it.
   task automatic random_commits(realtime duration);
     realtime stop = $realtime + duration;
-    while ($realtime < stop) begin
+    forever begin
       bit [63:0] word0;
       bit [63:0] word1;
-      int        k = random_range(0, WINDOWS - 1);
-      #(random_range(500, 6000) * 1.0);
+      int        k     = random_range(0, WINDOWS - 1);
+      realtime   pause = random_range(500, 6000) * 1.0;
+      if ($realtime + pause > stop)
+        break;
+      #(pause);
       random_window(word0, word1);
       write_window(k, word0, word1);
       fetch_window(random_range(0, 1) == 0 ? k : random_range(0, WINDOWS - 1), "fetch after a commit");
@@ -1188,11 +1193,12 @@ module vwc_tb;
 
   // Window fetches back to back for whole frames. A fetch only loads the
   // holding register, so every line must still show the list as committed.
+  // The task starts in the vertical blanking just after a frame start, so
+  // the frame in progress is checked whole.
   task automatic fetches_in_lines(int frames);
     int fetches  = 0;
     int in_lines = 0;
     bit stop     = 0;
-    wait_frames(1);
     fork
       begin
         expect_composed_frames(frames, "window fetches during active lines");
