@@ -2028,8 +2028,8 @@ module vwc_tb;
     program_picture();
     check_slot_overflow("windows against slots");
 
-    // Sticky bits are cleared by writing 1, in vertical blanking
-    wait_frames(1);
+    // Sticky bits are cleared by writing 1, in the vertical blanking in
+    // which they were read
     reg_read(REG_SLOT_OVERFLOW, value);
     reg_write(REG_SLOT_OVERFLOW, ~value & 32'h3F);
     reg_expect(REG_SLOT_OVERFLOW, value, "SLOT_OVERFLOW after writing 0 to its set bits");
