@@ -977,6 +977,8 @@ module vwc_tb;
     mem_ready_pct   = 95;
     mem_latency_min = 8;
     mem_latency_max = 40;
+    for (int s = 0; s < SOURCES; s++)
+      src_lead_in[s] = 2;
     restart_all();
 
     // Measured after the first complete frame of every source
@@ -1789,18 +1791,17 @@ module vwc_tb;
 
     scene_race();
     for (int s = 0; s < SOURCES; s++) begin
-      src_hold[s] = 1;
-      low[s]      = -600.0;
-      high[s]     = 200.0;
-      near[s]     = 0;
+      src_hold[s]    = 1;
+      src_lead_in[s] = 2;
+      low[s]         = -600.0;
+      high[s]        = 200.0;
+      near[s]        = 0;
     end
     period = scene_v_total * scene_h_total * VOUT_PERIOD_NS;
+
+    // The first frame of each source is stored, and races the second
+    // output frame start
     restart_all();
-    wait_frames(1);
-    for (int s = 0; s < SOURCES; s++) begin
-      target[s]         = -20000.0;
-      src_hold_until[s] = out_frame_time + period + target[s];
-    end
     wait_frames(1);
     for (int s = 0; s < SOURCES; s++) begin
       target[s]         = (low[s] + high[s]) / 2.0;

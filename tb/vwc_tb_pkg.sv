@@ -513,6 +513,7 @@ package vwc_tb_pkg;
   int          src_h_total    [SOURCES] = '{600, 600, 600};
   int          src_lines      [SOURCES] = '{4, 4, 4};
   int          src_blank      [SOURCES] = '{1, 1, 1};
+  int          src_lead_in    [SOURCES] = '{0, 0, 0};
   bit          src_hold       [SOURCES] = '{0, 0, 0};
   realtime     src_hold_until [SOURCES] = '{0.0, 0.0, 0.0};
   longint      src_sav_count  [SOURCES] = '{0, 0, 0};

@@ -132,6 +132,11 @@ module vwc_tb_source
   // Frames
   // ----------------------------------------------------------------
 
+  // A source that starts sends src_lead_in blanking lines ahead of its
+  // first frame. The first marker after a FIFO clear carries the loss
+  // flag, so two such lines let the frame store take that frame.
+  int lead_in = 0;
+
   initial begin
     data             = BLACK;
     last_sav         = 0.0;
@@ -140,8 +145,11 @@ module vwc_tb_source
     forever begin
       if (!src_run[INDEX]) begin
         send(BLACK);
-      end else if (!src_gate[INDEX]) begin
+        lead_in = src_lead_in[INDEX];
+      end else if (!src_gate[INDEX] || lead_in > 0) begin
         send_blank_line(null);
+        if (lead_in > 0)
+          lead_in--;
       end else begin
         vwc_tb_frame frame;
         frame = new(INDEX, src_frame_id[INDEX]);
