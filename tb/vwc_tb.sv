@@ -1373,10 +1373,14 @@ module vwc_tb;
     check_timing_kept("after a timing write");
     $display("rst_vout: vout_rst_n asserted at %s in output line %0d with %0d reads outstanding",
              time_text($realtime), out_line, mem_reads_pending);
+    frames = out_frame_count;
     vout_reset_alone();
     reg_read(REG_STATUS, status);
     lines = out_lines_checked;
-    wait_frames(1);
+
+    // The first frame after the release must be composed whole, because
+    // the core restarts at its line-0 start
+    wait (out_frame_count > frames);
     expect_composed_frames(1, "after vout reset");
     expect_progress(lines, 1, "after vout reset");
     check_frame_counts("after vout reset");
@@ -1423,12 +1427,12 @@ module vwc_tb;
     check_underruns(0);
   endtask
 
+  // The presetn points fall in the first source frame, while the output
+  // still shows buffer 0
   task automatic run_rst_apb();
     longint lines;
     scene_standard();
     restart_all();
-    wait_source_frames(1);
-    wait_frames(1);
     lines = out_lines_checked;
     for (int k = 0; k < 8; k++) begin
       bit [31:0] value = random32();
@@ -1652,7 +1656,6 @@ module vwc_tb;
     pt_random = 1;
     restart_all();
     wait_source_frames(2);
-    wait_frames(1);
     sweep_apb();
     fork
       sweep_vin(0);
@@ -1701,7 +1704,9 @@ module vwc_tb;
     stall_end = $realtime;
     for (int s = 0; s < SOURCES; s++)
       disturb_close(s, stall_end + 40000.0);
-    wait (out_line0_time > stall_end + 40000.0);
+    // Black pairs are allowed until the first line-0 start 10 us after the
+    // stall, in the frame that follows it
+    wait (out_line0_time > stall_end + 10000.0);
     black_end[black_end.size() - 1] = out_line0_time;
     lines = out_lines_checked;
     wait_frames(2);
