@@ -14,84 +14,11 @@ module vwc_tb;
   realtime core_period = 7.5;
 
   logic core_clk = 1'b0;
+  logic vin0_clk = 1'b0;
+  logic vin1_clk = 1'b0;
+  logic vin2_clk = 1'b0;
   logic vout_clk = 1'b0;
   logic pclk     = 1'b0;
-  wire  vin0_clk;
-  wire  vin1_clk;
-  wire  vin2_clk;
-
-  // Each clock rises on a fixed grid of whole picoseconds, so every
-  // generator knows where the core_clk edges lie ahead of it
-  longint core_start_ps;
-  longint core_period_ps;
-  longint core_high_ps;
-
-  // The block uses rising edges alone. Every other clock falls on a
-  // core_clk edge inside the given span after its rise, and the models
-  // change the block's inputs at that falling edge, so the fall adds no
-  // time step of its own to the simulation. The span lies inside the
-  // port's input budget.
-  function automatic longint fall_delay(longint earliest_ps, longint latest_ps, longint nominal_ps);
-    longint now   = longint'($realtime * 1000.0);
-    longint cycle = (now + earliest_ps - core_start_ps) / core_period_ps;
-    for (longint n = cycle; n <= cycle + 1; n++) begin
-      longint rise = core_start_ps + n * core_period_ps;
-      longint fall = rise + core_high_ps;
-      if (rise >= now + earliest_ps && rise <= now + latest_ps)
-        return rise - now;
-      if (fall >= now + earliest_ps && fall <= now + latest_ps)
-        return fall - now;
-    end
-    return nominal_ps;
-  endfunction
-
-  // core_clk is high for the first third of its period. The memory model
-  // and pt_in change 2.5 ns after it rises (3.0 ns allowed on pt_in,
-  // 3.4 ns on the memory port).
-  initial begin
-    real period;
-    if ($value$plusargs("period_ns=%f", period))
-      core_period = period;
-    core_period_ps = longint'(core_period * 1000.0);
-    core_high_ps   = core_period_ps / 3;
-    core_start_ps  = longint'((0.9 + core_period / 2.0) * 1000.0);
-    #(core_start_ps / 1000.0);
-    forever begin
-      core_clk = 1'b1;
-      #(core_high_ps / 1000.0);
-      core_clk = 1'b0;
-      #((core_period_ps - core_high_ps) / 1000.0);
-    end
-  end
-
-  // Video data changes 1.6 to 6.6 ns after the clock rises (1.5 to 6.7 ns
-  // allowed), and the input clocks that follow vout_clk share its edges
-  initial begin
-    longint high;
-    #(2.2 + 13.4680 / 2.0);
-    forever begin
-      vout_rise_at = $realtime;
-      vout_clk     = 1'b1;
-      high         = fall_delay(1600, 6600, 4489);
-      #(high / 1000.0);
-      vout_clk = 1'b0;
-      #((13468 - high) / 1000.0);
-    end
-  end
-
-  // The APB master drives at the falling edge, 2.0 to 8.5 ns after the
-  // rise (9.0 ns allowed)
-  initial begin
-    longint high;
-    #(0.4 + 10.0);
-    forever begin
-      pclk = 1'b1;
-      high = fall_delay(2000, 8500, 2000);
-      #(high / 1000.0);
-      pclk = 1'b0;
-      #((20000 - high) / 1000.0);
-    end
-  end
 
   // In runs where the sources matter the input clocks run free, with
   // periods that differ slightly from each other and from vout_clk (well
@@ -99,44 +26,96 @@ module vwc_tb;
   // run starts from its own phase relations. Elsewhere the input clocks
   // follow vout_clk, which saves about a third of the simulator's time
   // steps; every crossing still goes to or from core_clk.
-  bit                 free_inputs = 0;
-  longint             vin_period_ps [SOURCES] = '{13468, 13470, 13465};
-  realtime            vin_phase [SOURCES];
-  logic [SOURCES-1:0] vin_free = '0;
-
-  assign vin0_clk = free_inputs ? vin_free[0] : vout_clk;
-  assign vin1_clk = free_inputs ? vin_free[1] : vout_clk;
-  assign vin2_clk = free_inputs ? vin_free[2] : vout_clk;
+  bit      free_inputs = 0;
+  realtime vin_period [SOURCES] = '{13.4680, 13.4707, 13.4653};
+  realtime vin_phase  [SOURCES];
 
   function automatic void choose_input_clocks(string name);
-    int     hash = 17;
-    longint periods [SOURCES];
-    periods = vin_period_ps;
+    int      hash = 17;
+    realtime periods [SOURCES];
+    periods = vin_period;
     for (int i = 0; i < name.len(); i++)
       hash = (hash * 31 + int'(name[i])) % 1000003;
     for (int s = 0; s < SOURCES; s++) begin
-      vin_period_ps[s] = periods[(s + hash) % SOURCES];
-      vin_phase[s]     = 13.468 * ((hash / (7 + 89 * s)) % 256) / 256.0;
+      vin_period[s] = periods[(s + hash) % SOURCES];
+      vin_phase[s]  = 13.468 * ((hash / (7 + 89 * s)) % 256) / 256.0;
     end
   endfunction
 
-  task automatic run_input_clock(int s);
-    longint high;
-    #(vin_phase[s]);
+  // core_clk, vout_clk and the input clocks are high for the first third
+  // of each period. The block uses rising edges alone, and the models
+  // change its inputs at the falling edge, which then lies inside each
+  // port's budget: 2.5 ns after core_clk rises (3.0 ns allowed on pt_in,
+  // 3.4 ns on the memory port) and 4.49 ns after an input clock rises
+  // (1.5 to 6.7 ns allowed). The falling edges add no time step of their
+  // own to the simulation.
+  initial begin
+    real period;
+    if ($value$plusargs("period_ns=%f", period))
+      core_period = period;
+    #(0.9 + core_period / 2.0);
     forever begin
-      vin_free[s] = 1'b1;
-      high        = fall_delay(1600, 6600, vin_period_ps[s] / 3);
-      #(high / 1000.0);
-      vin_free[s] = 1'b0;
-      #((vin_period_ps[s] - high) / 1000.0);
+      core_clk = 1'b1;
+      #(core_period / 3.0);
+      core_clk = 1'b0;
+      #(core_period - core_period / 3.0);
     end
-  endtask
+  end
 
-  for (genvar s = 0; s < SOURCES; s++) begin : g_input_clock
-    initial begin
-      #(1.0);
-      if (free_inputs)
-        run_input_clock(s);
+  initial begin
+    #(2.2 + 13.4680 / 2.0);
+    forever begin
+      vout_clk = 1'b1;
+      #(13.4680 / 3.0);
+      vout_clk = 1'b0;
+      #(13.4680 - 13.4680 / 3.0);
+    end
+  end
+
+  initial begin #(0.4); forever #(20.0 / 2.0) pclk = ~pclk; end
+
+  initial begin
+    #(1.0);
+    #(vin_phase[0]);
+    if (free_inputs) begin
+      forever begin
+        vin0_clk = 1'b1;
+        #(vin_period[0] / 3.0);
+        vin0_clk = 1'b0;
+        #(vin_period[0] - vin_period[0] / 3.0);
+      end
+    end else begin
+      forever @(vout_clk) vin0_clk = vout_clk;
+    end
+  end
+
+  initial begin
+    #(1.0);
+    #(vin_phase[1]);
+    if (free_inputs) begin
+      forever begin
+        vin1_clk = 1'b1;
+        #(vin_period[1] / 3.0);
+        vin1_clk = 1'b0;
+        #(vin_period[1] - vin_period[1] / 3.0);
+      end
+    end else begin
+      forever @(vout_clk) vin1_clk = vout_clk;
+    end
+  end
+
+  initial begin
+    #(1.0);
+    #(vin_phase[2]);
+    if (free_inputs) begin
+      forever begin
+        vin2_clk = 1'b1;
+        #(vin_period[2] / 3.0);
+        vin2_clk = 1'b0;
+        #(vin_period[2] - vin_period[2] / 3.0);
+      end
+    end else begin
+      forever @(vout_clk) vin2_clk = vout_clk;
     end
   end
 
@@ -648,7 +627,7 @@ module vwc_tb;
     forever begin
       realtime since;
       @(negedge vout_clk);
-      since = vout_rise_at - out_line_time;
+      since = $realtime - out_line_time;
       if (since >= first_word * VOUT_PERIOD_NS && since <= last_word * VOUT_PERIOD_NS)
         return;
     end
@@ -1292,7 +1271,7 @@ module vwc_tb;
         forever begin
           realtime since;
           @(negedge vout_clk);
-          since = vout_rise_at - out_line_time;
+          since = $realtime - out_line_time;
           if (since > last_word * VOUT_PERIOD_NS)
             break;
           if (since >= first_word * VOUT_PERIOD_NS && mem_reads_pending > 0)
@@ -1532,7 +1511,7 @@ module vwc_tb;
     vout_rst_n = 1'b0;
     #(RESET_MIN_NS);
     program_timing();
-    #(u_apb.last_end + 2.0 * VOUT_PERIOD_NS + 0.5 - $realtime);
+    #(2.0 * VOUT_PERIOD_NS - APB_DRIVE_NS + 0.5);
     frames = out_frame_count;
     vout_rst_n = 1'b1;
     black_end[black_end.size() - 1] = $realtime;

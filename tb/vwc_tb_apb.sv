@@ -82,11 +82,8 @@ module vwc_tb_apb
 
   // The setup phase starts on the next rising edge of pclk. done is 0 when
   // presetn ended the transfer. The master samples the response at the
-  // rising edge and changes its outputs at the falling edge, inside the
-  // port's 9.0 ns budget. An input changed at the sampling edge itself
-  // would race the clock to the flops, and a netlist whose clock passes
-  // through buffers would take it a cycle early. The task returns at the
-  // falling edge, so a transfer that follows at once is back to back.
+  // edge and changes its outputs APB_DRIVE_NS after it; the task returns
+  // at that point, so a transfer that follows at once is back to back.
   task automatic transfer(input bit write, input bit [11:0] addr, input bit [31:0] wdata,
                           output bit [31:0] rdata, output bit error, output bit done);
     int waits = 0;
@@ -101,7 +98,7 @@ module vwc_tb_apb
     // next edge
     if (last_done != $realtime || !presetn) begin
       @(posedge pclk);
-      @(negedge pclk);
+      #(APB_DRIVE_NS);
     end
     psel    = 1'b1;
     penable = 1'b0;
@@ -111,7 +108,7 @@ module vwc_tb_apb
     @(posedge pclk);
     last_start = $realtime;
     if (presetn) begin
-      @(negedge pclk);
+      #(APB_DRIVE_NS);
       penable = 1'b1;
       forever begin
         @(posedge pclk);
@@ -139,7 +136,7 @@ module vwc_tb_apb
     end
     last_end   = $realtime;
     last_waits = waits;
-    @(negedge pclk);
+    #(APB_DRIVE_NS);
     psel      = 1'b0;
     penable   = 1'b0;
     transfers++;

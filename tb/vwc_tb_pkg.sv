@@ -61,6 +61,14 @@ package vwc_tb_pkg;
   localparam realtime VOUT_PERIOD_NS     = 13.468;
   localparam realtime PCLK_PERIOD_NS     = 20.0;
 
+  // The APB master changes its outputs this long after a rising edge of
+  // pclk, inside the port's 9.0 ns budget (vwc Interface Specification,
+  // section 1). An input changed at the sampling edge itself would race the
+  // clock to the flops, and a netlist whose clock passes through buffers
+  // would take it a cycle early. The other models drive at the falling
+  // edge of their clock (see vwc_tb).
+  localparam realtime APB_DRIVE_NS       = 2.0;
+
   // Latest time from a marker at the input pins to its effect in the frame
   // store, and from a reset release to the capture unit's first marker
   localparam realtime MARKER_LATENCY_NS  = 12000.0;
@@ -528,9 +536,7 @@ package vwc_tb_pkg;
   localparam int INJECT_LONG   = 3;   // eight pixels long
   localparam int INJECT_NO_EAV = 4;   // EAV left out
 
-  // Output monitor. Its times are those of the rising edge of vout_clk
-  // that launched the word, because the falling edge moves.
-  realtime     vout_rise_at    = 0.0;
+  // Output monitor
   bit          out_active_line = 0;
   int          out_line        = -1;
   longint      out_line_count  = 0;

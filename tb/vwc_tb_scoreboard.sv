@@ -490,7 +490,7 @@ module vwc_tb_scoreboard
         pixel_word = 0;
         if (h == 0) begin
           blank_line = v >= v_active;
-          line_time  = vout_rise_at;
+          line_time  = $realtime;
         end
         if (h < 4)
           expected = code_word(h, blank_line, 1'b0);

@@ -17,13 +17,6 @@ module vwc_tb_source
   realtime last_blank_sav;
   realtime before_blank_sav;
 
-  // Times are those of the rising edge before a word is driven, because
-  // the falling edge moves
-  realtime rise_at = 0.0;
-
-  always @(posedge clk)
-    rise_at = $realtime;
-
   // ----------------------------------------------------------------
   // Word output
   // ----------------------------------------------------------------
@@ -59,7 +52,7 @@ module vwc_tb_source
     // The blanking SAV completes the frame before it. In hold mode it
     // waits for a target time and lands on it.
     if (completes != null && src_hold[INDEX]) begin
-      while (src_hold_until[INDEX] == 0.0 || rise_at + 4 * VIN_PERIOD_NS < src_hold_until[INDEX])
+      while (src_hold_until[INDEX] == 0.0 || $realtime + 4 * VIN_PERIOD_NS < src_hold_until[INDEX])
         send(BLACK);
       src_hold_until[INDEX] = 0.0;
     end
@@ -68,10 +61,10 @@ module vwc_tb_source
     send(16'h0000);
     send(16'h0000);
     send({2{xy(1'b1, 1'b0)}});
-    last_sav       = rise_at;
-    last_blank_sav = rise_at;
+    last_sav       = $realtime;
+    last_blank_sav = $realtime;
     if (completes != null) begin
-      completes.t_complete = rise_at;
+      completes.t_complete = $realtime;
       completes.complete   = 1;
       src_in_frame[INDEX]  = 0;
     end
@@ -107,9 +100,9 @@ module vwc_tb_source
 
     src_sav_count[INDEX]++;
     send_code(1'b0, 1'b0);
-    last_sav = rise_at;
+    last_sav = $realtime;
     if (y == 0)
-      frame.t_start = rise_at;
+      frame.t_start = $realtime;
     words = 4;
 
     // Pixels past the programmed width are cut by the frame store
