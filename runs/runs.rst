@@ -41,7 +41,8 @@ clock_tree.rst and route.rst (grt-1 to grt-3, route-1 to route-3),
 signoff_1.rst (so-1 and the bench run of commit 581965d), signoff_2.rst
 (so-2), closing.rst (route-10 and route-11), signoff_3.rst (so-3),
 signoff_4.rst (so-4 and so-5, both on route-11's layout), signoff_5.rst
-(so-6, the stronger bench on the same layout). route-4 is
+(so-6, the stronger bench on the same layout), bench_time.rst (the
+bench's run time after so-6). route-4 is
 route-3's flow on the RTL with the APB settle fix; its slack is the flow's.
 route-5 adds the output unit's own copy of its timing and the scan-out
 buffers' new names, route-6 the reset synchronizer's multiplexer and

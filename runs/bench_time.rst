@@ -1,0 +1,122 @@
+======================
+Run record: bench time
+======================
+
+1 Cause
+=======
+
+The twelve RTL runs of the testbench took 42.0 s in the sign-off run
+so-6, over the bench's limit of 40 s, and 40.7 s in a CI run. A profile
+of test=windows put the bench's own code under 5% of the CPU time. The
+block's model and the simulator's work at each time step took the rest,
+so the time of a run follows its simulated time and the number of time
+steps in it. Several runs waited for output frames that no check used.
+
+2 Fix
+=====
+
+The waits that were cut are listed below, with the simulated time of
+each run before and after.
+
+=================  =========  =========  ==================================================
+Run                Before     After      Change
+                   (us)       (us)
+=================  =========  =========  ==================================================
+test=workload      798        642        Sources start with two blanking lines, so their
+                                         first frames are stored and measured one output
+                                         frame earlier
+test=windows       2,952      2,864      Random commits end inside their frame, and the
+                                         fetch frames start at once
+test=regs          516        428        SLOT_OVERFLOW cleared in the blanking where it
+                                         is read
+test=frame_race    792        722        First stored frame races the second output frame
+                                         start
+test=rst_sweep     834        746        No output frame waited before the sweeps
+test=stall         458        371        Black pairs allowed until the first line-0 start
+                                         10 us after the stall, not 40 us
+test=rst_vout      316        240        The first frame after the vout release checked
+                                         whole, and the run ends after it
+test=rst_apb       283        195        presetn points in the first source frame
+Other four runs    1,448      1,448      Unchanged
+Total              8,397      7,656
+=================  =========  =========  ==================================================
+
+The workload measures the same two output frames of the same source
+frames as before and prints the same figures::
+
+    FIGURE mem_occupancy_pct 41.55
+    FIGURE resolver_pixels_per_cycle 8.000
+    FIGURE tile_underruns 0
+    workload: 9848 beats in 23704 core cycles of active output lines, RESOLVE_CYCLES 160
+
+The falling edges of vout_clk, pclk and the free input clocks were also
+placed on core_clk edges for a time (commit 4e362ab), with the APB master
+driving at the falling edge of pclk. That cut the time steps by about a
+quarter where the input clocks follow vout_clk and by over a third where
+they run free, but the bench as the sign-off command builds it showed no
+gain beyond the host's noise: the four runs whose simulated time it left
+alone took 5.47 s before and 5.45 s after, the least of four passes each.
+It also put resets that the bench asserts just after an APB access or a
+vout_clk edge on core_clk edges, where the bench's own checks depend on
+the order of events in one time step, and a variant failed test=regs on
+that. It was reverted.
+
+Listing the directed cases' lines in adjacent pairs, two active lines a
+frame, was tried on paper and not kept. The generator lists one line for
+each span structure it keeps, so the lines of a tile are seldom
+adjacent. Covering the same lines in pairs would take a frame of five
+lines for each listed line instead of four, and fewer pairs would drop
+lines that are listed now. The 32 frames of the directed cases, 2,240 us,
+stay as they were.
+
+3 Results
+=========
+
+The bench of commit 0d107c3 and that of commit 6087653 were run one
+after the other on the same host, twice each, with ``signoff run --only
+lock,design,bench -j 4``, and the shorter wall time of each run is given
+below. The four runs whose simulated time did not change show the noise
+of the host, whose load changed while they ran.
+
+=================  ===========  ===========  =======
+Run                Before (s)   After (s)    Ratio
+=================  ===========  ===========  =======
+test=workload      4.16         3.65         0.88
+test=windows       10.14        9.76         0.96
+test=rst_core      1.27         1.41         1.11
+test=rst_vout      1.34         0.72         0.54
+test=rst_vin       1.76         2.31         1.31
+test=rst_apb       0.86         0.63         0.73
+test=rst_all       1.19         0.82         0.69
+test=rst_sweep     3.98         3.20         0.80
+test=stall         2.21         1.59         0.72
+test=video_errors  2.55         2.11         0.83
+test=frame_race    3.46         3.29         0.95
+test=regs          1.77         1.45         0.82
+Total              34.71        30.96        0.89
+=================  ===========  ===========  =======
+
+The same two builds, each run alone one run after another four times,
+gave 37.12 s and 32.96 s (0.89) as the sum of the shortest times. The
+bench now takes about 0.89 times as long as before, short of the 0.75
+that was aimed at. The cut follows the simulated time, 7,656 us against
+8,397 us, and the directed cases of test=windows, nearly a third of what
+is left, are at their floor of one frame for each listed line.
+
+Coverage over the twelve runs stays at 99.57% of lines and 99.11% of
+branches. The mutant check catches 29 of 30 mutants drawn over all
+modules and 18 of 20 in control logic, with the same three survivors as
+before (vwc Verification, section 3).
+
+4 Not run
+=========
+
+The runs on the synthesized and routed netlists were not repeated. The
+changes leave the drive of every input as it was, but only the next whole
+sign-off run shows that the shortened runs pass there. The item
+``bench_time`` stays in signoff/pending until such a run reads the bench
+under 40 s.
+
+Eight runs check fewer output lines than before, because the frames that
+were cut had been checked too, and test=rst_vout no longer shows a second
+frame after the vout release (vwc Verification, section 4).
