@@ -99,7 +99,10 @@ sign-off run so-6, whose twelve RTL runs took 42 s, over the bench's
 limit of 40 s (Run record: stronger bench, sign-off so-6, section 3).
 The bench was then shortened by dropping output frames that no check
 used. Run one after the other with the bench of so-6 on one host, it
-takes about 0.89 times as long (Run record: bench time, section 3).
+takes about 0.89 times as long (Run record: bench time, section 3). The
+shortened runs passed on the RTL and both netlists in the sign-off run
+so-7, whose twelve RTL runs took 41 s beside its other checks (Run
+record: shorter bench, sign-off so-7, section 3).
 
 3 Mutants left
 ==============

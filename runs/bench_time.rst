@@ -111,11 +111,10 @@ before (vwc Verification, section 3).
 4 Not run
 =========
 
-The runs on the synthesized and routed netlists were not repeated. The
-changes leave the drive of every input as it was, but only the next whole
-sign-off run shows that the shortened runs pass there. The item
-``bench_time`` stays in signoff/pending until such a run reads the bench
-under 40 s.
+The runs on the synthesized and routed netlists were not repeated here.
+The whole sign-off run so-7 later passed them on both netlists, and read
+the bench at 41.0 s beside its other checks, so ``bench_time`` stays in
+signoff/pending (Run record: shorter bench, sign-off so-7).
 
 Eight runs check fewer output lines than before, because the frames that
 were cut had been checked too, and test=rst_vout no longer shows a second

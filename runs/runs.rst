@@ -33,6 +33,7 @@ so-3     bf19a01     sign-off         20      +1.057    0.000     +0.064    -   
 so-4     cf43ef0     sign-off         20      +1.057    0.000     +0.064    -      0 (router)   see signoff_4.rst
 so-5     9977a2d     sign-off         20      +1.057    0.000     +0.064    -      0 (router)   see signoff_4.rst
 so-6     e50ca83     sign-off         20      +1.057    0.000     +0.064    -      0 (router)   see signoff_5.rst
+so-7     6087653     sign-off         20      +1.057    0.000     +0.064    -      0 (router)   see signoff_6.rst
 =======  ==========  ===============  ======  ========  ========  ========  =====  ===========  ======================
 
 Records: synth_sizing.rst (syn-06, syn-16, syn-20), place_channels.rst
@@ -42,7 +43,8 @@ signoff_1.rst (so-1 and the bench run of commit 581965d), signoff_2.rst
 (so-2), closing.rst (route-10 and route-11), signoff_3.rst (so-3),
 signoff_4.rst (so-4 and so-5, both on route-11's layout), signoff_5.rst
 (so-6, the stronger bench on the same layout), bench_time.rst (the
-bench's run time after so-6). route-4 is
+bench's run time after so-6), signoff_6.rst (so-7, the shorter bench on
+the same layout). route-4 is
 route-3's flow on the RTL with the APB settle fix; its slack is the flow's.
 route-5 adds the output unit's own copy of its timing and the scan-out
 buffers' new names, route-6 the reset synchronizer's multiplexer and

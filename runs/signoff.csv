@@ -1,5 +1,5 @@
 name,figure,value
-vwc,bench_cycles,106290
+vwc,bench_cycles,85546
 vwc,bench_mem_occupancy_pct,41.55
 vwc,bench_resolver_pixels_per_cycle,8
 vwc,bench_tile_underruns,0
@@ -12,7 +12,7 @@ vwc,hold_slack_ns,0.063675
 vwc,max_delays_ns,13
 vwc,multicycles,3
 vwc,period_ns,7.5
-vwc,power_mw,142.121
+vwc,power_mw,141.632
 vwc,setup_slack_ns,1.0572
 vwc,synth_cells,97370
 vwc,timed_endpoints,142533

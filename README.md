@@ -13,12 +13,10 @@ synthesized cells on a 3109.92 x 2090.34 um die.
 
 ## Status
 
-The block is **signed off**: the whole sign-off run `so-6` (layout
-`route-11`, rebuilt by make in a clean clone of commit `e50ca83`) ended
+The block is **signed off**: the whole sign-off run `so-7` (layout
+`route-11`, rebuilt by make in a clean clone of commit `6087653`) ended
 SIGNOFF PASS, with all 29 checks passed in both modes at the kit's three
-corners, and the project's own checks passed on the same build. `.ci/run`
-passed end to end in a clean clone of commit `3eae661` with an empty HOME
-(12 steps in two lanes, 27 minutes, against 35 minutes in one lane).
+corners, and the project's own checks passed on the same build.
 
 - Closed: the RTL, frozen at `77cb8f2` with the later changes listed in the
   specification (section 1.3); the outline at 62%; a routed GDS with no
@@ -29,43 +27,44 @@ passed end to end in a clean clone of commit `3eae661` with an empty HOME
   insertion and skew, the input lane table, scan shift through all 17
   chains, the four-state reset check and utilization.
 - Open: the cell count, which stays 12% under the plan with
-  `WINDOW_SLOTS` at its limit, and the bench's time in so-6, 42 s against
-  40 s, after checks that add 19% to its CPU time, on a host that ran the
-  previous bench about a quarter slower than in so-5.
+  `WINDOW_SLOTS` at its limit, and the bench's time within the whole run
+  so-7, 41.0 s against 40 s (31.3 s with the bench alone in CI), after
+  three attempts to shorten it.
 
 The targets of the specification against the measured results are listed
-below. Figures come from the sign-off run `so-6` unless the row names
+below. Figures come from the sign-off run `so-7` unless the row names
 another; clock figures come from the project's own clock report on the
-sign-off extraction of so-6, worst over the corners.
+sign-off extraction of so-7, worst over the corners.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Cells (planned size) | about 110,000 | 97,370 at WINDOW_SLOTS = 20 | so-6 | open: 12% under with the parameter at its limit |
-| Utilization | 62% | 62.1% placed, 64.4% routed | so-6 own checks, so-6 | met |
-| Setup slack, both modes, all corners | not negative | +1.057 ns worst | so-6 | met |
-| Hold slack, both modes, all corners | not negative | +0.064 ns worst | so-6 | met |
-| core_clk insertion / skew (all sinks and SRAM clock pins) | 3.0 / 0.6 ns | 2.591 / 0.579 ns | so-6 own checks | met |
-| vout_clk insertion / skew | 2.7 / 0.6 ns | 1.210 / 0.267 ns | so-6 own checks | met |
-| Input clock pin to capture flops | 1.2 ns | 0.627 ns worst | so-6 own checks | met |
-| Clock-minus-data spread over 16 lanes | 0.5 ns | 0.048 ns worst | so-6 own checks | met |
-| Router DRC violations | 0 | 0 | so-6 | met |
-| DRC, kit's main rules | no marker | 0 | so-6 | met (extra rules left out, as at a release) |
-| LVS | clean | clean | so-6 | met |
-| Static IR drop per rail | 3% | 0.13% (1.60 mV) | so-6 | met |
-| Power on the workload, typical corner | reported | 142.1 mW | so-6 | - |
-| Memory port occupancy, sustained workload | at most 55% | 41.55% | so-6 | met |
-| Resolver rate | at least 8 pixels per cycle | 8 | so-6 | met |
-| Tile underruns, sustained workload | 0 | 0 | so-6 | met |
-| Coverage of lines / branches | 90% | 99.6% / 99.1% | so-6 | met |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 29 / 18 | so-6 | met |
-| Gate-level runs of the bench | all pass | 12 of 12 on both netlists, 4 starts | so-6 | met |
-| Bench run time, twelve runs | under 40 s | 42.0 s (about 29 s at so-5's host speed) | so-6 | open, see runs/signoff_5.rst |
+| Cells (planned size) | about 110,000 | 97,370 at WINDOW_SLOTS = 20 | so-7 | open: 12% under with the parameter at its limit |
+| Utilization | 62% | 62.1% placed, 64.4% routed | so-7 own checks, so-7 | met |
+| Setup slack, both modes, all corners | not negative | +1.057 ns worst | so-7 | met |
+| Hold slack, both modes, all corners | not negative | +0.064 ns worst | so-7 | met |
+| core_clk insertion / skew (all sinks and SRAM clock pins) | 3.0 / 0.6 ns | 2.591 / 0.579 ns | so-7 own checks | met |
+| vout_clk insertion / skew | 2.7 / 0.6 ns | 1.210 / 0.267 ns | so-7 own checks | met |
+| Input clock pin to capture flops | 1.2 ns | 0.627 ns worst | so-7 own checks | met |
+| Clock-minus-data spread over 16 lanes | 0.5 ns | 0.048 ns worst | so-7 own checks | met |
+| Router DRC violations | 0 | 0 | so-7 | met |
+| DRC, kit's main rules | no marker | 0 | so-7 | met (extra rules left out, as at a release) |
+| LVS | clean | clean | so-7 | met |
+| Static IR drop per rail | 3% | 0.13% (1.60 mV) | so-7 | met |
+| Power on the workload, typical corner | reported | 141.6 mW | so-7 | - |
+| Memory port occupancy, sustained workload | at most 55% | 41.55% | so-7 | met |
+| Resolver rate | at least 8 pixels per cycle | 8 | so-7 | met |
+| Tile underruns, sustained workload | 0 | 0 | so-7 | met |
+| Coverage of lines / branches | 90% | 99.6% / 99.1% | so-7 | met |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 29 / 18 | so-7 | met |
+| Gate-level runs of the bench | all pass | 12 of 12 on both netlists, 4 starts | so-7 | met |
+| Bench run time, twelve runs | under 40 s | 41.0 s beside other checks; 31.3 s alone in CI | so-7; CI of 9c3a43a | open, see runs/signoff_6.rst |
 
 The SRAM timing rests on the kit's Liberty views, so figures on SRAM paths
 are estimates. The block is one level, so its flat timing is its own
 timing. [runs/runs.rst](runs/runs.rst) holds every run and its record;
 so-4 and so-5 are described in [runs/signoff_4.rst](runs/signoff_4.rst),
-and so-6 in [runs/signoff_5.rst](runs/signoff_5.rst).
+so-6 in [runs/signoff_5.rst](runs/signoff_5.rst) and so-7 in
+[runs/signoff_6.rst](runs/signoff_6.rst).
 
 ## Open items
 
@@ -75,12 +74,14 @@ open:
 
 - `cell_count`: 97,370 synthesized cells against the planned 110,000. No
   logic is added to reach the size.
-- `bench_time`: the twelve RTL runs took 42.0 s in so-6 against 40 s. The
-  checks added to the bench since so-5 take 1.19 times its CPU time, and
-  the host ran the unchanged bench of so-5 in 31.6 s against 24.6 s in
-  so-5, so at so-5's speed the runs would take about 29 s. The bench step
-  of the CI run of `3eae661`, alone on the host, read 40.7 s. The sign-off
-  command passes the bench with a note.
+- `bench_time`: the twelve RTL runs took 41.0 s in so-7 against 40 s,
+  with the bench beside other checks on eight cores. The bench step of
+  the CI run of `9c3a43a`, with the bench alone on the host, read 31.3 s
+  (40.7 s for the bench of so-6 in the CI run of `3eae661`). Three
+  changes were tried (runs/signoff_5.rst, runs/bench_time.rst). The kept
+  one takes out output frames that no check needed and cuts the time to
+  0.89 of so-6's bench. The rest follows the simulated time of the block
+  at full size. The sign-off command passes the bench with a note.
 
 The gate-level failures of so-2 and so-3 came from the bench, which
 changed the block's inputs at the clock edge that samples them; it now
