@@ -16,7 +16,9 @@ synthesized cells on a 3109.92 x 2090.34 um die.
 The block is **signed off**: the whole sign-off run `so-7` (layout
 `route-11`, rebuilt by make in a clean clone of commit `6087653`) ended
 SIGNOFF PASS, with all 29 checks passed in both modes at the kit's three
-corners, and the project's own checks passed on the same build.
+corners, and the project's own checks passed on the same build. `.ci/run`
+passed end to end in a clean clone of commit `9c3a43a` (the bench of
+so-7) with an empty HOME, 12 steps in two lanes in 24 minutes.
 
 - Closed: the RTL, frozen at `77cb8f2` with the later changes listed in the
   specification (section 1.3); the outline at 62%; a routed GDS with no
