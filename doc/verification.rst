@@ -102,7 +102,9 @@ used. Run one after the other with the bench of so-6 on one host, it
 takes about 0.89 times as long (Run record: bench time, section 3). The
 shortened runs passed on the RTL and both netlists in the sign-off run
 so-7, whose twelve RTL runs took 41 s beside its other checks (Run
-record: shorter bench, sign-off so-7, section 3).
+record: shorter bench, sign-off so-7, section 3). About 30% of the
+bench's time goes to the simulator's handling of the 120 slot clock
+gates, which stay (Run record: bench time, section 4).
 
 3 Mutants left
 ==============

@@ -108,13 +108,61 @@ branches. The mutant check catches 29 of 30 mutants drawn over all
 modules and 18 of 20 in control logic, with the same three survivors as
 before (vwc Verification, section 3).
 
-4 Not run
+4 Slot clock gates
+==================
+
+The profile of test=windows was read again by region of the simulator's
+schedule. The active region, in which the simulator computes the clocks
+and event controls of a time step, took 47% of the CPU time, and the
+region of non-blocking updates 36%. The 120 slot clock gates of the six
+resolvers are clocks derived from core_clk, and their enables come from
+core_clk registers. With them, the simulator schedules 402 groups of
+register work in its active region, mostly copies of old register values
+kept for the non-blocking updates, against 166 without them.
+
+To measure their share, the bench was built a second time outside the
+project, with the slot registers loaded through an enable on core_clk in
+place of their clock gates. Both builds ran the twelve runs alone, one
+after the other, three times on a quiet host. The least wall time of each
+run is given below, and all 72 runs passed.
+
+=================  ===========  ==============  =======
+Run                Gates (s)    Enables (s)     Ratio
+=================  ===========  ==============  =======
+test=workload      3.08         2.21            0.72
+test=windows       9.24         6.87            0.74
+test=rst_core      1.19         0.91            0.76
+test=rst_vout      0.78         0.50            0.63
+test=rst_vin       1.62         1.54            0.95
+test=rst_apb       0.58         0.43            0.76
+test=rst_all       0.75         0.58            0.78
+test=rst_sweep     3.11         1.87            0.60
+test=stall         1.63         0.94            0.58
+test=video_errors  2.28         1.17            0.51
+test=frame_race    3.30         1.85            0.56
+test=regs          1.33         0.94            0.71
+Total              28.89        19.82           0.69
+=================  ===========  ==============  =======
+
+About 30% of the bench's time goes to the simulator's handling of the
+slot clock gates. The gates stay. Each one keeps the clock off 45 slot
+registers in every cycle but the one in which the slot loads, while the
+build without them clocks all 5,400 slot registers in every core_clk
+cycle and needs a load multiplexer for each. The design is not changed
+to shorten the bench, so the bench stays over its limit within a whole
+sign-off run, and under it when it runs alone (29 s here).
+
+5 Not run
 =========
 
 The runs on the synthesized and routed netlists were not repeated here.
 The whole sign-off run so-7 later passed them on both netlists, and read
 the bench at 41.0 s beside its other checks, so ``bench_time`` stays in
 signoff/pending (Run record: shorter bench, sign-off so-7).
+
+The build with enables in place of the slot clock gates ran the twelve
+RTL runs only. It was neither synthesized nor kept, and its coverage and
+mutants were not read.
 
 Eight runs check fewer output lines than before, because the frames that
 were cut had been checked too, and test=rst_vout no longer shows a second

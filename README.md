@@ -83,7 +83,11 @@ open:
   changes were tried (runs/signoff_5.rst, runs/bench_time.rst). The kept
   one takes out output frames that no check needed and cuts the time to
   0.89 of so-6's bench. The rest follows the simulated time of the block
-  at full size. The sign-off command passes the bench with a note.
+  at full size, and about 30% of it goes to the simulator's handling of
+  the 120 slot clock gates. A build of the bench with load enables in
+  their place ran the twelve runs in 0.69 of the time, but the gates stay,
+  because the design is not changed for the bench (runs/bench_time.rst,
+  section 4). The sign-off command passes the bench with a note.
 
 The gate-level failures of so-2 and so-3 came from the bench, which
 changed the block's inputs at the clock edge that samples them; it now
