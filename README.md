@@ -20,14 +20,17 @@ corners, and the project's own checks passed on the same build. `.ci/run`
 passed end to end in a clean clone of commit `9c3a43a` (the bench of
 so-7) with an empty HOME, 12 steps in two lanes in 24 minutes.
 
-- Closed: the RTL, frozen at `77cb8f2` with the later changes listed in the
-  specification (section 1.3); the outline at 62%; a routed GDS with no
-  router, DRC or LVS fault; setup and hold in `func` and `shift` at every
-  corner; crossings, power and IR drop; all twelve bench runs on the RTL
-  and on the synthesized and routed netlists, with coverage and mutants
-  above their bars; equivalence of both netlists with the RTL; clock
-  insertion and skew, the input lane table, scan shift through all 17
-  chains, the four-state reset check and utilization.
+- Closed:
+  - the RTL, frozen at `77cb8f2` with the later changes listed in the
+    specification (section 1.3), and the outline at 62%
+  - a routed GDS with no router, DRC or LVS fault
+  - setup and hold in `func` and `shift` at every corner, crossings,
+    power and IR drop
+  - all twelve bench runs on the RTL and on the synthesized and routed
+    netlists, with coverage and mutants above their bars
+  - equivalence of both netlists with the RTL
+  - clock insertion and skew, the input lane table, scan shift through
+    all 17 chains, the four-state reset check and utilization
 - Open: the cell count, which stays 12% under the plan with
   `WINDOW_SLOTS` at its limit, and the bench's time within the whole run
   so-7, 41.0 s against 40 s (31.3 s with the bench alone in CI), after
@@ -35,7 +38,7 @@ so-7) with an empty HOME, 12 steps in two lanes in 24 minutes.
 
 The targets of the specification against the measured results are listed
 below. Figures come from the sign-off run `so-7` unless the row names
-another; clock figures come from the project's own clock report on the
+another. Clock figures come from the project's own clock report on the
 sign-off extraction of so-7, worst over the corners.
 
 | Target | Limit | Measured | Run | State |
@@ -63,7 +66,7 @@ sign-off extraction of so-7, worst over the corners.
 
 The SRAM timing rests on the kit's Liberty views, so figures on SRAM paths
 are estimates. The block is one level, so its flat timing is its own
-timing. [runs/runs.rst](runs/runs.rst) holds every run and its record;
+timing. [runs/runs.rst](runs/runs.rst) holds every run and its record.
 so-4 and so-5 are described in [runs/signoff_4.rst](runs/signoff_4.rst),
 so-6 in [runs/signoff_5.rst](runs/signoff_5.rst) and so-7 in
 [runs/signoff_6.rst](runs/signoff_6.rst).
@@ -90,12 +93,12 @@ open:
   section 4). The sign-off command passes the bench with a note.
 
 The gate-level failures of so-2 and so-3 came from the bench, which
-changed the block's inputs at the clock edge that samples them; it now
+changed the block's inputs at the clock edge that samples them. It now
 drives them after the edge, inside each port's budget, and the runs pass
 on both netlists (doc/verification.rst, section 2).
 
 The kit's extra DRC rules are left out of the runs (`[decks] extra_rules =
-false`), as a release of over 10,000 cells leaves them out; in so-1 two of
+false`), as a release of over 10,000 cells leaves them out. In so-1 two of
 them had not finished after 110 minutes.
 
 Known limits of the testbench, and the mutants that it leaves with the
