@@ -17,8 +17,8 @@ The block is **signed off**: the whole sign-off run `so-7` (layout
 `route-11`, rebuilt by make in a clean clone of commit `6087653`) ended
 SIGNOFF PASS, with all 29 checks passed in both modes at the kit's three
 corners, and the project's own checks passed on the same build. `.ci/run`
-passed end to end in a clean clone of commit `9c3a43a` (the bench of
-so-7) with an empty HOME, 12 steps in two lanes in 24 minutes.
+passed end to end in a clean clone of commit `91ab9ca` (the bench and
+layout of so-7) with an empty HOME, 12 steps in two lanes in 23 minutes.
 
 - Closed:
   - the RTL, frozen at `77cb8f2` with the later changes listed in the
@@ -33,7 +33,7 @@ so-7) with an empty HOME, 12 steps in two lanes in 24 minutes.
     all 17 chains, the four-state reset check and utilization
 - Open: the cell count, which stays 12% under the plan with
   `WINDOW_SLOTS` at its limit, and the bench's time within the whole run
-  so-7, 41.0 s against 40 s (31.3 s with the bench alone in CI), after
+  so-7, 41.0 s against 40 s (28.9 s with the bench alone in CI), after
   three attempts to shorten it.
 
 The targets of the specification against the measured results are listed
@@ -62,7 +62,7 @@ sign-off extraction of so-7, worst over the corners.
 | Coverage of lines / branches | 90% | 99.6% / 99.1% | so-7 | met |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | 29 / 18 | so-7 | met |
 | Gate-level runs of the bench | all pass | 12 of 12 on both netlists, 4 starts | so-7 | met |
-| Bench run time, twelve runs | under 40 s | 41.0 s beside other checks; 31.3 s alone in CI | so-7; CI of 9c3a43a | open, see runs/signoff_6.rst |
+| Bench run time, twelve runs | under 40 s | 41.0 s beside other checks, 28.9 s alone in CI | so-7, CI of 91ab9ca | open, see runs/signoff_6.rst |
 
 The SRAM timing rests on the kit's Liberty views, so figures on SRAM paths
 are estimates. The block is one level, so its flat timing is its own
@@ -81,11 +81,11 @@ open:
   logic is added to reach the size.
 - `bench_time`: the twelve RTL runs took 41.0 s in so-7 against 40 s,
   with the bench beside other checks on eight cores. The bench step of
-  the CI run of `9c3a43a`, with the bench alone on the host, read 31.3 s
-  (40.7 s for the bench of so-6 in the CI run of `3eae661`). Three
-  changes were tried (runs/signoff_5.rst, runs/bench_time.rst). The kept
-  one takes out output frames that no check needed and cuts the time to
-  0.89 of so-6's bench. The rest follows the simulated time of the block
+  the CI run of `91ab9ca`, with the bench alone on the host, read 28.9 s
+  (31.3 s in the CI run of `9c3a43a`, and 40.7 s for the bench of so-6 in
+  the CI run of `3eae661`). Three changes were tried (runs/signoff_5.rst,
+  runs/bench_time.rst). The kept one takes out output frames that no
+  check needed and cuts the time to 0.89 of so-6's bench. The rest follows the simulated time of the block
   at full size, and about 30% of it goes to the simulator's handling of
   the 120 slot clock gates. A build of the bench with load enables in
   their place ran the twelve runs in 0.69 of the time, but the gates stay,
