@@ -251,6 +251,12 @@ cycles, or for the list clear after a core reset, 256 core cycles. The APB
 slave takes one transfer at a time, so accesses take effect in the order in
 which they complete.
 
+After presetn, the APB slave answers no transfer before the third pclk edge
+after its synchronized release (vwc Design Specification, section 2.6),
+while its copy of the core's reset state settles. A transfer whose access
+phase starts before that edge takes the wait states up to it in addition to
+the bounds above, at most two more.
+
 6.2 Errors
 ----------
 
