@@ -15,7 +15,9 @@ argument and passes when its last line is BENCH PASS.
 Some checks are made in every run. Each APB access must complete within
 the wait states that the interface allows for its kind (1 for an undefined
 address, 16 pclk cycles for a register, 16 cycles plus 4.5 us for
-WIN_COMMIT and WIN_FETCH), and each run prints the most that it saw. After
+WIN_COMMIT and WIN_FETCH), and each run prints the most that it saw. An
+access phase that starts before the fifth pclk edge after presetn rises is
+allowed the wait states up to that edge on top, at most two. After
 every release of core_rst_n, STATUS is polled and LIST_BUSY must read 1 in
 a read that lies wholly inside the 256 cycles of the list clear and 0 in
 one that starts after them. Each read is judged over the span from its
@@ -54,7 +56,9 @@ test=rst_vout       240        vout reset alone, reads returned and discarded,
 test=rst_vin        371        Each vinN reset alone, abandoned frames left out of
                                the SRC_STATUS count (DR-2, R2-4)
 test=rst_apb        195        presetn alone during transfers, in the first
-                               source frame (L-1)
+                               source frame, each release followed at once by
+                               an access to an undefined address or a read of
+                               ID (L-1)
 test=rst_all        256        All resets together at their minimum length from a
                                random start, the vout release just over two
                                vout_clk periods after the timing write, a timing
@@ -73,6 +77,17 @@ test=regs           428        Register map, access types, undefined and
                                misaligned addresses, accesses during a core reset
                                within one wait state, and request ordering (DR-7)
 ==================  =========  ===================================================
+
+In test=rst_apb the first access after four of the eight releases of
+presetn goes to an undefined address (0x08C and 0x020 read, 0x118 and
+0x09C written). Its setup phase follows the second pclk edge after presetn
+rises, so its access phase starts on the third, the earliest edge at which
+the slave can take a transfer, and the bench fails the run if it starts on
+another. The access must end with PSLVERR and read data 0 within three wait
+states, the one allowed for an undefined address and the two added after
+presetn. The register read-back at the end of the run and the pixel checks
+show that the writes had no effect. After the other four releases the first
+access reads ID, which must not return PSLVERR while the core runs.
 
 2 Other checks
 ==============
@@ -185,13 +200,11 @@ These limits of the testbench are known and not yet removed:
 12. The lower bound of the SRC_STATUS count, like the scoreboard's choice
     of source frame, takes a frame as stored 12 us after its last marker at
     the pins. The specification gives no such latency.
-13. An undefined address is allowed one wait state, and the APB side adds
-    wait states after presetn until it knows the core's reset state. No run
-    makes an undefined access in the first cycles after presetn, where the
-    two meet.
-14. To save time, frames that only waited were taken out, so eight runs
+13. To save time, frames that only waited were taken out, so eight runs
     check fewer output lines than before: test=workload 16 (20 before),
     windows 43 (45), rst_vout 3 (4), rst_apb 4 (6), rst_sweep 14 (16),
     stall 8 (10), frame_race 10 (11) and regs 8 (10). test=rst_vout no
     longer shows a second frame after the vout release, and test=rst_apb
     makes its presetn points while the output still shows buffer 0.
+14. No run releases presetn while core_rst_n is held low, so the accesses
+    in the first pclk cycles after presetn meet a running core only.

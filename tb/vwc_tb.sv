@@ -1407,9 +1407,12 @@ module vwc_tb;
   endtask
 
   // The presetn points fall in the first source frame, while the output
-  // still shows buffer 0
+  // still shows buffer 0. At every other pair of points the first access
+  // after the release goes to an undefined address, and at the others it
+  // reads ID.
   task automatic run_rst_apb();
-    longint lines;
+    bit [11:0] undefined [4] = '{12'h08C, 12'h118, 12'h020, 12'h09C};
+    longint    lines;
     scene_standard();
     restart_all();
     lines = out_lines_checked;
@@ -1437,7 +1440,9 @@ module vwc_tb;
           presetn = 1'b1;
         end
       join
-      reg_expect(REG_ID, ID_VALUE, "first access after presetn");
+      if ((k / 2) % 2 == 0)
+        expect_error_after_presetn(k % 2, undefined[(k / 4) * 2 + k % 2], "undefined address after presetn:");
+      reg_expect(REG_ID, ID_VALUE, "ID after presetn");
       reg_read(REG_WIN_DATA, rdata);
       if (k % 2 == 0 && rdata != value && (done || rdata != previous))
         fail($sformatf("WIN_DATA0 reads %h after a write of %h cut by presetn (previous %h)", rdata, value, previous));
@@ -1862,12 +1867,28 @@ module vwc_tb;
   endtask
 
   // An access that the APB side answers without the core, as while it
-  // sees the core in reset, takes at most one wait state
+  // sees the core in reset, takes at most one wait state, and those added
+  // after presetn
   task automatic expect_quick_error(bit write, bit [11:0] addr, string what);
+    int bound;
     expect_error(write, addr, what);
-    if (u_apb.last_waits > u_apb.DECODE_WAITS)
+    bound = u_apb.DECODE_WAITS + u_apb.settle_waits(u_apb.last_start);
+    if (u_apb.last_waits > bound)
       fail($sformatf("%s %s of 0x%03h took %0d wait states, at most %0d allowed", what,
-                     write ? "write" : "read", addr, u_apb.last_waits, u_apb.DECODE_WAITS));
+                     write ? "write" : "read", addr, u_apb.last_waits, bound));
+  endtask
+
+  // Called as presetn rises. The setup phase follows the second pclk edge,
+  // where the slave's reset is released, so the access phase starts on the
+  // third, the first edge that may take a transfer.
+  task automatic expect_error_after_presetn(bit write, bit [11:0] addr, string what);
+    int access_edge;
+    @(posedge pclk);
+    expect_quick_error(write, addr, what);
+    access_edge = u_apb.edge_after_release(u_apb.last_start);
+    if (access_edge != 3)
+      fail($sformatf("%s access phase of 0x%03h started on pclk edge %0d after presetn rose, not 3, at %s", what,
+                     addr, access_edge, time_text(u_apb.last_start)));
   endtask
 
   task automatic run_regs();

@@ -39,6 +39,32 @@ module vwc_tb_apb
   int      most_register_waits = 0;
   int      most_list_waits     = 0;
 
+  // The slave's reset is released on the second pclk edge after presetn
+  // rises, and it answers no transfer before the third edge after that.
+  // An access phase that starts before the fifth edge may therefore wait
+  // up to it on top of its bound, at most two more wait states.
+  localparam int SETTLE_EDGE      = 5;
+  localparam int SETTLE_WAITS_MAX = 2;
+
+  realtime released = -1.0e9;
+
+  always @(posedge presetn)
+    released = $realtime;
+
+  // Number of the pclk edge at t, counted from 1 after presetn rose
+  function automatic int edge_after_release(realtime t);
+    return int'($ceil((t - released) / PCLK_PERIOD_NS - 1.0e-6));
+  endfunction
+
+  function automatic int settle_waits(realtime access_start);
+    int waits = SETTLE_EDGE - edge_after_release(access_start);
+    if (waits < 0)
+      return 0;
+    if (waits > SETTLE_WAITS_MAX)
+      return SETTLE_WAITS_MAX;
+    return waits;
+  endfunction
+
   function automatic int wait_bound(bit [11:0] addr);
     if (!defined_address(addr))
       return DECODE_WAITS;
@@ -87,7 +113,7 @@ module vwc_tb_apb
   task automatic transfer(input bit write, input bit [11:0] addr, input bit [31:0] wdata,
                           output bit [31:0] rdata, output bit error, output bit done);
     int waits = 0;
-    int bound = wait_bound(addr);
+    int bound = 0;
     wait (!busy);
     busy  = 1;
     rdata = '0;
@@ -107,6 +133,7 @@ module vwc_tb_apb
     pwdata  = wdata;
     @(posedge pclk);
     last_start = $realtime;
+    bound      = wait_bound(addr) + settle_waits(last_start);
     if (presetn) begin
       #(APB_DRIVE_NS);
       penable = 1'b1;
