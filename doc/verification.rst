@@ -69,7 +69,8 @@ test=rst_sweep      746        Resets at their minimum length in each phase of a
                                frames after the last core reset (DR-1, R2-5)
 test=stall          371        Memory port held off, underrun and recovery, with
                                the frame after the stall composed exactly (DR-3)
-test=video_errors   450        Bad timing codes and lost sync on the inputs (DR-2,
+test=video_errors   450        Bad timing codes and lost sync on the inputs, and
+                               codes with F set or wrong protection bits (DR-2,
                                R2-4)
 test=frame_race     722        Source frame completion against the output frame
                                start (DR-5, R2-3)
@@ -88,6 +89,17 @@ states, the one allowed for an undefined address and the two added after
 presetn. The register read-back at the end of the run and the pixel checks
 show that the writes had no effect. After the other four releases the first
 access reads ID, which must not return PSLVERR while the core runs.
+
+In test=video_errors each source also sends six timing codes with F set or
+with wrong protection bits. They lie on SAVs and EAVs of active lines and of
+the blanking lines that complete frames 0 to 2, and the EAVs on active lines
+end the short and odd lines, where a missed EAV would store the code as
+pixels. The stored and shown frames must be those that correct codes give.
+Every word written to memory and every pixel shown is checked against the
+frames as sent, frames 1 to 3 of each source must each be shown, and
+SRC_STATUS must count exactly the frames after frame 0 once the newest has
+had 12 us to be published. Frame 0 follows the FIFO clear with no blanking
+line before it, so it is never stored.
 
 2 Other checks
 ==============
@@ -179,8 +191,7 @@ These limits of the testbench are known and not yet removed:
    and several candidate source frames, and a black pair is accepted for
    any pixel in the windows after a reset or a stall.
 6. Some fields are not checked: the wrap of UNDERRUNS and of the SRC_STATUS
-   count, wrong F and protection bits on the inputs, and a memory response
-   with no read outstanding.
+   count, and a memory response with no read outstanding.
 7. Only short frames are simulated (4 to 7 output lines, at most 6 source
    lines), so upper counter bits and the full vertical blanking are not
    exercised. No run uses OUT_V_ACTIVE above 720.

@@ -1729,6 +1729,16 @@ module vwc_tb;
     int rows  [SOURCES][4] = '{'{0, 1, 1, 0}, '{1, 0, 0, 0}, '{0, 1, 1, 0}};
     int frame [SOURCES][4] = '{'{1, 1, 2, 0}, '{1, 1, 2, 0}, '{1, 1, 2, 2}};
 
+    // Codes with F set or wrong protection bits: frame, line (2 for the
+    // blanking line after the frame), EAV and mask. The active EAVs lie on
+    // the short and odd lines, where a missed EAV would store the code.
+    int       flips [SOURCES][6][3] = '{'{'{0, 2, 0}, '{1, 0, 0}, '{1, 0, 1}, '{1, 2, 1}, '{2, 1, 1}, '{2, 2, 0}},
+                                        '{'{0, 2, 0}, '{1, 0, 1}, '{1, 1, 0}, '{1, 2, 0}, '{2, 1, 0}, '{2, 2, 1}},
+                                        '{'{0, 2, 1}, '{1, 1, 1}, '{1, 2, 0}, '{2, 0, 1}, '{2, 0, 0}, '{2, 2, 0}}};
+    bit [7:0] masks [SOURCES][6] = '{'{FLIP_PROTECT, FLIP_F, FLIP_P3_P0, FLIP_F_ONLY, FLIP_F, FLIP_F_ONLY},
+                                     '{FLIP_F, FLIP_F_ONLY, FLIP_P3_P0, FLIP_P2_P1, FLIP_F_ONLY, FLIP_PROTECT},
+                                     '{FLIP_F, FLIP_PROTECT, FLIP_F, FLIP_F, FLIP_P2_P1, FLIP_PROTECT}};
+
     // Two-line 1080p sources: every error lies in a line that is shown
     scene_clear();
     for (int s = 0; s < SOURCES; s++) begin
@@ -1738,6 +1748,13 @@ module vwc_tb;
         inject_frame[s][i] = frame[s][i];
         inject_line[s][i]  = rows[s][i];
         inject_kind[s][i]  = kinds[s][i];
+      end
+      flip_count[s] = 6;
+      for (int i = 0; i < 6; i++) begin
+        flip_frame[s][i] = flips[s][i][0];
+        flip_line[s][i]  = flips[s][i][1];
+        flip_eav[s][i]   = flips[s][i][2];
+        flip_mask[s][i]  = masks[s][i];
       end
     end
     for (int t = 0; t < TILES; t++)
@@ -1752,10 +1769,31 @@ module vwc_tb;
       end
     wait_frames(2);
     for (int s = 0; s < SOURCES; s++)
-      for (int id = 1; id <= 2; id++)
+      for (int id = 1; id <= 3; id++)
         if (!was_shown(s, id))
-          fail($sformatf("source %0d frame %0d, with a line error, was never shown", s, id));
-    check_frame_counts("after line errors");
+          fail($sformatf("source %0d frame %0d, after line and code errors, was never shown", s, id));
+
+    // Frame 0 follows the FIFO clear with no blanking line before it, so
+    // its first marker carries the loss flag and it is not stored. Every
+    // later frame is, whatever F and protection bits its codes carry. The
+    // count is exact once the newest frame has had time to be published.
+    for (int s = 0; s < SOURCES; s++) begin
+      vwc_tb_frame newest = frame_by_id(s, newest_complete(s));
+      bit [31:0]   value;
+      int          stored = 0;
+      if (newest.t_complete + MARKER_LATENCY_NS > $realtime)
+        #(newest.t_complete + MARKER_LATENCY_NS - $realtime);
+      read_src_status(s, "after line and code errors", value);
+      for (int id = 1; id < src_frame_id[s]; id++)
+        if (frame_by_id(s, id).complete && frame_by_id(s, id).t_complete < u_apb.last_start)
+          stored++;
+      if (frame_by_id(s, newest_complete(s)) != newest)
+        fail($sformatf("source %0d completed a frame while its SRC_STATUS was read at %s", s,
+                       time_text(u_apb.last_start)));
+      else if (int'(value[31:16]) != stored)
+        fail($sformatf("source %0d: SRC_STATUS counts %0d frames, frames 1 to %0d were sent whole", s,
+                       value[31:16], stored));
+    end
     check_underruns(0);
   endtask
 

@@ -531,6 +531,21 @@ package vwc_tb_pkg;
   int          inject_kind    [SOURCES][8];
   int          inject_count   [SOURCES] = '{0, 0, 0};
 
+  // Timing codes sent with other F and protection bits. The XY byte of the
+  // SAV or EAV of line y of a frame is XORed with the mask, where y equal
+  // to src_lines is the blanking line that completes the frame.
+  int          flip_frame     [SOURCES][8];
+  int          flip_line      [SOURCES][8];
+  bit          flip_eav       [SOURCES][8];
+  bit [7:0]    flip_mask      [SOURCES][8];
+  int          flip_count     [SOURCES] = '{0, 0, 0};
+
+  localparam bit [7:0] FLIP_F         = 8'h47;   // F set, protection to match
+  localparam bit [7:0] FLIP_F_ONLY    = 8'h40;   // F set, protection for F = 0
+  localparam bit [7:0] FLIP_PROTECT   = 8'h0F;   // all four protection bits wrong
+  localparam bit [7:0] FLIP_P3_P0     = 8'h09;
+  localparam bit [7:0] FLIP_P2_P1     = 8'h06;
+
   localparam int INJECT_SHORT  = 1;   // two pixels short
   localparam int INJECT_ODD    = 2;   // three pixels short
   localparam int INJECT_LONG   = 3;   // eight pixels long

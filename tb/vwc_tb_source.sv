@@ -33,11 +33,21 @@ module vwc_tb_source
             horizontal, vertical, vertical ^ horizontal};
   endfunction
 
-  task automatic send_code(bit vertical, bit horizontal);
+  function automatic bit [7:0] code_flip(vwc_tb_frame frame, int y, bit horizontal);
+    bit [7:0] mask = '0;
+    if (frame == null)
+      return mask;
+    for (int i = 0; i < flip_count[INDEX]; i++)
+      if (flip_frame[INDEX][i] == frame.id && flip_line[INDEX][i] == y && flip_eav[INDEX][i] == horizontal)
+        mask ^= flip_mask[INDEX][i];
+    return mask;
+  endfunction
+
+  task automatic send_code(bit vertical, bit horizontal, bit [7:0] flip = '0);
     send(16'hFFFF);
     send(16'h0000);
     send(16'h0000);
-    send({2{xy(vertical, horizontal)}});
+    send({2{xy(vertical, horizontal) ^ flip}});
   endtask
 
   // ----------------------------------------------------------------
@@ -57,10 +67,7 @@ module vwc_tb_source
       src_hold_until[INDEX] = 0.0;
     end
     before_blank_sav = last_sav;
-    send(16'hFFFF);
-    send(16'h0000);
-    send(16'h0000);
-    send({2{xy(1'b1, 1'b0)}});
+    send_code(1'b1, 1'b0, code_flip(completes, src_lines[INDEX], 1'b0));
     last_sav       = $realtime;
     last_blank_sav = $realtime;
     if (completes != null) begin
@@ -73,7 +80,7 @@ module vwc_tb_source
       send(BLACK);
       words++;
     end
-    send_code(1'b1, 1'b1);
+    send_code(1'b1, 1'b1, code_flip(completes, src_lines[INDEX], 1'b1));
     words += 4;
     while (words < total) begin
       send(BLACK);
@@ -99,7 +106,7 @@ module vwc_tb_source
       end
 
     src_sav_count[INDEX]++;
-    send_code(1'b0, 1'b0);
+    send_code(1'b0, 1'b0, code_flip(frame, y, 1'b0));
     last_sav = $realtime;
     if (y == 0)
       frame.t_start = $realtime;
@@ -112,7 +119,7 @@ module vwc_tb_source
       words++;
     end
     if (with_eav) begin
-      send_code(1'b0, 1'b1);
+      send_code(1'b0, 1'b1, code_flip(frame, y, 1'b1));
       words += 4;
     end
     while (words < total) begin
