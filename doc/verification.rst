@@ -74,9 +74,11 @@ test=video_errors   450        Bad timing codes and lost sync on the inputs, and
                                R2-4)
 test=frame_race     722        Source frame completion against the output frame
                                start (DR-5, R2-3)
-test=regs           428        Register map, access types, undefined and
+test=regs           429        Register map, access types, undefined and
                                misaligned addresses, accesses during a core reset
-                               within one wait state, and request ordering (DR-7)
+                               within one wait state, accesses after presetn
+                               with the core still in reset, and request ordering
+                               (DR-7)
 ==================  =========  ===================================================
 
 In test=rst_apb the first access after four of the eight releases of
@@ -89,6 +91,16 @@ states, the one allowed for an undefined address and the two added after
 presetn. The register read-back at the end of the run and the pixel checks
 show that the writes had no effect. After the other four releases the first
 access reads ID, which must not return PSLVERR while the core runs.
+
+In test=regs presetn is released 400 ns into the run's first reset, while
+core_rst_n stays asserted. The first access after the release reads the
+undefined address 0x0AC, with its access phase on the third pclk edge as in
+test=rst_apb, and a write of BG_COLOR and a read of ID follow it. Each must
+end with PSLVERR, and the reads with data 0, within the one wait state
+allowed while the core is in reset. The first access may take the two wait
+states added after presetn on top. core_rst_n rises only after the three
+accesses, so the reset values read after the list clear show that the write
+had no effect.
 
 In test=video_errors each source also sends six timing codes with F set or
 with wrong protection bits. They lie on SAVs and EAVs of active lines and of
@@ -217,5 +229,3 @@ These limits of the testbench are known and not yet removed:
     stall 8 (10), frame_race 10 (11) and regs 8 (10). test=rst_vout no
     longer shows a second frame after the vout release, and test=rst_apb
     makes its presetn points while the output still shows buffer 0.
-14. No run releases presetn while core_rst_n is held low, so the accesses
-    in the first pclk cycles after presetn meet a running core only.

@@ -1953,6 +1953,14 @@ module vwc_tb;
     black_allow($realtime, 1.0e15);
     #(RESET_MIN_NS);
     presetn    = 1'b1;
+
+    // APB side out of reset before the core. The core stays in reset until
+    // these accesses end, so a write held for it would show in the reset
+    // values read below.
+    expect_error_after_presetn(0, 12'h0AC, "core in reset after presetn:");
+    expect_quick_error(1, REG_BG_COLOR, "core in reset after presetn:");
+    expect_quick_error(0, REG_ID, "core in reset after presetn:");
+
     core_rst_n = 1'b1;
     vin0_rst_n = 1'b1;
     vin1_rst_n = 1'b1;
