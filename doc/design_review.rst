@@ -116,6 +116,11 @@ L-4    The scan-out buffers' names     low          Names without brackets.     
        hold brackets, so the timer
        reading the extracted
        parasitics does not find them.
+L-5    The fix of L-1 delays the       low          The interface states the added wait   test=rst_apb,
+       first transfers after presetn,               states, at most two.                  test=regs
+       so an undefined address can
+       take two wait states more than
+       the interface's bound of one.
 =====  ==============================  ===========  ====================================  ======================
 
 4 Status
