@@ -143,7 +143,10 @@ shortened runs passed on the RTL and both netlists in the sign-off run
 so-7, whose twelve RTL runs took 41 s beside its other checks (Run
 record: shorter bench, sign-off so-7, section 3). About 30% of the
 bench's time goes to the simulator's handling of the 120 slot clock
-gates, which stay (Run record: bench time, section 4).
+gates, which stay (Run record: bench time, section 4). With the checks of
+section 1 added since, the twelve runs passed on the RTL and both netlists
+in the sign-off run so-8, whose RTL runs took 31 s on a host without other
+work (Run record: APB and timing code checks, so-8, section 3).
 
 3 Mutants left
 ==============

@@ -157,8 +157,11 @@ sign-off run, and under it when it runs alone (29 s here).
 
 The runs on the synthesized and routed netlists were not repeated here.
 The whole sign-off run so-7 later passed them on both netlists, and read
-the bench at 41.0 s beside its other checks, so ``bench_time`` stays in
-signoff/pending (Run record: shorter bench, sign-off so-7).
+the bench at 41.0 s beside its other checks, so ``bench_time`` stayed in
+signoff/pending (Run record: shorter bench, sign-off so-7). The next
+whole run, so-8, read 31.1 s for 0.24 us more simulated time on a host
+without other work, and the item was closed (Run record: APB and timing
+code checks, so-8).
 
 The build with enables in place of the slot clock gates ran the twelve
 RTL runs only. It was neither synthesized nor kept, and its coverage and

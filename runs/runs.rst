@@ -34,6 +34,7 @@ so-4     cf43ef0     sign-off         20      +1.057    0.000     +0.064    -   
 so-5     9977a2d     sign-off         20      +1.057    0.000     +0.064    -      0 (router)   see signoff_4.rst
 so-6     e50ca83     sign-off         20      +1.057    0.000     +0.064    -      0 (router)   see signoff_5.rst
 so-7     6087653     sign-off         20      +1.057    0.000     +0.064    -      0 (router)   see signoff_6.rst
+so-8     ed08068     sign-off         20      +1.057    0.000     +0.064    -      0 (router)   see signoff_7.rst
 =======  ==========  ===============  ======  ========  ========  ========  =====  ===========  ======================
 
 Records: synth_sizing.rst (syn-06, syn-16, syn-20), place_channels.rst
@@ -44,6 +45,7 @@ signoff_1.rst (so-1 and the bench run of commit 581965d), signoff_2.rst
 signoff_4.rst (so-4 and so-5, both on route-11's layout), signoff_5.rst
 (so-6, the stronger bench on the same layout), bench_time.rst (the
 bench's run time after so-6), signoff_6.rst (so-7, the shorter bench on
+the same layout), signoff_7.rst (so-8, the APB and timing code checks on
 the same layout). route-4 is
 route-3's flow on the RTL with the APB settle fix; its slack is the flow's.
 route-5 adds the output unit's own copy of its timing and the scan-out
