@@ -17,9 +17,8 @@ The block is **signed off**: the whole sign-off run `so-8` (layout
 `route-11`, rebuilt by make in a clean clone of commit `ed08068`) ended
 SIGNOFF PASS, with all 29 checks passed in both modes at the kit's three
 corners, and the project's own checks passed on the same build. `.ci/run`
-passed end to end in a clean clone of commit `91ab9ca` (the layout of
-so-8 and the bench of so-7) with an empty HOME, 12 steps in two lanes in
-23 minutes.
+passed end to end in a clean clone of commit `083ed6f` (the layout and
+bench of so-8) with an empty HOME, 12 steps in two lanes in 20 minutes.
 
 - Closed:
   - the RTL, frozen at `77cb8f2` with the later changes listed in the
@@ -81,8 +80,8 @@ Every item that the sign-off command does not pass stands in
 
 The bench's time depends on the load of the host. The twelve RTL runs
 took 31.1 s in so-8, against the limit of 40 s, but 41.0 s in so-7 and
-42.0 s in so-6 with the same simulated time or more, and 28.9 s with the
-bench alone in the CI run of `91ab9ca`. About 30% of it goes to the
+42.0 s in so-6 with the same simulated time or more, and 26.9 s with the
+bench alone in the CI run of `083ed6f`. About 30% of it goes to the
 simulator's handling of the 120 slot clock gates. A build of the bench
 with load enables in their place ran the twelve runs in 0.69 of the time,
 but the gates stay, because the design is not changed for the bench
