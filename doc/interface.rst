@@ -363,8 +363,11 @@ value clears it. A line measured in the cycle of the clear is kept.
 The output unit takes them when vout_rst_n is released and keeps them until
 its next reset; the composed frames have OUT_V_ACTIVE lines of that timing.
 The last write before a release must end at least two vout_clk periods
-before vout_rst_n rises; a write closer to the release gives an undefined
-output timing until the next vout reset. A write at any other time takes
+before vout_rst_n rises, and the first write after it must end at least
+eight pclk periods after vout_rst_n rises. A write that ends between these
+two bounds gives an undefined output timing until the next vout reset,
+because the register changes in the core before the transfer ends
+(vwc Design Specification, section 6.1). A write at any other time takes
 effect at the next release. A core reset returns the registers to their
 reset values and does not change the timing in use, so software writes them
 again before the next vout reset if that timing is to be kept. The active
@@ -541,8 +544,9 @@ resource is listed below.
 +------------------------------------------+------------------------------------------------------+
 | Output timing write while vout_rst_n is  | No effect on the timing in use; the value is taken   |
 | high                                     | at the next release of vout_rst_n. A write that ends |
-|                                          | less than two vout_clk periods before that release   |
-|                                          | gives an undefined timing until the next vout reset. |
+|                                          | less than two vout_clk periods before a release, or  |
+|                                          | less than eight pclk periods after it, gives an      |
+|                                          | undefined timing until the next vout reset.          |
 +------------------------------------------+------------------------------------------------------+
 | BEZEL or BG_COLOR write during active    | The line in progress can use either value.           |
 | lines                                    |                                                      |

@@ -388,6 +388,19 @@ timing and its phase unchanged. After the vout reset ends, the timing starts
 at h = 0 of line v = OUT_V_ACTIVE, the first blanking line, and a frame start
 follows at once.
 
+The synchronizers sample the registers on the rising edge of vout_clk
+before the one that releases the output unit (section 2.6), at most two
+periods (26.9 ns) after vout_rst_n rises. A register write changes the
+register in the core before the APB transfer ends, because the acknowledge
+still crosses two pclk synchronizer stages, raises apb_pready in the next
+cycle and completes the transfer on the edge after that. This takes 60 to
+100 ns, the longer figure when the first stage resolves late. A write that
+ends up to about 127 ns after the release can therefore be sampled, whole
+or in part, since each bit has its own synchronizer. The interface puts the
+bound at eight pclk periods (160 ns), which leaves about 30 ns for clock
+insertion and setup. A write that ends two vout_clk periods before the
+release has changed the register at least 87 ns before the sampling edge.
+
 Three events cross between the vout and core domains through toggle
 synchronizers (vwc_pulse_sync). They are listed below.
 
