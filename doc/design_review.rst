@@ -109,9 +109,9 @@ L-2    A core reset alone returns the  high         The output unit keeps the ti
        with them the running output                 and the scanner composes the lines    test=rst_sweep
        timing, to 1650/750/720.                     of that timing.
 L-3    Each reset pin reaches all      medium       The scan bypass is a multiplexer, so  sign-off crossings
-       registers of its domain through              outside scan_mode the registers see
-       the scan-bypass AND gate beside              only the second synchronizer flop.
-       its synchronizer.
+       registers of its domain                      outside scan_mode the registers see
+       through the scan-bypass AND                  only the second synchronizer flop.
+       gate beside its synchronizer.
 L-4    The scan-out buffers' names     low          Names without brackets.               sign-off parasitics
        hold brackets, so the timer
        reading the extracted

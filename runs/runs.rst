@@ -6,36 +6,36 @@ Every run that reached a stage is listed below, newest last. Slack is at the
 slow corner for setup and the fast corner for hold, core_clk unless noted.
 A dash marks a figure that the stage does not give.
 
-=======  ==========  ===============  ======  ========  ========  ========  =====  ===========  ======================
-Run      Commit      Stage reached    Slots   WNS (ns)  TNS (ns)  Hold      Over-  DRC          Cell area / cells
-                                                                  (ns)      flow   violations
-=======  ==========  ===============  ======  ========  ========  ========  =====  ===========  ======================
-syn-06   f0ac176     synthesis        6       -0.87     -31.4     -         -      -            63,274 without buffers
-syn-16   f0ac176     synthesis        16      -1.07     -37.8     -         -      -            81,241 without buffers
-syn-20   f0ac176     synthesis        20      -0.87     -34.7     -         -      -            88,834 without buffers
-place-1  2ae6be5     placement        20      +0.121    0.000     -0.267    1,405  -            65.3% utilization
-place-2  16b819d+    placement        20      +0.565    0.000     -0.271    -      -            62.0% utilization
-grt-1    16b819d+    global route     20      +1.25     0.000     -         7,048  -            63.8% utilization
-grt-2    16b819d+    global route     20      +1.53     0.000     -         971    -            64.0% utilization
-grt-3    16b819d+    global route     20      +1.33     0.000     -         110    -            64.1% utilization
-route-1  16b819d+    GDS              20      +1.70     0.000     -0.025    19     0            63.8% utilization
-route-2  16b819d+    GDS              20      +1.41     0.000     +0.004    17     0            64.3%, 121,292 cells
-route-3  f871767     GDS              20      +1.72     0.000     +0.063    25     0            64.1%, 119,786 cells
-so-1     f871767     sign-off         20      +1.42     0.000     +0.034    -      0 (router)   see signoff_1.rst
-route-4  ab7a71b     GDS              20      +1.09     0.000     +0.07     18     0            64%
-route-5  abaa723     GDS              20      +1.46     0.000     -         -      0            64.3%
-route-6  673956c     GDS              20      +1.57     0.000     -         158    0            64.2%, 119,732 cells
-so-2     0c2c381     sign-off         20      +0.23     0.000     -0.022    -      0 (router)   see signoff_2.rst
-route-7  649ec24     GDS              20      +1.59     0.000     -         144    0            64.4%, 121,887 cells
-route-10 9fc4ab0+    GDS              20      -         -         met       -      0            recovery -0.46 in shift
-route-11 c13f471     GDS              20      +1.06     0.000     +0.064    -      0            64.4%, 121,287 cells
-so-3     bf19a01     sign-off         20      +1.057    0.000     +0.064    -      0 (router)   see signoff_3.rst
-so-4     cf43ef0     sign-off         20      +1.057    0.000     +0.064    -      0 (router)   see signoff_4.rst
-so-5     9977a2d     sign-off         20      +1.057    0.000     +0.064    -      0 (router)   see signoff_4.rst
-so-6     e50ca83     sign-off         20      +1.057    0.000     +0.064    -      0 (router)   see signoff_5.rst
-so-7     6087653     sign-off         20      +1.057    0.000     +0.064    -      0 (router)   see signoff_6.rst
-so-8     ed08068     sign-off         20      +1.057    0.000     +0.064    -      0 (router)   see signoff_7.rst
-=======  ==========  ===============  ======  ========  ========  ========  =====  ===========  ======================
+========  ==========  ===============  ======  ========  ========  ========  =====  ===========  ======================
+Run       Commit      Stage reached    Slots   WNS (ns)  TNS (ns)  Hold      Over-  DRC          Cell area / cells
+                                                                   (ns)      flow   violations
+========  ==========  ===============  ======  ========  ========  ========  =====  ===========  ======================
+syn-06    f0ac176     synthesis        6       -0.87     -31.4     -         -      -            63,274 without buffers
+syn-16    f0ac176     synthesis        16      -1.07     -37.8     -         -      -            81,241 without buffers
+syn-20    f0ac176     synthesis        20      -0.87     -34.7     -         -      -            88,834 without buffers
+place-1   2ae6be5     placement        20      +0.121    0.000     -0.267    1,405  -            65.3% utilization
+place-2   16b819d+    placement        20      +0.565    0.000     -0.271    -      -            62.0% utilization
+grt-1     16b819d+    global route     20      +1.25     0.000     -         7,048  -            63.8% utilization
+grt-2     16b819d+    global route     20      +1.53     0.000     -         971    -            64.0% utilization
+grt-3     16b819d+    global route     20      +1.33     0.000     -         110    -            64.1% utilization
+route-1   16b819d+    GDS              20      +1.70     0.000     -0.025    19     0            63.8% utilization
+route-2   16b819d+    GDS              20      +1.41     0.000     +0.004    17     0            64.3%, 121,292 cells
+route-3   f871767     GDS              20      +1.72     0.000     +0.063    25     0            64.1%, 119,786 cells
+so-1      f871767     sign-off         20      +1.42     0.000     +0.034    -      0 (router)   see signoff_1.rst
+route-4   ab7a71b     GDS              20      +1.09     0.000     +0.07     18     0            64%
+route-5   abaa723     GDS              20      +1.46     0.000     -         -      0            64.3%
+route-6   673956c     GDS              20      +1.57     0.000     -         158    0            64.2%, 119,732 cells
+so-2      0c2c381     sign-off         20      +0.23     0.000     -0.022    -      0 (router)   see signoff_2.rst
+route-7   649ec24     GDS              20      +1.59     0.000     -         144    0            64.4%, 121,887 cells
+route-10  9fc4ab0+    GDS              20      -         -         met       -      0            recovery -0.46 in shift
+route-11  c13f471     GDS              20      +1.06     0.000     +0.064    -      0            64.4%, 121,287 cells
+so-3      bf19a01     sign-off         20      +1.057    0.000     +0.064    -      0 (router)   see signoff_3.rst
+so-4      cf43ef0     sign-off         20      +1.057    0.000     +0.064    -      0 (router)   see signoff_4.rst
+so-5      9977a2d     sign-off         20      +1.057    0.000     +0.064    -      0 (router)   see signoff_4.rst
+so-6      e50ca83     sign-off         20      +1.057    0.000     +0.064    -      0 (router)   see signoff_5.rst
+so-7      6087653     sign-off         20      +1.057    0.000     +0.064    -      0 (router)   see signoff_6.rst
+so-8      ed08068     sign-off         20      +1.057    0.000     +0.064    -      0 (router)   see signoff_7.rst
+========  ==========  ===============  ======  ========  ========  ========  =====  ===========  ======================
 
 Records: synth_sizing.rst (syn-06, syn-16, syn-20), place_channels.rst
 (place-1 and the trials before it), outline.rst (place-2), power_grid.rst,

@@ -76,13 +76,13 @@ and routing found no open on them; its cause is not found yet.
 The bench ran apart through the sign-off command on commit 581965d. Ten of
 its twelve runs passed. The sustained workload gave the figures below.
 
-==============================  =======  ========
-Figure                          Value    Goal
-==============================  =======  ========
-bench_mem_occupancy_pct         41.55    <= 55
-bench_resolver_pixels_per_cycle 8        >= 8
-bench_tile_underruns            0        0
-==============================  =======  ========
+===============================  =======  ========
+Figure                           Value    Goal
+===============================  =======  ========
+bench_mem_occupancy_pct          41.55    <= 55
+bench_resolver_pixels_per_cycle  8        >= 8
+bench_tile_underruns             0        0
+===============================  =======  ========
 
 test=windows failed on a directed case (tile 0, wall line 0, CRC 5b156fe8
 against ed1f30b4) and test=rst_sweep on pixel 64 of tile 4 after a swept
