@@ -95,8 +95,9 @@ R2-5   Another domain's raw reset      high         Other domains' resets arrive
 =========================
 
 Reports, failing runs and the review of each change after the first full
-RTL found the faults below. Each was fixed in the RTL or the layout flow,
-and the specification lists the RTL changes made after RTL freeze.
+RTL found the faults below. Each was fixed in the RTL, the layout flow or
+the interface's text, and the specification lists the RTL changes made
+after RTL freeze.
 
 =====  ==============================  ===========  ====================================  ======================
 ID     Failing case                    Severity     Fix, or reason for none               Covered by
@@ -121,6 +122,20 @@ L-5    The fix of L-1 delays the       low          The interface states the add
        so an undefined address can
        take two wait states more than
        the interface's bound of one.
+L-6    An output timing write that     low          No RTL change. The interface gives    test=rst_all
+       ends just after the release of               the undefined window as two vout_clk
+       vout_rst_n can be taken,                     periods before the release to eight
+       though the interface promised                pclk periods after it, and the
+       that it waits for the next                   specification derives the bound.
+       release. The register changes
+       in the core up to 100 ns
+       before the APB transfer ends.
+L-7    An APB access in the first      low          No RTL change. The interface names    test=rst_core (served
+       pclk cycle after a core reset                the case in which the access ends     case). The late case
+       was said to be served, but the               with PSLVERR and has no effect.       needs metastability,
+       APB side's synchronizer can                                                        which the simulator
+       resolve late and still show                                                        does not model.
+       the core in reset.
 =====  ==============================  ===========  ====================================  ======================
 
 4 Status

@@ -531,7 +531,11 @@ resource is listed below.
 | APB access while the core is in reset    | PSLVERR = 1, no effect.                              |
 +------------------------------------------+------------------------------------------------------+
 | APB access in the first pclk cycle after | Served. The request waits in the handshake until the |
-| the core reset ends                      | core is out of reset.                                |
+| the core reset ends                      | core is out of reset. If core_rst_n rises so close   |
+|                                          | to a pclk edge that the APB side's synchronizer      |
+|                                          | resolves late (section 6.2), the APB side can still  |
+|                                          | see the core in reset when it judges the access,     |
+|                                          | which then ends with PSLVERR = 1 and no effect.      |
 +------------------------------------------+------------------------------------------------------+
 | APB access while presetn falls           | Abandoned on the APB side. A write takes effect      |
 |                                          | whole or not at all, and which of the two is free.   |
