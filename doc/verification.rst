@@ -62,8 +62,9 @@ test=rst_apb        195        presetn alone during transfers, in the first
 test=rst_all        256        All resets together at their minimum length from a
                                random start, the vout release just over two
                                vout_clk periods after the timing write, a timing
-                               write after the release that must not act, and two
-                               whole composed frames (DR-1, R2-5)
+                               write that ends just over eight pclk periods after
+                               the release and must not act, and two whole
+                               composed frames (DR-1, R2-5)
 test=rst_sweep      746        Resets at their minimum length in each phase of a
                                transfer between clocks, and two whole composed
                                frames after the last core reset (DR-1, R2-5)
@@ -91,6 +92,16 @@ states, the one allowed for an undefined address and the two added after
 presetn. The register read-back at the end of the run and the pixel checks
 show that the writes had no effect. After the other four releases the first
 access reads ID, which must not return PSLVERR while the core runs.
+
+In test=rst_all the output timing is written while vout_rst_n is asserted.
+The last write ends 27.4 ns before the release, just over the two vout_clk
+periods that the interface requires. A write of OUT_V_ACTIVE then ends
+172.6 ns after the release, on the first pclk edge past the bound of eight
+pclk periods, and the two frames that follow must show the timing written
+before the release. This write is started from the wait states of the
+write before it. The bench measures both gaps at the pclk edges that
+complete the transfers, prints them, and fails the run if either write
+ends inside the window in which the output timing is undefined.
 
 In test=regs presetn is released 400 ns into the run's first reset, while
 core_rst_n stays asserted. The first access after the release reads the
@@ -147,6 +158,13 @@ gates, which stay (Run record: bench time, section 4). With the checks of
 section 1 added since, the twelve runs passed on the RTL and both netlists
 in the sign-off run so-8, whose RTL runs took 31 s on a host without other
 work (Run record: APB and timing code checks, so-8, section 3).
+
+After the timing write of test=rst_all was moved to the first pclk edge
+past its bound (section 1), the twelve runs passed on the RTL in the
+sign-off command's bench check. Their RTL runs took 28.2 s, against 26.9 s
+for the bench before the change on the same host. test=rst_all took
+0.74 s against 0.79 s with the same simulated time, so the difference lies
+in other runs. The netlist runs were not repeated.
 
 3 Mutants left
 ==============
@@ -212,9 +230,14 @@ These limits of the testbench are known and not yet removed:
    exercised. No run uses OUT_V_ACTIVE above 720.
 8. The scoreboard takes the output timing at the first vout_clk falling
    edge after the release of vout_rst_n. The write in test=rst_all that
-   must not act reaches the core about six vout_clk periods after the
-   release, so a design that took the timing up to about three cycles late
-   would still pass.
+   must not act ends 172.6 ns after the release, and in the RTL simulation
+   it changes the register in the core after 101.8 ns (7.6 vout_clk
+   periods). The RTL samples the registers on the first vout_clk edge after
+   the release. A design that sampled them up to seven vout_clk cycles
+   later would still pass, which is about six cycles past the latest edge
+   that the specification allows. The write cannot end nearer its bound,
+   because transfers end on pclk edges and the release lies 27.4 ns after
+   one, to keep the write before it just over two vout_clk periods away.
 9. Every run uses one seed, WINDOW_SLOTS is fixed at 20 and scan_mode is
    tied off. pt_in is random only in test=workload and test=regs.
 10. test=rst_all starts with every reset pin high and runs 100 ns from a

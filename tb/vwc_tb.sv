@@ -1468,6 +1468,9 @@ module vwc_tb;
     longint lines;
     longint frames;
     bit [31:0] status;
+    realtime timing_end;
+    realtime released;
+    int waits;
     scene_standard();
 
     // From the power-up state: every reset released, clocks running
@@ -1511,18 +1514,40 @@ module vwc_tb;
 
     // Output timing of the checked frames, written with the output in
     // reset. The last write ends just over two vout_clk periods before the
-    // release, the shortest gap allowed. A write three periods after the
-    // release is taken only at the next vout reset.
+    // release, the shortest gap allowed.
     vout_rst_n = 1'b0;
     #(RESET_MIN_NS);
     program_timing();
+    timing_end = u_apb.last_end;
+    waits      = u_apb.last_waits;
     #(2.0 * VOUT_PERIOD_NS - APB_DRIVE_NS + 0.5);
     frames = out_frame_count;
     vout_rst_n = 1'b1;
+    released = $realtime;
     black_end[black_end.size() - 1] = $realtime;
     lines = out_lines_checked;
-    #(3.0 * VOUT_PERIOD_NS);
+
+    // A timing write that ends eight pclk periods or more after the release
+    // must not act. A transfer ends its wait states plus two to three pclk
+    // periods after the call. Called 6 - waits periods after the release,
+    // with the wait states of the write before it, it ends on the first edge
+    // past that bound. The register changes in the core 60 to 100 ns before
+    // the transfer ends, and every later edge would let a design that
+    // samples late pass.
+    if (waits < 6)
+      #((6 - waits) * PCLK_PERIOD_NS);
     reg_write(REG_OUT_V_ACTIVE, scene_v_active - 1);
+
+    // Gaps around the release
+    $display("rst_all: timing writes ended %0.3f ns before and %0.3f ns after the release of vout_rst_n",
+             released - timing_end, u_apb.last_end - released);
+    if (released - timing_end < 2.0 * VOUT_PERIOD_NS)
+      fail($sformatf("last timing write ended %0.3f ns before vout_rst_n rose, inside the undefined window",
+                     released - timing_end));
+    if (u_apb.last_end - released < 8.0 * PCLK_PERIOD_NS)
+      fail($sformatf("OUT_V_ACTIVE write ended %0.3f ns after vout_rst_n rose, inside the undefined window",
+                     u_apb.last_end - released));
+
     wait (out_frame_count > frames);
     expect_composed_frames(2, "after all resets");
     expect_progress(lines, 2, "after all resets");
