@@ -8,9 +8,11 @@ vwc Verification
 The top-level testbench vwc_tb is self-checking. It drives the block with
 three video sources, an APB master and a memory controller model, and checks
 every tile output word against a scoreboard built from the specification.
-A watchdog ends any run that stalls. The two-cycle SRAM read assertion of
-the wrappers is active in every run. Each run is selected by its test
-argument and passes when its last line is BENCH PASS.
+A watchdog ends any run that stalls. The assertions of the design, among
+them the two-cycle SRAM read check of the wrappers, are active in every run
+from its first reset on. Every run but test=rst_all asserts its resets at
+time 0. Each run is selected by its test argument and passes when its last
+line is BENCH PASS and the simulator exits with 0.
 
 Some checks are made in every run. Each APB access must complete within
 the wait states that the interface allows for its kind (1 for an undefined
@@ -103,6 +105,17 @@ write before it. The bench measures both gaps at the pclk edges that
 complete the transfers, prints them, and fails the run if either write
 ends inside the window in which the output timing is undefined.
 
+test=rst_all holds every reset pin high for its first 100 ns, so the block
+runs from an undefined state until its first reset. The assertions of the
+design state rules that hold from a reset on, so they are off for those
+100 ns. The testbench switches them off at time 0 and on again as the reset
+pins are asserted. With the checks on, a four-state run failed the
+frame store's check that the write buffer differs from the read buffer 39
+times in those 100 ns, because the synchronized resets were unknown and did
+not disable it. From random register values the wrappers' checks failed
+there instead for some seeds. Each of these runs printed BENCH PASS but
+ended with the simulator's error exit.
+
 In test=regs presetn is released 400 ns into the run's first reset, while
 core_rst_n stays asserted. The first access after the release reads the
 undefined address 0x0AC, with its access phase on the third pclk edge as in
@@ -165,6 +178,37 @@ sign-off command's bench check. Their RTL runs took 28.2 s, against 26.9 s
 for the bench before the change on the same host. test=rst_all took
 0.74 s against 0.79 s with the same simulated time, so the difference lies
 in other runs. The netlist runs were not repeated.
+
+With the assertions off before the first reset of test=rst_all
+(section 1), the project's simulator target exits with 0 on all twelve
+runs (four-state, seed 1, 4 threads), where test=rst_all exited with 1
+before. The runs of test=rst_all from each start state are listed below.
+A run counts as failed when an assertion fired, and every run printed
+BENCH PASS.
+
+===================================================  ====  ======  =====
+Start state of the block                             Runs  Failed  Failed
+                                                           before  after
+===================================================  ====  ======  =====
+Unknown, project's simulator, seed 1                 1     1       0
+Random, project's simulator, seeds 1 to 10           10    6       0
+Zero, sign-off command's bench check, seed 1         1     0       0
+Random, sign-off command's simulator, seeds 1 to 8   8     6       0
+===================================================  ====  ======  =====
+
+To show that the checks are on again after the reset, a testbench edit
+that was later taken out forced the write buffer of source 0 to the read
+buffer for one core_clk cycle 2 us after the release. The frame store's
+assertion failed once, at 2,509.65 ns, in the project's simulator and in
+that of the sign-off command.
+
+The twelve runs passed on the RTL in the sign-off command's bench check,
+whose RTL runs took 43.5 s, over the bench's limit of 40 s. Every run took
+longer than in the bench check before, including those that the change
+does not reach. Run one after the other on one host, alternating with the
+bench before the change, two rounds of the twelve runs took 66.0 s against
+68.4 s, so the difference lies in the host. The netlist runs were not
+repeated.
 
 3 Mutants left
 ==============
@@ -242,7 +286,9 @@ These limits of the testbench are known and not yet removed:
    tied off. pt_in is random only in test=workload and test=regs.
 10. test=rst_all starts with every reset pin high and runs 100 ns from a
     random state before its first reset. The memory model takes no request
-    and judges none before its first reset.
+    and judges none before its first reset, and the assertions of the
+    design are off until then (section 1). In the sign-off command's bench
+    check the block starts with every register at 0.
 11. LIST_BUSY is resolved only to the span of one APB read, 20 to 30 core
     cycles, at each core reset. The phases of the resets differ between the
     runs, but no run sweeps them.

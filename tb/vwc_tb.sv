@@ -1473,6 +1473,12 @@ module vwc_tb;
     int waits;
     scene_standard();
 
+    // The design's assertions are switched off until the first reset is
+    // asserted, because they hold from a reset on and the state before it
+    // is undefined. A simulator that ignores the scope switches off every
+    // assertion, which is the same here since the testbench has none.
+    $assertoff(0, dut);
+
     // From the power-up state: every reset released, clocks running
     #(100.0);
     presetn    = 1'b0;
@@ -1481,6 +1487,7 @@ module vwc_tb;
     vin1_rst_n = 1'b0;
     vin2_rst_n = 1'b0;
     vout_rst_n = 1'b0;
+    $asserton(0, dut);
     mark_core_reset_begin();
     black_allow($realtime, 1.0e15);
     #(RESET_MIN_NS);
