@@ -301,3 +301,8 @@ These limits of the testbench are known and not yet removed:
     stall 8 (10), frame_race 10 (11) and regs 8 (10). test=rst_vout no
     longer shows a second frame after the vout release, and test=rst_apb
     makes its presetn points while the output still shows buffer 0.
+14. The simulator resolves every synchronizer in the cycle that it
+    samples, so no run sees a crossing resolve late. The late case of an
+    APB access in the first pclk cycle after a core reset, which ends with
+    PSLVERR (vwc Design Review, L-7), and the late sampling of the output
+    timing near a vout release (L-6) are not simulated.
