@@ -143,8 +143,9 @@ L-7    An APB access in the first      low          No RTL change. The interface
 
 Every covering bench run passes on the RTL and on both netlists in the
 sign-off runs so-5 (commit 9977a2d), so-6 (commit e50ca83, with the
-stronger bench), so-7 (commit 6087653, with the shorter bench) and so-8
-(commit ed08068, with the checks of L-5), which ended SIGNOFF PASS. The
+stronger bench), so-7 (commit 6087653, with the shorter bench), so-8
+(commit ed08068, with the checks of L-5) and so-9 (commit 671d8f0, with
+the checks of L-6), which ended SIGNOFF PASS. The
 gate-level failures of test=regs, test=rst_core and test=rst_sweep in
 so-2 and so-3 came from the bench, which changed the block's inputs at
 the sampling edge. It now drives them after the edge.

@@ -35,6 +35,7 @@ so-5      9977a2d     sign-off         20      +1.057    0.000     +0.064    -  
 so-6      e50ca83     sign-off         20      +1.057    0.000     +0.064    -      0 (router)   see signoff_5.rst
 so-7      6087653     sign-off         20      +1.057    0.000     +0.064    -      0 (router)   see signoff_6.rst
 so-8      ed08068     sign-off         20      +1.057    0.000     +0.064    -      0 (router)   see signoff_7.rst
+so-9      671d8f0     sign-off         20      +1.057    0.000     +0.064    -      0 (router)   see signoff_8.rst
 ========  ==========  ===============  ======  ========  ========  ========  =====  ===========  ======================
 
 Records: synth_sizing.rst (syn-06, syn-16, syn-20), place_channels.rst
@@ -43,19 +44,19 @@ clock_tree.rst and route.rst (grt-1 to grt-3, route-1 to route-3),
 signoff_1.rst (so-1 and the bench run of commit 581965d), signoff_2.rst
 (so-2), closing.rst (route-10 and route-11), signoff_3.rst (so-3),
 signoff_4.rst (so-4 and so-5, both on route-11's layout), signoff_5.rst
-(so-6, the stronger bench on the same layout), bench_time.rst (the
-bench's run time after so-6), signoff_6.rst (so-7, the shorter bench on
-the same layout), signoff_7.rst (so-8, the APB and timing code checks on
-the same layout). route-4 is
-route-3's flow on the RTL with the APB settle fix; its slack is the flow's.
-route-5 adds the output unit's own copy of its timing and the scan-out
-buffers' new names, route-6 the reset synchronizer's multiplexer and
-route-7 the pass-through regions; their slack is the flow's, and a dash
-marks a figure the flow did not report. The slack of so-2, route-10 and
-route-11 is sign-off's, worst over both modes and all corners. Hold at
-placement is at the fast corner before any hold repair, and overflow is
-that of a global route on the placed design. From global routing on, slack
-is read after the flow's repairs, hold is the worse of the two corners,
-and overflow is that of the flow's own global route. Routed figures come
-from the flow's extraction. A commit with + marks a run on changes not yet
-committed over it.
+(so-6, the stronger bench on the same layout), bench_time.rst (the bench's
+run time after so-6), signoff_6.rst (so-7, the shorter bench on the same
+layout), signoff_7.rst (so-8, the APB and timing code checks on the same
+layout), signoff_8.rst (so-9, the output timing window and the reset
+checks on the same layout). route-4 is route-3's flow on the RTL with the
+APB settle fix; its slack is the flow's. route-5 adds the output unit's
+own copy of its timing and the scan-out buffers' new names, route-6 the
+reset synchronizer's multiplexer and route-7 the pass-through regions;
+their slack is the flow's, and a dash marks a figure the flow did not
+report. The slack of so-2, route-10 and route-11 is sign-off's, worst over
+both modes and all corners. Hold at placement is at the fast corner before
+any hold repair, and overflow is that of a global route on the placed
+design. From global routing on, slack is read after the flow's repairs,
+hold is the worse of the two corners, and overflow is that of the flow's
+own global route. Routed figures come from the flow's extraction. A commit
+with + marks a run on changes not yet committed over it.

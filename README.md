@@ -13,8 +13,8 @@ synthesized cells on a 3109.92 x 2090.34 um die.
 
 ## Status
 
-The block is **signed off**: the whole sign-off run `so-8` (layout
-`route-11`, rebuilt by make in a clean clone of commit `ed08068`) ended
+The block is **signed off**: the whole sign-off run `so-9` (layout
+`route-11`, rebuilt by make in a clean clone of commit `671d8f0`) ended
 SIGNOFF PASS, with all 29 checks passed in both modes at the kit's three
 corners, and the project's own checks passed on the same build. `.ci/run`
 passed end to end in a clean clone of commit `083ed6f` (the layout and
@@ -27,7 +27,7 @@ bench of so-8) with an empty HOME, 12 steps in two lanes in 20 minutes.
   - setup and hold in `func` and `shift` at every corner, crossings,
     power and IR drop
   - all twelve bench runs on the RTL and on the synthesized and routed
-    netlists, with coverage and mutants above their bars, in 31.1 s
+    netlists, with coverage and mutants above their bars, in 36.3 s
   - equivalence of both netlists with the RTL
   - clock insertion and skew, the input lane table, scan shift through
     all 17 chains, the four-state reset check and utilization
@@ -35,40 +35,41 @@ bench of so-8) with an empty HOME, 12 steps in two lanes in 20 minutes.
   `WINDOW_SLOTS` at its limit.
 
 The targets of the specification against the measured results are listed
-below. Figures come from the sign-off run `so-8` unless the row names
+below. Figures come from the sign-off run `so-9` unless the row names
 another. Clock figures come from the project's own clock report on the
-sign-off extraction of so-8, worst over the corners.
+sign-off extraction of so-9, worst over the corners.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Cells (planned size) | about 110,000 | 97,370 at WINDOW_SLOTS = 20 | so-8 | open: 12% under with the parameter at its limit |
-| Utilization | 62% | 62.1% placed, 64.4% routed | so-8 own checks, so-8 | met |
-| Setup slack, both modes, all corners | not negative | +1.057 ns worst | so-8 | met |
-| Hold slack, both modes, all corners | not negative | +0.064 ns worst | so-8 | met |
-| core_clk insertion / skew (all sinks and SRAM clock pins) | 3.0 / 0.6 ns | 2.591 / 0.579 ns | so-8 own checks | met |
-| vout_clk insertion / skew | 2.7 / 0.6 ns | 1.210 / 0.267 ns | so-8 own checks | met |
-| Input clock pin to capture flops | 1.2 ns | 0.627 ns worst | so-8 own checks | met |
-| Clock-minus-data spread over 16 lanes | 0.5 ns | 0.048 ns worst | so-8 own checks | met |
-| Router DRC violations | 0 | 0 | so-8 | met |
-| DRC, kit's main rules | no marker | 0 | so-8 | met (extra rules left out, as at a release) |
-| LVS | clean | clean | so-8 | met |
-| Static IR drop per rail | 3% | 0.13% (1.60 mV) | so-8 | met |
-| Power on the workload, typical corner | reported | 141.6 mW | so-8 | - |
-| Memory port occupancy, sustained workload | at most 55% | 41.55% | so-8 | met |
-| Resolver rate | at least 8 pixels per cycle | 8 | so-8 | met |
-| Tile underruns, sustained workload | 0 | 0 | so-8 | met |
-| Coverage of lines / branches | 90% | 99.6% / 99.1% | so-8 | met |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 29 / 18 | so-8 | met |
-| Gate-level runs of the bench | all pass | 12 of 12 on both netlists, 4 starts | so-8 | met |
-| Bench run time, twelve runs | under 40 s | 31.1 s beside other checks (41.0 s in so-7) | so-8 | met, see runs/signoff_7.rst |
+| Cells (planned size) | about 110,000 | 97,370 at WINDOW_SLOTS = 20 | so-9 | open: 12% under with the parameter at its limit |
+| Utilization | 62% | 62.1% placed, 64.4% routed | so-9 own checks, so-9 | met |
+| Setup slack, both modes, all corners | not negative | +1.057 ns worst | so-9 | met |
+| Hold slack, both modes, all corners | not negative | +0.064 ns worst | so-9 | met |
+| core_clk insertion / skew (all sinks and SRAM clock pins) | 3.0 / 0.6 ns | 2.591 / 0.579 ns | so-9 own checks | met |
+| vout_clk insertion / skew | 2.7 / 0.6 ns | 1.210 / 0.267 ns | so-9 own checks | met |
+| Input clock pin to capture flops | 1.2 ns | 0.627 ns worst | so-9 own checks | met |
+| Clock-minus-data spread over 16 lanes | 0.5 ns | 0.048 ns worst | so-9 own checks | met |
+| Router DRC violations | 0 | 0 | so-9 | met |
+| DRC, kit's main rules | no marker | 0 | so-9 | met (extra rules left out, as at a release) |
+| LVS | clean | clean | so-9 | met |
+| Static IR drop per rail | 3% | 0.13% (1.60 mV) | so-9 | met |
+| Power on the workload, typical corner | reported | 141.6 mW | so-9 | - |
+| Memory port occupancy, sustained workload | at most 55% | 41.55% | so-9 | met |
+| Resolver rate | at least 8 pixels per cycle | 8 | so-9 | met |
+| Tile underruns, sustained workload | 0 | 0 | so-9 | met |
+| Coverage of lines / branches | 90% | 99.6% / 99.1% | so-9 | met |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 29 / 18 | so-9 | met |
+| Gate-level runs of the bench | all pass | 12 of 12 on both netlists, 4 starts | so-9 | met |
+| Bench run time, twelve runs | under 40 s | 36.3 s beside other checks (31.1 s in so-8, 41.0 s in so-7) | so-9 | met, see runs/signoff_8.rst |
 
 The SRAM timing rests on the kit's Liberty views, so figures on SRAM paths
 are estimates. The block is one level, so its flat timing is its own
 timing. [runs/runs.rst](runs/runs.rst) holds every run and its record.
 so-4 and so-5 are described in [runs/signoff_4.rst](runs/signoff_4.rst),
 so-6 in [runs/signoff_5.rst](runs/signoff_5.rst), so-7 in
-[runs/signoff_6.rst](runs/signoff_6.rst) and so-8 in
-[runs/signoff_7.rst](runs/signoff_7.rst).
+[runs/signoff_6.rst](runs/signoff_6.rst), so-8 in
+[runs/signoff_7.rst](runs/signoff_7.rst) and so-9 in
+[runs/signoff_8.rst](runs/signoff_8.rst).
 
 ## Open items
 
@@ -79,9 +80,9 @@ Every item that the sign-off command does not pass stands in
   logic is added to reach the size.
 
 The bench's time depends on the load of the host. The twelve RTL runs
-took 31.1 s in so-8, against the limit of 40 s, but 41.0 s in so-7 and
-42.0 s in so-6 with the same simulated time or more, and 26.9 s with the
-bench alone in the CI run of `083ed6f`. About 30% of it goes to the
+took 36.3 s in so-9, against the limit of 40 s, 31.1 s in so-8, but
+41.0 s in so-7 and 42.0 s in so-6 with the same simulated time or more,
+and 26.9 s with the bench alone in the CI run of `083ed6f`. About 30% of it goes to the
 simulator's handling of the 120 slot clock gates. A build of the bench
 with load enables in their place ran the twelve runs in 0.69 of the time,
 but the gates stay, because the design is not changed for the bench
