@@ -17,8 +17,8 @@ The block is **signed off**: the whole sign-off run `so-9` (layout
 `route-11`, rebuilt by make in a clean clone of commit `671d8f0`) ended
 SIGNOFF PASS, with all 29 checks passed in both modes at the kit's three
 corners, and the project's own checks passed on the same build. `.ci/run`
-passed end to end in a clean clone of commit `083ed6f` (the layout and
-bench of so-8) with an empty HOME, 12 steps in two lanes in 20 minutes.
+passed end to end in a clean clone of commit `37a2877` (the layout and
+bench of so-9) with an empty HOME, 12 steps in two lanes in 26 minutes.
 
 - Closed:
   - the RTL, frozen at `77cb8f2` with the later changes listed in the
@@ -82,7 +82,7 @@ Every item that the sign-off command does not pass stands in
 The bench's time depends on the load of the host. The twelve RTL runs
 took 36.3 s in so-9, against the limit of 40 s, 31.1 s in so-8, but
 41.0 s in so-7 and 42.0 s in so-6 with the same simulated time or more,
-and 26.9 s with the bench alone in the CI run of `083ed6f`. About 30% of it goes to the
+and 32.6 s with the bench alone in the CI run of `37a2877`. About 30% of it goes to the
 simulator's handling of the 120 slot clock gates. A build of the bench
 with load enables in their place ran the twelve runs in 0.69 of the time,
 but the gates stay, because the design is not changed for the bench
