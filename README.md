@@ -31,6 +31,10 @@ bench of so-9) with an empty HOME, 12 steps in two lanes in 26 minutes.
   - equivalence of both netlists with the RTL
   - clock insertion and skew, the input lane table, scan shift through
     all 17 chains, the four-state reset check and utilization
+  - the design review's findings DR-1 to DR-11 (DR-10 and DR-11 not
+    adopted, with their reasons) and the later findings L-1 to L-7, the
+    last two corrected in the interface's text
+    ([doc/design_review.rst](doc/design_review.rst))
 - Open: the cell count, which stays 12% under the plan with
   `WINDOW_SLOTS` at its limit.
 
