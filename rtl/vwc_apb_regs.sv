@@ -144,9 +144,6 @@ module vwc_apb_regs
     if (!presetn) begin
       apb_state_q  <= APB_IDLE;
       req_q        <= 1'b0;
-      held_addr_q  <= '0;
-      held_write_q <= 1'b0;
-      held_wdata_q <= '0;
       apb_pready   <= 1'b0;
       apb_pslverr  <= 1'b0;
       apb_prdata   <= '0;
@@ -162,9 +159,6 @@ module vwc_apb_regs
               apb_prdata  <= '0;
             end else if (~ack_sync) begin
               req_q        <= 1'b1;
-              held_addr_q  <= apb_paddr;
-              held_write_q <= apb_pwrite;
-              held_wdata_q <= apb_pwdata;
               apb_state_q  <= APB_WAIT;
             end
           end
@@ -190,6 +184,22 @@ module vwc_apb_regs
           apb_state_q <= APB_IDLE;
         end
       endcase
+    end
+  end
+
+  // The held request has no reset. presetn can fall while the core is
+  // copying it, and a clear would reach each bit at its own time and
+  // could turn a write into one to another address.
+  logic request_start;
+
+  assign request_start = (apb_state_q == APB_IDLE) & access & settle_q[1] & ~core_in_reset
+                       & address_defined(apb_paddr) & ~ack_sync;
+
+  always_ff @(posedge pclk) begin
+    if (request_start) begin
+      held_addr_q  <= apb_paddr;
+      held_write_q <= apb_pwrite;
+      held_wdata_q <= apb_pwdata;
     end
   end
 
@@ -236,7 +246,6 @@ module vwc_apb_regs
       addr_q       <= '0;
       write_q      <= 1'b0;
       wdata_q      <= '0;
-      core_rdata_q <= '0;
       list_req     <= 1'b0;
       list_write   <= 1'b0;
       list_index   <= '0;
@@ -263,7 +272,6 @@ module vwc_apb_regs
             list_index   <= wdata_q[$clog2(WINDOWS)-1:0];
             core_state_q <= CORE_LIST;
           end else begin
-            core_rdata_q <= write_q ? 32'd0 : read_value;
             ack_q        <= req_sync & ~dropped_q;
             core_state_q <= CORE_ACK;
           end
@@ -272,7 +280,6 @@ module vwc_apb_regs
         CORE_LIST: begin
           if (list_ack) begin
             list_req     <= 1'b0;
-            core_rdata_q <= '0;
             ack_q        <= req_sync & ~dropped_q;
             core_state_q <= CORE_ACK;
           end
@@ -289,6 +296,17 @@ module vwc_apb_regs
           core_state_q <= CORE_IDLE;
         end
       endcase
+    end
+  end
+
+  // The read data has no reset. An acknowledge that is already crossing
+  // when core_rst_n falls still completes the transfer, which must then
+  // return the value read rather than a cleared one.
+  always_ff @(posedge clk) begin
+    if ((core_state_q == CORE_EXEC) & ~list_access) begin
+      core_rdata_q <= write_q ? 32'd0 : read_value;
+    end else if ((core_state_q == CORE_LIST) & list_ack) begin
+      core_rdata_q <= '0;
     end
   end
 

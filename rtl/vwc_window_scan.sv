@@ -136,10 +136,12 @@ module vwc_window_scan
           end
         end
 
-        // List access has priority between passes
+        // List access has priority between passes. A pass cut short by
+        // a vout reset can leave up to three reads in flight, and a fetch
+        // would take their data as its own, so it waits until they are out.
         IDLE: begin
           step <= '0;
-          if (list_req && !list_ack) begin
+          if (list_req && !list_ack && read_pipe == '0) begin
             if (list_write) begin
               state     <= COMMIT;
               ram_en    <= 1'b1;
