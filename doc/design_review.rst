@@ -136,6 +136,39 @@ L-7    An APB access in the first      low          No RTL change. The interface
        APB side's synchronizer can                                                        which the simulator
        resolve late and still show                                                        does not model.
        the core in reset.
+L-8    A WIN_FETCH waiting for a list  medium       The scanner starts a list access      test=rst_vout
+       pass that a vout reset cuts                  only with no list read in flight.
+       short takes a read of the pass
+       still in flight as its own and
+       returns another window.
+L-9    A read whose acknowledge is     medium       The read data register has no         test=rst_core
+       crossing to pclk when                        reset, and the interface names the
+       core_rst_n falls ends with                   case, which returns the value read.
+       PSLVERR = 0 and data 0.
+L-10   After presetn, the first        low          No RTL change. The interface states   Not simulated. No run
+       access can wait up to 4.5 us                 the wait.                             asserts presetn during
+       for a list access that the                                                         a list access.
+       core started before the
+       reset, over the bound of 16
+       pclk cycles.
+L-11   presetn clears the held         medium       The held request has no reset, and    test=rst_apb (a write
+       request while the core can                   presetn clears only the request       in flight takes effect
+       copy it, and the bits can                    flag.                                 whole or not at all).
+       clear at different times, so                                                       The skew between bits
+       a write can reach another                                                          is not simulated.
+       register.
+L-12   A core reset less than three    low          No RTL change. The interface names    Not simulated.
+       vout_clk periods after                       the case, and the specification the
+       vout_rst_n rises makes the                   reset path of the output timing
+       output unit take the reset                   synchronizers.
+       timing.
+L-13   Texts that did not match the    low          Corrected: tracking entries after a   -
+       RTL in corner cases.                         vout reset, the list pass length,
+                                                    the APB port's first edge, the
+                                                    UNDERRUNS clear and its read in a
+                                                    vout reset, RESOLVE_CYCLES at a
+                                                    clear, and a testbench check named
+                                                    in the interface.
 =====  ==============================  ===========  ====================================  ======================
 
 4 Status

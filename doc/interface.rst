@@ -72,7 +72,8 @@ While a domain is in reset its outputs hold the values in the Reset column
 and its ports accept no transfer. After the pin rises, the domain's
 synchronized reset is released on the second rising edge of its clock, or on
 the third if the first synchronizer flop resolves late. A port of the domain
-can accept a transfer from the next edge on. The memory controller, which
+can accept a transfer from the next edge on, except the APB port (section
+6.1). The memory controller, which
 shares core_rst_n, must hold mem_rsp_valid low until it has a response for a
 read accepted after the reset.
 
@@ -202,7 +203,7 @@ the controller then holds mem_rsp_valid and mem_rsp_data.
 The controller must complete requests in the order in which it accepted them
 and return read data in that order. A read therefore returns the data of
 every write accepted before it. The controller must not send a response
-with no read outstanding, and the testbench flags one as an error.
+with no read outstanding.
 
 4.3 Reset
 ---------
@@ -246,7 +247,7 @@ Register access                      16 cycles of pclk
 WIN_COMMIT, WIN_FETCH                16 cycles of pclk plus 4.5 us
 ===================================  ================================================
 
-A list access waits for the end of a list pass in progress, at most 512 core
+A list access waits for the end of a list pass in progress, at most 520 core
 cycles, or for the list clear after a core reset, 256 core cycles. The APB
 slave takes one transfer at a time, so accesses take effect in the order in
 which they complete.
@@ -255,7 +256,9 @@ After presetn, the APB slave answers no transfer before the third pclk edge
 after its synchronized release (vwc Design Specification, section 2.6),
 while its copy of the core's reset state settles. A transfer whose access
 phase starts before that edge takes the wait states up to it in addition to
-the bounds above, at most two more.
+the bounds above, at most two more. It can also wait for a list access
+that the core started before presetn fell and still completes, up to the
+4.5 us of a list access.
 
 6.2 Errors
 ----------
@@ -273,7 +276,11 @@ taken for one, is listed below.
 | Any access while the APB side sees the core  | PSLVERR = 1, read data 0, no effect      |
 | domain in reset                              |                                          |
 +----------------------------------------------+------------------------------------------+
-| Access waiting when the core reset arrives   | PSLVERR = 1, read data 0                 |
+| Access waiting when the APB side sees the    | PSLVERR = 1, read data 0                 |
+| core reset                                   |                                          |
++----------------------------------------------+------------------------------------------+
+| Access whose acknowledge is crossing to pclk | PSLVERR = 0, the value read              |
+| when core_rst_n falls                        |                                          |
 +----------------------------------------------+------------------------------------------+
 | Write to a read-only register                | PSLVERR = 0, write ignored               |
 +----------------------------------------------+------------------------------------------+
@@ -282,8 +289,11 @@ taken for one, is listed below.
 
 The APB side sees a core reset one to three pclk cycles after core_rst_n
 falls and sees its release one to three cycles after the pin rises. An access
-that is waiting when the core reset arrives may or may not have taken effect
+that is waiting when core_rst_n falls may or may not have taken effect
 before it, and the reset then returns the registers to their reset values.
+The core serves an access two to three pclk cycles before the transfer ends,
+so an access served just before core_rst_n falls can still end with
+PSLVERR = 0 after the fall, and a read then returns the value read.
 
 6.3 APB reset
 -------------
@@ -303,8 +313,9 @@ free. The registers keep their values.
 ----------------
 
 The registers are listed below. They are held in the core domain and return
-to their reset values on core_rst_n, except the UNDERRUNS counts, which are
-kept in the vout domain. Reserved bits read 0 and ignore
+to their reset values on core_rst_n. The UNDERRUNS counts are kept in the
+vout domain and are cleared by a core or a vout reset. Reserved bits read 0
+and ignore
 writes. Offsets not listed are undefined.
 
 =============  ===============  =============  ===========  ==========================================
@@ -354,7 +365,8 @@ overflow in the same cycle as the clear leaves the bit set.
 **RESOLVE_CYCLES.** The register holds the largest count, since it was last
 cleared, of cycles from the first pixel group of a resolved line to its last,
 inclusive, over the six resolvers. It reads 160 in operation. A write of any
-value clears it. A line measured in the cycle of the clear is kept.
+value clears it. A line that ends within four core cycles of the clear may
+or may not be kept.
 
 **BG_COLOR.** Background pixels are sent as {Y, Cb} on even pixels and
 {Y, Cr} on odd pixels.
@@ -370,7 +382,9 @@ because the register changes in the core before the transfer ends
 (vwc Design Specification, section 6.1). A write at any other time takes
 effect at the next release. A core reset returns the registers to their
 reset values and does not change the timing in use, so software writes them
-again before the next vout reset if that timing is to be kept. The active
+again before the next vout reset if that timing is to be kept. A core reset
+that starts less than three vout_clk periods after vout_rst_n rises can
+give the reset timing, or an undefined one, until the next vout reset. The active
 width is fixed at 1280. OUT_H_TOTAL must be at least 1300, and OUT_V_ACTIVE
 must be 1 to OUT_V_TOTAL - 3.
 
@@ -414,7 +428,8 @@ holding register, between two list passes.
 **UNDERRUNS[T].** The register counts the active pixels of tile T shown
 black because their entry had not arrived in time. It rises by 2 for each such pair,
 wraps at 65,536, and is cleared by a core or vout reset. The count is kept
-in the vout domain and a read returns a value a few cycles old.
+in the vout domain and a read returns a value a few cycles old. A read
+that meets the clear of a vout reset can return any value.
 
 7.3 Window words
 ----------------
@@ -543,8 +558,8 @@ resource is listed below.
 | Write of 1 to SLOT_OVERFLOW in the cycle | The bit stays set.                                   |
 | of a new overflow                        |                                                      |
 +------------------------------------------+------------------------------------------------------+
-| Write to RESOLVE_CYCLES in the cycle of  | The new measurement is kept.                         |
-| a new measurement                        |                                                      |
+| Write to RESOLVE_CYCLES in the cycle of  | The new measurement may or may not be kept, and the  |
+| a new measurement                        | same holds within four core cycles of it.            |
 +------------------------------------------+------------------------------------------------------+
 | Output timing write while vout_rst_n is  | No effect on the timing in use; the value is taken   |
 | high                                     | at the next release of vout_rst_n. A write that ends |

@@ -93,6 +93,17 @@ Reset    Sign-off crossing report: every reset pin       The domain's reset come
 path     reached all its domain's registers through an   synchronizer flop alone outside scan_mode
          AND gate beside its synchronizer (21,730
          registers for core_rst_n)
+Fetch    Review of the crossings near a reset: a         The scanner starts a list access only with
+after    WIN_FETCH waiting for a list pass that a vout   no list read in flight
+reads    reset cut short returned another window
+APB      Review of the crossings near a reset: a read    The read data register has no reset, so the
+read     whose acknowledge was crossing when core_rst_n  read returns the value read
+data     fell ended with PSLVERR = 0 and data 0
+kept
+Held     Review of the crossings near a reset: presetn   The held address, direction and data have
+request  cleared the held request while the core could   no reset, and presetn clears only the
+kept     copy it, so a write could reach another         request flag
+         register
 =======  ==============================================  ==============================================
 
 
@@ -134,10 +145,9 @@ asserted at once and released on the domain's clock. No other register sees
 the pin. In scan_mode the synchronizer is bypassed and the pin drives the
 registers directly.
 
-No domain uses another domain's reset pin as an asynchronous clear. A domain
-that must react to another domain's reset takes that pin through a two-flop
-synchronizer (vwc_sync) and applies the result as a synchronous clear for as
-long as it is asserted. The receiving domains are listed below.
+A domain that must react to another domain's reset takes that pin through a
+two-flop synchronizer (vwc_sync) and applies the result as a synchronous
+clear for as long as it is asserted. The receiving domains are listed below.
 
 ==========  ==========  ========================================================
 Reset       Clock       Cleared there
@@ -148,8 +158,13 @@ core_rst_n  vout_clk    Read sides of the output FIFOs, output unit
 core_rst_n  pclk        APB slave, which then answers with an error
 vout_rst_n  core_clk    Write sides of the output FIFOs, output path from the
                         scanner to the aligner
-presetn     core_clk    Core half of the APB handshake
 ==========  ==========  ========================================================
+
+The output timing synchronizers in the vout domain are the one exception.
+core_rst_n clears them asynchronously through a reset synchronizer of their
+own, so that they hold the registers' reset values while the core is in
+reset (section 6.1). presetn does not reach the core. The core sees an APB
+reset only as the fall of the request, through its request synchronizer.
 
 A reset of either domain produces no event at a crossing. The receiving
 side masks its event crossings while it sees the sending domain's reset, and
@@ -231,7 +246,8 @@ their release is free.
 
 The synchronized reset is released on the second rising edge after the pin
 rises, or on the third if the first flop resolves late. A port of the domain
-can accept a transfer from the next edge on. Another domain sees the release
+can accept a transfer from the next edge on, except the APB port, which
+answers from the third edge (vwc Interface, section 6.1). Another domain sees the release
 one to three cycles of its clock later. The testbench makes an access in the
 first cycle after each release.
 
@@ -400,6 +416,12 @@ or in part, since each bit has its own synchronizer. The interface puts the
 bound at eight pclk periods (160 ns), which leaves about 30 ns for clock
 insertion and setup. A write that ends two vout_clk periods before the
 release has changed the register at least 87 ns before the sampling edge.
+
+A core reset clears the output timing synchronizers to the registers'
+reset values. One that starts before the output unit has taken its timing,
+up to three vout_clk periods (40 ns) after vout_rst_n rises, makes the
+unit take the reset timing, or a mix of the two timings if it starts at the
+sampling edge itself.
 
 Three events cross between the vout and core domains through toggle
 synchronizers (vwc_pulse_sync). They are listed below.
@@ -603,10 +625,11 @@ FIFOs are empty and its owed counts are 0. Its timing and phase do not
 change. It shows black until the first frame that the core starts after its
 list clear, and that frame has the lines of the timing in use.
 
-After a vout reset alone, the core keeps its tracking entries, accepts and
-discards the reads that return, and restarts at the first LINE0_START after
-the reset with no read outstanding. No word of the abandoned frame reaches
-an output FIFO.
+After a vout reset alone, the fetch engines clear their tracking entries,
+and the memory port keeps its record of the reads in flight so that it can
+accept and discard those that return. The core restarts at the first
+LINE0_START after the reset with no read outstanding. No word of the
+abandoned frame reaches an output FIFO.
 
 
 7 Memories
