@@ -48,13 +48,15 @@ test=windows        2,864      Window placement, overlap, clipping and the slot
                                followed by a checked fetch, and two frames of
                                back-to-back WIN_FETCH accesses that must leave
                                every line as committed
-test=rst_core       371        Core reset alone in mid-traffic with reads
+test=rst_core       391        Core reset alone in mid-traffic with reads
                                outstanding, an access in the first cycle after it,
-                               output timing kept (DR-1, DR-3, L-2)
-test=rst_vout       240        vout reset alone, reads returned and discarded,
+                               output timing kept (DR-1, DR-3, L-2), then eight
+                               core resets against ID reads
+test=rst_vout       316        vout reset alone, reads returned and discarded,
                                output timing taken at the release, and the first
                                frame after the release composed whole (DR-3, R2-2,
-                               L-2)
+                               L-2), then four vout resets that cut a list pass
+                               with a WIN_FETCH waiting
 test=rst_vin        371        Each vinN reset alone, abandoned frames left out of
                                the SRC_STATUS count (DR-2, R2-4)
 test=rst_apb        195        presetn alone during transfers, in the first
@@ -94,6 +96,38 @@ states, the one allowed for an undefined address and the two added after
 presetn. The register read-back at the end of the run and the pixel checks
 show that the writes had no effect. After the other four releases the first
 access reads ID, which must not return PSLVERR while the core runs.
+
+At the end of test=rst_core, core_rst_n falls during eight ID reads, 15 to
+85 ns after the first pclk edge of the access phase in steps of 10 ns. Each
+reset has the minimum length and is followed by the LIST_BUSY poll above. A
+read must end either with PSLVERR and read data 0 or without PSLVERR and
+with the ID value (vwc Interface Specification, section 6.2). The run prints
+how many reads ended each way, and it fails if no read completed without
+PSLVERR after core_rst_n fell, because the case of an acknowledge already
+crossing to pclk would then go untested. Three reads end with PSLVERR and
+five complete with the ID.
+
+At the end of test=rst_vout, windows 94 to 99 are committed disabled with
+distinct words and OUT_H_TOTAL is set to 1300. Four vout resets follow, each
+in the line-0 pass of its own output frame. About 100 ns after the line-0
+start is seen at the outputs, a WIN_FETCH of window 10, 31, 12 or 33 is
+started, so that it waits for the pass. vout_rst_n then falls 122 to 125
+core_clk edges after a mark one vout_clk period ahead of the edge that sends
+the SAV of line OUT_V_TOTAL - 2. In the RTL this cuts the pass 120 to 123
+cycles after it started, so the points cover both a word 0 and a word 1 as
+the last list read before the cut. The fetch must be in progress when
+vout_rst_n falls and take more than 16 wait states, and WIN_DATA0 to
+WIN_DATA3 must then read the window as committed, with reserved bits and
+bits that read 0 as 0 (vwc Interface Specification, section 8). Each point
+needs a line-0 start after the release before it, so the four points take
+76 us.
+
+Both checks were also run with the window scanner and the APB slave of
+commit 490e7e8, from before the fix of these crossings, and the rest of the
+RTL unchanged. The fetches of windows 10 and 33 then returned windows 98
+and 97, and the reads with core_rst_n falling 45 to 75 ns into the access
+phase completed without PSLVERR and with read data 0, so both runs failed.
+With the current RTL both pass.
 
 In test=rst_all the output timing is written while vout_rst_n is asserted.
 The last write ends 27.4 ns before the release, just over the two vout_clk
@@ -224,8 +258,10 @@ These limits of the testbench are known and not yet removed:
    rst_apb, rst_all and regs, to keep the runs' total time down. Every
    clock has a fixed period without jitter.
 2. The reset sweeps are quantized (12 presetn points, 8 vinN, 3 vout and 3
-   core, at fixed phases). Not every cycle of every crossing is hit, and
-   test=frame_race finds its boundary to within one or two core cycles.
+   core in test=rst_sweep, 4 vout points against a window fetch and 8 core
+   points against an ID read, at fixed phases). Not every cycle of every
+   crossing is hit, and test=frame_race finds its boundary to within one or
+   two core cycles.
 3. core_clk, vout_clk and the input clocks are high for a third of their
    period, and the models change the block's inputs at their falling edge:
    2.5 ns after core_clk rises on the memory port and pt_in, and 4.49 ns

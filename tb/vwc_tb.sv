@@ -1287,6 +1287,142 @@ module vwc_tb;
   endtask
 
   // ----------------------------------------------------------------
+  // Register read against a core reset
+  // ----------------------------------------------------------------
+
+  // core_rst_n falls at eight points 10 ns apart, from just before the
+  // core serves an ID read to just before the transfer ends. A read whose
+  // acknowledge is already crossing to pclk completes without PSLVERR and
+  // must then carry the ID. The sources are held off, because the frame
+  // store runs on reset register values until the run ends.
+  localparam int RACE_POINTS = 8;
+
+  task automatic read_across_core_reset();
+    int refused = 0;
+    int raced   = 0;
+    sources_gate(0);
+    for (int point = 0; point < RACE_POINTS; point++) begin
+      bit [31:0] rdata;
+      bit        error;
+      bit        done;
+      realtime   fall;
+      fork
+        access(0, REG_ID, 0, rdata, error, done);
+        begin
+          wait (apb_psel === 1'b1 && apb_penable === 1'b1);
+          @(posedge pclk);
+          #(15.0 + 10.0 * point);
+          fall       = $realtime;
+          core_rst_n = 1'b0;
+          mark_core_reset_begin();
+          black_allow($realtime, 1.0e15);
+          #(RESET_MIN_NS);
+          core_rst_n = 1'b1;
+          mark_core_reset_end();
+        end
+      join
+
+      if (!done)
+        fail($sformatf("ID read with core_rst_n falling %0d ns into its access phase did not complete",
+                       15 + 10 * point));
+      else if (error && rdata != 0)
+        fail($sformatf("ID read refused by a core reset returns %h, expected 0", rdata));
+      else if (!error && rdata != ID_VALUE)
+        fail($sformatf("ID read completed %0.1f ns after core_rst_n fell without PSLVERR returns %h, expected %h",
+                       u_apb.last_end - fall, rdata, ID_VALUE));
+      if (done && error)
+        refused++;
+      if (done && !error && u_apb.last_end > fall)
+        raced++;
+      $display("rst_core: core_rst_n %0d ns into the access phase of an ID read, %s, PSLVERR %b, read data %h",
+               15 + 10 * point, !done ? "not completed" : $sformatf("completed %0.1f ns later", u_apb.last_end - fall),
+               error, rdata);
+      check_list_busy(0);
+    end
+
+    $display("rst_core: %0d ID reads across core_rst_n, %0d ended with PSLVERR, %0d completed after the reset fell",
+             RACE_POINTS, refused, raced);
+    if (raced == 0)
+      fail("no ID read completed after core_rst_n fell, so the race was never made");
+  endtask
+
+  // ----------------------------------------------------------------
+  // Window fetch against a vout reset
+  // ----------------------------------------------------------------
+
+  // A fetch started just after the line-0 pass begins waits for it, and
+  // vout_rst_n cuts the pass short in one of four consecutive core cycles.
+  // The pass reads a word every two cycles, so the last read before the
+  // cut is a word 0 read at some points and a word 1 read at the others.
+  //
+  // The points are counted in core_clk edges from a mark one vout_clk
+  // period ahead of the edge that sends the SAV of line OUT_V_TOTAL - 2.
+  // The RTL starts the pass on the fifth edge after the mark and clears its
+  // output path on the third edge after vout_rst_n falls, so the cuts lie
+  // 120 to 123 cycles into the pass, among windows 94 to 99.
+  localparam int FETCH_POINTS   = 4;
+  localparam int FETCH_CUT_EDGE = 122;
+
+  task automatic fetch_across_vout_reset();
+    int      targets [FETCH_POINTS] = '{10, 31, 12, 33};
+    realtime released;
+
+    // Distinct disabled windows
+    for (int k = 94; k < 100; k++)
+      write_window(k, window_word0(64 * k, 2 * k, k, 2, k % 3, 1'b0), window_word1(4 * k, k % 4));
+
+    // Shortest line, so that each release is followed sooner by a line-0 start
+    reg_write(REG_OUT_H_TOTAL, 1300);
+    released = $realtime;
+
+    for (int point = 0; point < FETCH_POINTS; point++) begin
+      int        k = targets[point];
+      realtime   cut;
+      realtime   fetch_start;
+      realtime   fetch_end;
+      int        fetch_waits;
+      bit [31:0] words [4];
+      wait (out_line0_time > released);
+      fork
+        begin
+          #(100.0);
+          reg_write(REG_WIN_FETCH, k);
+          fetch_start = u_apb.last_start;
+          fetch_end   = u_apb.last_end;
+          fetch_waits = u_apb.last_waits;
+          for (int i = 0; i < 4; i++)
+            reg_read(REG_WIN_DATA + 4 * i, words[i]);
+        end
+        begin
+          realtime mark = out_line0_time - VOUT_PERIOD_NS / 3.0 - VOUT_PERIOD_NS;
+          realtime first_edge;
+          @(posedge core_clk);
+          first_edge = $realtime - $floor(($realtime - mark) / core_period) * core_period;
+          #(first_edge + (FETCH_CUT_EDGE - 1 + point) * core_period + 1.0 - $realtime);
+          cut = $realtime;
+          vout_reset_alone();
+          released = $realtime;
+        end
+      join
+
+      $display("rst_vout: vout_rst_n at core_clk edge %0d after the line-0 mark, WIN_FETCH of window %0d ended %0.1f ns later after %0d wait states",
+               FETCH_CUT_EDGE + point, k, fetch_end - cut, fetch_waits);
+      if (fetch_start > cut || fetch_end < cut || fetch_waits <= u_apb.REGISTER_WAITS)
+        fail($sformatf("WIN_FETCH of window %0d from %s to %s did not wait for a list pass across vout_rst_n falling at %s",
+                       k, time_text(fetch_start), time_text(fetch_end), time_text(cut)));
+      if ({words[3], words[2], words[1], words[0]} != {win_hold[3], win_hold[2], win_hold[1], win_hold[0]}) begin
+        string returned = "no committed window";
+        for (int m = 0; m < WINDOWS; m++)
+          if ({words[1], words[0]} == cfg_now.word0[m] && {words[3], words[2]} == cfg_now.word1[m])
+            returned = $sformatf("window %0d", m);
+        fail($sformatf("WIN_FETCH of window %0d across a vout reset reads %h %h %h %h (%s), expected %h %h %h %h",
+                       k, words[0], words[1], words[2], words[3], returned,
+                       win_hold[0], win_hold[1], win_hold[2], win_hold[3]));
+      end
+    end
+  endtask
+
+  // ----------------------------------------------------------------
   // Runs: resets alone and together
   // ----------------------------------------------------------------
 
@@ -1326,6 +1462,7 @@ module vwc_tb;
     reg_expect(REG_OUT_V_ACTIVE, 6, "timing register while the output runs");
     check_frame_counts("after core reset");
     check_underruns(0);
+    read_across_core_reset();
   endtask
 
   task automatic run_rst_vout();
@@ -1364,6 +1501,7 @@ module vwc_tb;
     expect_progress(lines, 1, "after vout reset");
     check_frame_counts("after vout reset");
     check_underruns(0);
+    fetch_across_vout_reset();
   endtask
 
   // Inside a source frame, far enough from its start and end that the
