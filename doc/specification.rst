@@ -247,9 +247,9 @@ their release is free.
 The synchronized reset is released on the second rising edge after the pin
 rises, or on the third if the first flop resolves late. A port of the domain
 can accept a transfer from the next edge on, except the APB port, which
-answers from the third edge (vwc Interface, section 6.1). Another domain sees the release
-one to three cycles of its clock later. The testbench makes an access in the
-first cycle after each release.
+answers from the third edge (vwc Interface Specification, section 6.1).
+Another domain sees the release one to three cycles of its clock later. The
+testbench makes an access in the first cycle after each release.
 
 
 3 Video format

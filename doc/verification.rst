@@ -316,3 +316,7 @@ These limits of the testbench are known and not yet removed:
     APB access in the first pclk cycle after a core reset, which ends with
     PSLVERR (vwc Design Review, L-7), and the late sampling of the output
     timing near a vout release (L-6) are not simulated.
+15. No run asserts presetn during a list access, in which the first access
+    after the release waits for that list access (vwc Design Review,
+    L-10), or starts a core reset within three vout_clk periods after a
+    vout release (L-12).
