@@ -117,8 +117,9 @@ export SETUP_SLACK_MARGIN = 0.0
 export SKIP_ANTENNA_REPAIR    = 1
 export POST_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/antennas.tcl
 
-# Hold misses left by routing are mended on the routed database
-export POST_DETAIL_ROUTE_TCL  = $(FLOW_DIR)/eco_hold.tcl
+# Slew, load and hold misses left by routing are mended on the routed
+# database
+export POST_DETAIL_ROUTE_TCL  = $(FLOW_DIR)/eco_route.tcl
 
 # Decap cells break the Metal1 spacing rule M1.b, so only fill cells
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

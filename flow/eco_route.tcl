@@ -1,13 +1,16 @@
 # ------------------------------------------------------------------
-# eco_hold.tcl   Hold repair of vwc on the routed database
+# eco_route.tcl   Slew, load and hold repair on the routed database
 # ------------------------------------------------------------------
 
-# Hold is repaired before routing with a margin, yet some SRAM data pins
-# missed by 0.02 ns at the fast corner once routed (run so-2). The routed
-# wires are therefore extracted, and what still misses gets delay cells,
-# placed and routed incrementally around the locked design. Sign-off
-# takes the fast corner's wire capacitance at 0.88 of the nominal rules
-# used here, which the margin of 0.1 ns covers on these short paths.
+# Slew, load and hold are repaired before routing with margins, yet some
+# SRAM data pins missed hold by 0.02 ns at the fast corner once routed
+# (run so-2), and an SRAM data pin and two inverters went over their slew
+# and load limits at the slow corner (run so-10). The routed wires are
+# therefore extracted, and what still misses is mended with buffers, sizes
+# and delay cells, placed and routed incrementally around the locked
+# design. Sign-off takes the slow corner's wire capacitance at 1.12 and
+# the fast corner's at 0.88 of the nominal rules used here. A margin of
+# 20% on slew and load and of 0.1 ns on hold covers that.
 
 set block  [ord::get_db_block]
 set margin 0.1
@@ -23,7 +26,7 @@ report_worst_slack -min
 report_tns -min
 
 # ------------------------------------------------------------------
-# Delay cells
+# Buffers, sizes and delay cells
 # ------------------------------------------------------------------
 
 set masters {}
@@ -32,6 +35,7 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -hold -hold_margin $margin
 
 # New and resized cells
@@ -43,7 +47,7 @@ foreach inst [$block getInsts] {
     dict set masters $name ""
   }
 }
-utl::info FLW 870 "Hold repair on the routed design added or resized [llength $changed] cells."
+utl::info FLW 870 "Repair on the routed design added or resized [llength $changed] cells."
 
 # ------------------------------------------------------------------
 # Placement and routing of the changed cells
