@@ -38,6 +38,11 @@ global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -hold -hold_margin $margin
 
+# A delay cell placed beside its driver can leave a long wire to an SRAM
+# data pin and push the pin's slew over the macro's limit, so the slew
+# and load are repaired once more with the delay cells in place.
+repair_design -slew_margin 20 -cap_margin 20
+
 # New and resized cells
 set changed {}
 foreach inst [$block getInsts] {
