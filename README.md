@@ -6,19 +6,21 @@ flat as one level on IHP SG13G2. It captures three source-synchronous
 source triple-buffered in external DRAM through a 128-bit valid/ready memory
 port, and composes up to 128 windows of those sources onto a 3x2 wall of
 1280x720p60 tiles, one 16-bit output per tile. core_clk runs at 133.33 MHz.
-The block holds twelve SRAM macros and, at `WINDOW_SLOTS = 20`, 97,370
+The block holds twelve SRAM macros and, at `WINDOW_SLOTS = 20`, 98,012
 synthesized cells on a 3109.92 x 2090.34 um die.
 
 ![Routed layout](runs/vwc_routed.png)
 
 ## Status
 
-The block is **signed off**: the whole sign-off run `so-9` (layout
-`route-11`, rebuilt by make in a clean clone of commit `671d8f0`) ended
-SIGNOFF PASS, with all 29 checks passed in both modes at the kit's three
-corners, and the project's own checks passed on the same build. `.ci/run`
-passed end to end in a clean clone of commit `37a2877` (the layout and
-bench of so-9) with an empty HOME, 12 steps in two lanes in 26 minutes.
+The block is **signed off** by the sign-off command: the whole sign-off
+run `so-11` (layout `route-13`, rebuilt by make in a clean clone of commit
+`cc8ef68`) ended SIGNOFF PASS, with all 29 checks passed in both modes at
+the kit's three corners. The project's own checks passed on the same
+build except the skew of core_clk, 0.648 ns against 0.6 ns. `.ci/run`
+passed end to end in a clean clone of commit `37a2877` (the RTL and
+layout of so-9, before the fixes of so-11) with an empty HOME, 12 steps
+in two lanes in 26 minutes.
 
 - Closed:
   - the RTL, frozen at `77cb8f2` with the later changes listed in the
@@ -27,44 +29,46 @@ bench of so-9) with an empty HOME, 12 steps in two lanes in 26 minutes.
   - setup and hold in `func` and `shift` at every corner, crossings,
     power and IR drop
   - all twelve bench runs on the RTL and on the synthesized and routed
-    netlists, with coverage and mutants above their bars, in 36.3 s
+    netlists, with coverage and mutants above their bars
   - equivalence of both netlists with the RTL
-  - clock insertion and skew, the input lane table, scan shift through
-    all 17 chains, the four-state reset check and utilization
+  - clock insertion, the skew of vout_clk, the input lane table, scan
+    shift through all 17 chains, the four-state reset check and
+    utilization
   - the design review's findings DR-1 to DR-11 (DR-10 and DR-11 not
-    adopted, with their reasons) and the later findings L-1 to L-7, the
-    last two corrected in the interface's text
+    adopted, with their reasons) and the later findings L-1 to L-13,
+    fixed in the RTL or in the interface's text
     ([doc/design_review.rst](doc/design_review.rst))
-- Open: the cell count, which stays 12% under the plan with
-  `WINDOW_SLOTS` at its limit.
+- Open: the cell count, which stays 11% under the plan with
+  `WINDOW_SLOTS` at its limit, the skew of core_clk on route-13, and the
+  bench's time within a whole run.
 
 The targets of the specification against the measured results are listed
-below. Figures come from the sign-off run `so-9` unless the row names
+below. Figures come from the sign-off run `so-11` unless the row names
 another. Clock figures come from the project's own clock report on the
-sign-off extraction of so-9, worst over the corners.
+sign-off extraction of so-11, worst over the corners.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Cells (planned size) | about 110,000 | 97,370 at WINDOW_SLOTS = 20 | so-9 | open: 12% under with the parameter at its limit |
-| Utilization | 62% | 62.1% placed, 64.4% routed | so-9 own checks, so-9 | met |
-| Setup slack, both modes, all corners | not negative | +1.057 ns worst | so-9 | met |
-| Hold slack, both modes, all corners | not negative | +0.064 ns worst | so-9 | met |
-| core_clk insertion / skew (all sinks and SRAM clock pins) | 3.0 / 0.6 ns | 2.591 / 0.579 ns | so-9 own checks | met |
-| vout_clk insertion / skew | 2.7 / 0.6 ns | 1.210 / 0.267 ns | so-9 own checks | met |
-| Input clock pin to capture flops | 1.2 ns | 0.627 ns worst | so-9 own checks | met |
-| Clock-minus-data spread over 16 lanes | 0.5 ns | 0.048 ns worst | so-9 own checks | met |
-| Router DRC violations | 0 | 0 | so-9 | met |
-| DRC, kit's main rules | no marker | 0 | so-9 | met (extra rules left out, as at a release) |
-| LVS | clean | clean | so-9 | met |
-| Static IR drop per rail | 3% | 0.13% (1.60 mV) | so-9 | met |
-| Power on the workload, typical corner | reported | 141.6 mW | so-9 | - |
-| Memory port occupancy, sustained workload | at most 55% | 41.55% | so-9 | met |
-| Resolver rate | at least 8 pixels per cycle | 8 | so-9 | met |
-| Tile underruns, sustained workload | 0 | 0 | so-9 | met |
-| Coverage of lines / branches | 90% | 99.6% / 99.1% | so-9 | met |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 29 / 18 | so-9 | met |
-| Gate-level runs of the bench | all pass | 12 of 12 on both netlists, 4 starts | so-9 | met |
-| Bench run time, twelve runs | under 40 s | 36.3 s beside other checks (31.1 s in so-8, 41.0 s in so-7) | so-9 | met, see runs/signoff_8.rst |
+| Cells (planned size) | about 110,000 | 98,012 at WINDOW_SLOTS = 20 | so-11 | open: 11% under with the parameter at its limit |
+| Utilization | 62% | 62.2% placed, 64.7% routed | so-11 own checks, so-11 | met |
+| Setup slack, both modes, all corners | not negative | +0.491 ns worst (recovery in shift mode), +1.226 ns register to register | so-11 | met |
+| Hold slack, both modes, all corners | not negative | +0.061 ns worst | so-11 | met |
+| core_clk insertion / skew (all sinks and SRAM clock pins) | 3.0 / 0.6 ns | 2.678 / 0.648 ns | so-11 own checks | open: skew 0.048 ns over (0.579 ns on route-11 in so-9) |
+| vout_clk insertion / skew | 2.7 / 0.6 ns | 1.212 / 0.193 ns | so-11 own checks | met |
+| Input clock pin to capture flops | 1.2 ns | 0.628 ns worst | so-11 own checks | met |
+| Clock-minus-data spread over 16 lanes | 0.5 ns | 0.061 ns worst | so-11 own checks | met |
+| Router DRC violations | 0 | 0 | so-11 | met |
+| DRC, kit's main rules | no marker | 0 | so-11 | met (extra rules left out, as at a release) |
+| LVS | clean | clean | so-11 | met |
+| Static IR drop per rail | 3% | 0.13% (1.58 mV) | so-11 | met |
+| Power on the workload, typical corner | reported | 142.4 mW | so-11 | - |
+| Memory port occupancy, sustained workload | at most 55% | 41.55% | so-11 | met |
+| Resolver rate | at least 8 pixels per cycle | 8 | so-11 | met |
+| Tile underruns, sustained workload | 0 | 0 | so-11 | met |
+| Coverage of lines / branches | 90% | 99.6% / 99.1% | so-11 | met |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 29 / 18 | so-11 | met |
+| Gate-level runs of the bench | all pass | 12 of 12 on both netlists, 4 starts | so-11 | met |
+| Bench run time, twelve runs | under 40 s | 43.8 s beside other checks (33.8 s in so-10 with the same runs) | so-11 | open: follows the host, see runs/signoff_9.rst |
 
 The SRAM timing rests on the kit's Liberty views, so figures on SRAM paths
 are estimates. The block is one level, so its flat timing is its own
@@ -72,22 +76,31 @@ timing. [runs/runs.rst](runs/runs.rst) holds every run and its record.
 so-4 and so-5 are described in [runs/signoff_4.rst](runs/signoff_4.rst),
 so-6 in [runs/signoff_5.rst](runs/signoff_5.rst), so-7 in
 [runs/signoff_6.rst](runs/signoff_6.rst), so-8 in
-[runs/signoff_7.rst](runs/signoff_7.rst) and so-9 in
-[runs/signoff_8.rst](runs/signoff_8.rst).
+[runs/signoff_7.rst](runs/signoff_7.rst), so-9 in
+[runs/signoff_8.rst](runs/signoff_8.rst) and so-10 and so-11 in
+[runs/signoff_9.rst](runs/signoff_9.rst).
 
 ## Open items
 
 Every item that the sign-off command does not pass stands in
-`signoff/pending` with its figure and reason. One project target is open:
+`signoff/pending` with its figure and reason, and so does every project
+target that is missed. Three are open:
 
-- `cell_count`: 97,370 synthesized cells against the planned 110,000. No
+- `cell_count`: 98,012 synthesized cells against the planned 110,000. No
   logic is added to reach the size.
+- `core_clk_skew`: 0.648 ns over all core_clk sinks at the slow corner
+  against 0.6 ns. The RTL fixes of so-10 gave a new placement, in which
+  the gated slot branches of resolver 0 came out late (2.678 ns against
+  2.030 ns for the earliest sinks). Timing closes at every corner with
+  this skew. No attempt at the tree has been made yet.
+- `bench_time`: the twelve RTL runs took 43.8 s within so-11 against the
+  limit of 40 s.
 
-The bench's time depends on the load of the host. The twelve RTL runs
-took 36.3 s in so-9, against the limit of 40 s, 31.1 s in so-8, but
-41.0 s in so-7 and 42.0 s in so-6 with the same simulated time or more,
-and 32.6 s with the bench alone in the CI run of `37a2877`. About 30% of it goes to the
-simulator's handling of the 120 slot clock gates. A build of the bench
+The bench's time depends on the load of the host. The same twelve runs
+took 33.8 s in so-10, an hour before so-11 on the same host, and earlier
+benches with 1.3% less simulated time took 36.3 s in so-9, 31.1 s in so-8
+and 41.0 s in so-7. About 30% of it goes to the simulator's
+handling of the 120 slot clock gates. A build of the bench
 with load enables in their place ran the twelve runs in 0.69 of the time,
 but the gates stay, because the design is not changed for the bench
 (runs/bench_time.rst, section 4).
