@@ -94,15 +94,15 @@ path     reached all its domain's registers through an   synchronizer flop alone
          AND gate beside its synchronizer (21,730
          registers for core_rst_n)
 Fetch    Review of the crossings near a reset: a         The scanner starts a list access only with
-after    WIN_FETCH waiting for a list pass that a vout   no list read in flight
+after    WIN_FETCH waiting for a list pass that a vout   no list read in flight (commit 3577f78)
 reads    reset cut short returned another window
 APB      Review of the crossings near a reset: a read    The read data register has no reset, so the
-read     whose acknowledge was crossing when core_rst_n  read returns the value read
+read     whose acknowledge was crossing when core_rst_n  read returns the value read (commit 3577f78)
 data     fell ended with PSLVERR = 0 and data 0
 kept
 Held     Review of the crossings near a reset: presetn   The held address, direction and data have
 request  cleared the held request while the core could   no reset, and presetn clears only the
-kept     copy it, so a write could reach another         request flag
+kept     copy it, so a write could reach another         request flag (commit 3577f78)
          register
 =======  ==============================================  ==============================================
 
