@@ -101,10 +101,12 @@ SRAM well check passed. The clock report failed on the skew of core_clk::
     func   slow  core_clk   21730     14     2.678    2.030  0.648      0.203  3.0/0.6
     FAIL  func slow: core_clk skew 0.648 ns is over 0.6 ns
 
-The latest sinks are slot registers of resolver 0 behind their clock
-gates (2.678 ns), and the earliest are coverage mask registers of
-resolver 5 (2.030 ns). In so-9 the same measure read 2.591 ns and
-0.579 ns. The new placement lengthened the gated branches of resolver 0.
+The latest sinks are registers of resolver 0, behind the slot clock
+gates and on the plain tree alike (up to 2.678 ns), and the earliest are
+coverage mask registers of resolver 5 (2.030 ns). Every other unit ends
+by 2.623 ns. In so-9 the same measure read 2.591 ns and 0.579 ns. The new
+placement made the tree of resolver 0 late as a whole, and the tap that
+feeds it has not yet been read.
 vout_clk reads 1.212 ns and 0.193 ns, and the input clocks at most
 0.628 ns with a lane spread of at most 0.061 ns, all within their limits.
 The skew stands open in signoff/pending.

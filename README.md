@@ -90,7 +90,7 @@ target that is missed. Three are open:
   logic is added to reach the size.
 - `core_clk_skew`: 0.648 ns over all core_clk sinks at the slow corner
   against 0.6 ns. The RTL fixes of so-10 gave a new placement, in which
-  the gated slot branches of resolver 0 came out late (2.678 ns against
+  the registers of resolver 0 came out late (up to 2.678 ns against
   2.030 ns for the earliest sinks). Timing closes at every corner with
   this skew. No attempt at the tree has been made yet.
 - `bench_time`: the twelve RTL runs took 43.8 s within so-11 against the
