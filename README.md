@@ -18,9 +18,9 @@ run `so-11` (layout `route-13`, rebuilt by make in a clean clone of commit
 `cc8ef68`) ended SIGNOFF PASS, with all 29 checks passed in both modes at
 the kit's three corners. The project's own checks passed on the same
 build except the skew of core_clk, 0.648 ns against 0.6 ns. `.ci/run`
-passed end to end in a clean clone of commit `37a2877` (the RTL and
-layout of so-9, before the fixes of so-11) with an empty HOME, 12 steps
-in two lanes in 26 minutes.
+passed end to end in a clean clone of commit `3979a19` (the RTL, layout
+and bench of so-11) with an empty HOME, 12 steps in two lanes in 24
+minutes.
 
 - Closed:
   - the RTL, frozen at `77cb8f2` with the later changes listed in the
@@ -97,13 +97,14 @@ target that is missed. Three are open:
   limit of 40 s.
 
 The bench's time depends on the load of the host. The same twelve runs
-took 33.8 s in so-10, an hour before so-11 on the same host, and earlier
-benches with 1.3% less simulated time took 36.3 s in so-9, 31.1 s in so-8
-and 41.0 s in so-7. About 30% of it goes to the simulator's
-handling of the 120 slot clock gates. A build of the bench
-with load enables in their place ran the twelve runs in 0.69 of the time,
-but the gates stay, because the design is not changed for the bench
-(runs/bench_time.rst, section 4).
+took 33.8 s in so-10, an hour before so-11 on the same host, and 39.2 s
+with the bench alone on the host in the CI run of `3979a19`. Earlier
+benches with 1.3% less simulated time took 36.3 s in so-9, 31.1 s in
+so-8 and 41.0 s in so-7, and 32.6 s alone in the CI run of `37a2877`.
+About 30% of it goes to the simulator's handling of the 120 slot clock
+gates. A build of the bench with load enables in their place ran the
+twelve runs in 0.69 of the time, but the gates stay, because the design
+is not changed for the bench (runs/bench_time.rst, section 4).
 
 The gate-level failures of so-2 and so-3 came from the bench, which
 changed the block's inputs at the clock edge that samples them. It now
