@@ -109,8 +109,8 @@ placement made the tree of resolver 0 late as a whole. Read by the leaf
 nets of the H-tree's taps, tap 10, which carries 1,422 sinks, resolver
 0's among them, spans 2.554 to 2.678 ns, and tap 2, with 106 sinks, 2.030
 to 2.056 ns. The tree builder balances each tap on its own, so the skew
-lies between taps, and a delay at the root of the light taps or a lighter
-tap 10 would close it. Neither was tried.
+lies between taps. A delay at the root of the light taps or a lighter
+tap 10 could close it. Neither was tried.
 vout_clk reads 1.212 ns and 0.193 ns, and the input clocks at most
 0.628 ns with a lane spread of at most 0.061 ns, all within their limits.
 The skew stands open in signoff/pending.
