@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# eco_route.tcl   Slew, load and hold repair on the routed database
+# eco_route.tcl   Clock trim, slew, load and hold repair when routed
 # ------------------------------------------------------------------
 
 # Slew, load and hold are repaired before routing with margins, yet some
@@ -11,16 +11,91 @@
 # design. Sign-off takes the slow corner's wire capacitance at 1.12 and
 # the fast corner's at 0.88 of the nominal rules used here. A margin of
 # 20% on slew and load and of 0.1 ns on hold covers that.
+#
+# Before that, the core_clk taps are balanced on the extracted wires
+# (clock_trim.tcl), since the routed taps ended up to 0.5 ns apart
+# (run so-11). Hold is repaired after the trim, on the final tree.
 
 set block  [ord::get_db_block]
 set margin 0.1
+
+source [file join [file dirname [info script]] clock_trim.tcl]
+
+# ------------------------------------------------------------------
+# Incremental placement and routing
+# ------------------------------------------------------------------
+
+# Only the given cells move while they are legalized
+proc eco_legalize {cells} {
+  set moving [dict create]
+  foreach inst $cells {
+    dict set moving [$inst getName] 1
+  }
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $moving [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# The wires of nets that gained, lost or moved a pin are routed again
+proc eco_reroute {nets} {
+  set rerouted 0
+  set seen [dict create]
+  foreach net $nets {
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]
+        || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr rerouted
+    }
+  }
+  utl::info FLW 871 "Wires of $rerouted nets are routed again."
+  global_route -end_incremental
+  detailed_route {*}$::all_args
+}
+
+proc eco_extract {} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules -for_timing
+}
 
 # ------------------------------------------------------------------
 # Routed parasitics
 # ------------------------------------------------------------------
 
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules -for_timing
+eco_extract
+
+# ------------------------------------------------------------------
+# core_clk tap balance
+# ------------------------------------------------------------------
+
+# Each pass measures, changes the delay chains, and places, routes and
+# extracts them; the buffer delay is taken as 0.10 ns and the next pass
+# corrects what that misjudged.
+for {set pass 1} {$pass <= 3} {incr pass} {
+  global_route -start_incremental
+  set trimmed [trim_apply 0.10 $pass]
+  if {$trimmed eq {}} {
+    global_route -end_incremental
+    break
+  }
+  lassign $trimmed added nets
+  eco_legalize $added
+  eco_reroute $nets
+  eco_extract
+}
+trim_report [trim_measure] "final"
 
 report_worst_slack -min
 report_tns -min
@@ -59,36 +134,14 @@ utl::info FLW 870 "Repair on the routed design added or resized [llength $change
 # ------------------------------------------------------------------
 
 if {[llength $changed] > 0} {
-  # Only the changed cells move while they are legalized
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict get $masters [$inst getName]] ne ""} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-
-  # Nets that gained or lost a pin are routed again
-  set rerouted 0
+  eco_legalize $changed
+  set nets {}
   foreach inst $changed {
     foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-        continue
-      }
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr rerouted
-      }
+      lappend nets [$iterm getNet]
     }
   }
-  utl::info FLW 871 "Wires of $rerouted nets are routed again."
-
+  eco_reroute $nets
+} else {
   global_route -end_incremental
-  detailed_route {*}$::all_args
 }
