@@ -937,6 +937,15 @@ arrival at the capture flops. The vout_clk spine enters at output FIFO 3's
 channel and reaches the six output FIFO read clocks and the tile pipelines.
 Insertion and skew count all sinks of a clock, macro clock pins included.
 
+The tree builder balances each of the 16 core_clk taps, and each of the
+buffers beside them that carry the clock gates, on its own. The taps are
+balanced against each other by a chain of delay buffers after each tap
+buffer: first from placement estimates once the tree is built, then on the
+extracted wires of the routed layout, where each chain is lengthened or
+shortened by whole buffers until the earliest and latest sinks of all taps
+fit into a window of 0.30 ns. Hold is repaired after that, on the final
+tree.
+
 
 12 Power grid
 =============

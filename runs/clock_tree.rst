@@ -112,3 +112,52 @@ corner only. The project's clock script on the sign-off extraction, the
 clock-pin slew at each corner and the per-lane table of the specification
 were not run here. Every tap reached the limit of three balance buffers,
 so the balance could go further if the skew budget tightens.
+
+5 Tap balance on the routed layout
+==================================
+
+The tap balance of section 2 works from placement estimates, which put
+the taps within 0.3 ns of each other. Once routed, the taps spread
+further, and the core_clk skew over all sinks grew to 0.579 ns on
+route-11 and 0.648 ns on route-13 (so-11). A tap-by-tap reading of the
+so-11 extraction showed that each tap's own sinks lay within 0.13 ns of
+each other, and the clock gates' taps within 0.30 ns, while the taps
+themselves ended between 2.03 ns (tap 2, 106 registers) and 2.57 ns
+(tap 10, the registers of resolver 0). The skew therefore lay between
+the taps, and the estimate had misjudged each tap by a different amount,
+0.10 to 0.27 ns.
+
+The routed stage of the flow (flow/eco_route.tcl) now extracts the routed
+wires and measures the earliest and latest sink of every tap, clock gates'
+taps included, at the slow corner with late derates
+(flow/clock_trim.tcl). Each tap's delay chain is then lengthened by
+sg13g2_buf_8 buffers, or shortened by taking out buffers of the earlier
+balance, until all taps fit into a window of 0.30 ns, with the fewest
+changes; the new buffers are placed beside their tap and only the touched
+nets are routed again. A second pass measures again and acts only if the
+taps are still more than 0.40 ns apart. Hold is repaired after the trim.
+
+On route-14 (commit 602e161) one pass added 26 buffers to 17 taps and
+took none out; each buffer added 0.10 ns, as planned:
+
+======================================  ===============  ===========
+Flow extraction, slow corner            Taps (ns)        Apart (ns)
+======================================  ===============  ===========
+Before the trim                         1.867 to 2.437   0.570
+After one pass                          2.138 to 2.437   0.299
+======================================  ===============  ===========
+
+The window is now set by the clock gates' tap 8, whose own sinks spread
+by 0.30 ns; balancing whole taps cannot narrow it further. The project's
+clock report on the sign-off extraction of the same layout (so-12) reads:
+
+==========  =================  ===========  ===============================
+Clock       Insertion (ns)     Skew (ns)    Limit
+==========  =================  ===========  ===============================
+core_clk    2.315 to 2.677     0.362        3.0 ns, 0.6 ns
+vout_clk    1.017 to 1.211     0.194        2.7 ns, 0.6 ns
+==========  =================  ===========  ===============================
+
+The routed repair that follows the trim added or resized 960 cells on
+route-14, against 527 on route-13, since the paths into the taps that
+were made later lost hold margin.
