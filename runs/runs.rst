@@ -40,6 +40,8 @@ route-12  45d635b     GDS              20      +0.493    0.000     +0.061    -  
 so-10     45d635b     sign-off         20      +0.493    0.000     +0.061    -      0 (router)   see signoff_9.rst
 route-13  cc8ef68     GDS              20      +0.491    0.000     +0.061    -      0            64.7%, 122,454 cells
 so-11     cc8ef68     sign-off         20      +0.491    0.000     +0.061    -      0 (router)   see signoff_9.rst
+route-14  602e161     GDS              20      +0.487    0.000     +0.061    -      0            64.7%, 122,907 cells
+so-12     602e161     sign-off         20      +0.487    0.000     +0.061    -      0 (router)   see signoff_10.rst
 ========  ==========  ===============  ======  ========  ========  ========  =====  ===========  ======================
 
 Records: synth_sizing.rst (syn-06, syn-16, syn-20), place_channels.rst
@@ -54,12 +56,13 @@ layout), signoff_7.rst (so-8, the APB and timing code checks on the same
 layout), signoff_8.rst (so-9, the output timing window and the reset
 checks on the same layout), signoff_9.rst (route-12, so-10, route-13 and
 so-11, the RTL fixes of the crossings near a reset and the routed slew
-repair). route-4 is route-3's flow on the RTL with the APB settle fix; its
+repair), signoff_10.rst (route-14 and so-12, the tap balance on the
+routed layout). route-4 is route-3's flow on the RTL with the APB settle fix; its
 slack is the flow's. route-5 adds the output unit's own copy of its timing
 and the scan-out buffers' new names, route-6 the reset synchronizer's
 multiplexer and route-7 the pass-through regions; their slack is the
 flow's, and a dash marks a figure the flow did not report. The slack of
-so-2, route-10 to route-13 is sign-off's, worst over both modes and all
+so-2, route-10 to route-14 is sign-off's, worst over both modes and all
 corners. Hold at placement is at the fast corner before any hold repair,
 and overflow is that of a global route on the placed design. From global
 routing on, slack is read after the flow's repairs, hold is the worse of

@@ -14,13 +14,13 @@ synthesized cells on a 3109.92 x 2090.34 um die.
 ## Status
 
 The block is **signed off** by the sign-off command: the whole sign-off
-run `so-11` (layout `route-13`, rebuilt by make in a clean clone of commit
-`cc8ef68`) ended SIGNOFF PASS, with all 29 checks passed in both modes at
-the kit's three corners. The project's own checks passed on the same
-build except the skew of core_clk, 0.648 ns against 0.6 ns. `.ci/run`
-passed end to end in a clean clone of commit `3979a19` (the RTL, layout
-and bench of so-11) with an empty HOME, 12 steps in two lanes in 24
-minutes.
+run `so-12` (layout `route-14`, rebuilt by make in a clean clone of commit
+`602e161`) ended SIGNOFF PASS, with all 29 checks passed in both modes at
+the kit's three corners. The project's own checks all passed on the same
+build, the core_clk skew among them (0.362 ns against 0.6 ns). `.ci/run`
+passed end to end in a clean clone of commit `3979a19` (the RTL and bench
+of so-11 and so-12, with the flow before the routed tap balance) with an
+empty HOME, 12 steps in two lanes in 24 minutes.
 
 - Closed:
   - the RTL, frozen at `77cb8f2` with the later changes listed in the
@@ -31,44 +31,43 @@ minutes.
   - all twelve bench runs on the RTL and on the synthesized and routed
     netlists, with coverage and mutants above their bars
   - equivalence of both netlists with the RTL
-  - clock insertion, the skew of vout_clk, the input lane table, scan
-    shift through all 17 chains, the four-state reset check and
-    utilization
+  - clock insertion and skew of core_clk and vout_clk, the input lane
+    table, scan shift through all 17 chains, the four-state reset check
+    and utilization
   - the design review's findings DR-1 to DR-11 (DR-10 and DR-11 not
     adopted, with their reasons) and the later findings L-1 to L-13,
     fixed in the RTL or in the interface's text
     ([doc/design_review.rst](doc/design_review.rst))
 - Open: the cell count, which stays 11% under the plan with
-  `WINDOW_SLOTS` at its limit, the skew of core_clk on route-13, and the
-  bench's time within a whole run.
+  `WINDOW_SLOTS` at its limit, and the bench's time within a whole run.
 
 The targets of the specification against the measured results are listed
-below. Figures come from the sign-off run `so-11` unless the row names
+below. Figures come from the sign-off run `so-12` unless the row names
 another. Clock figures come from the project's own clock report on the
-sign-off extraction of so-11, worst over the corners.
+sign-off extraction of so-12, worst over the corners.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Cells (planned size) | about 110,000 | 98,012 at WINDOW_SLOTS = 20 | so-11 | open: 11% under with the parameter at its limit |
-| Utilization | 62% | 62.2% placed, 64.7% routed | so-11 own checks, so-11 | met |
-| Setup slack, both modes, all corners | not negative | +0.491 ns worst (recovery in shift mode), +1.226 ns register to register | so-11 | met |
-| Hold slack, both modes, all corners | not negative | +0.061 ns worst | so-11 | met |
-| core_clk insertion / skew (all sinks and SRAM clock pins) | 3.0 / 0.6 ns | 2.678 / 0.648 ns | so-11 own checks | open: skew 0.048 ns over (0.579 ns on route-11 in so-9) |
-| vout_clk insertion / skew | 2.7 / 0.6 ns | 1.212 / 0.193 ns | so-11 own checks | met |
-| Input clock pin to capture flops | 1.2 ns | 0.628 ns worst | so-11 own checks | met |
-| Clock-minus-data spread over 16 lanes | 0.5 ns | 0.061 ns worst | so-11 own checks | met |
-| Router DRC violations | 0 | 0 | so-11 | met |
-| DRC, kit's main rules | no marker | 0 | so-11 | met (extra rules left out, as at a release) |
-| LVS | clean | clean | so-11 | met |
-| Static IR drop per rail | 3% | 0.13% (1.58 mV) | so-11 | met |
-| Power on the workload, typical corner | reported | 142.4 mW | so-11 | - |
-| Memory port occupancy, sustained workload | at most 55% | 41.55% | so-11 | met |
-| Resolver rate | at least 8 pixels per cycle | 8 | so-11 | met |
-| Tile underruns, sustained workload | 0 | 0 | so-11 | met |
-| Coverage of lines / branches | 90% | 99.6% / 99.1% | so-11 | met |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 29 / 18 | so-11 | met |
-| Gate-level runs of the bench | all pass | 12 of 12 on both netlists, 4 starts | so-11 | met |
-| Bench run time, twelve runs | under 40 s | 43.8 s beside other checks (33.8 s in so-10 with the same runs) | so-11 | open: follows the host, see runs/signoff_9.rst |
+| Cells (planned size) | about 110,000 | 98,012 at WINDOW_SLOTS = 20 | so-12 | open: 11% under with the parameter at its limit |
+| Utilization | 62% | 62.2% placed, 64.7% routed | so-12 own checks, so-12 | met |
+| Setup slack, both modes, all corners | not negative | +0.487 ns worst (recovery in shift mode), +1.254 ns register to register | so-12 | met |
+| Hold slack, both modes, all corners | not negative | +0.061 ns worst | so-12 | met |
+| core_clk insertion / skew (all sinks and SRAM clock pins) | 3.0 / 0.6 ns | 2.677 / 0.362 ns | so-12 own checks | met (0.648 ns on route-13 in so-11, before the routed tap balance) |
+| vout_clk insertion / skew | 2.7 / 0.6 ns | 1.211 / 0.194 ns | so-12 own checks | met |
+| Input clock pin to capture flops | 1.2 ns | 0.628 ns worst | so-12 own checks | met |
+| Clock-minus-data spread over 16 lanes | 0.5 ns | 0.061 ns worst | so-12 own checks | met |
+| Router DRC violations | 0 | 0 | so-12 | met |
+| DRC, kit's main rules | no marker | 0 | so-12 | met (extra rules left out, as at a release) |
+| LVS | clean | clean | so-12 | met |
+| Static IR drop per rail | 3% | 0.13% (1.58 mV) | so-12 | met |
+| Power on the workload, typical corner | reported | 142.7 mW | so-12 | - |
+| Memory port occupancy, sustained workload | at most 55% | 41.55% | so-12 | met |
+| Resolver rate | at least 8 pixels per cycle | 8 | so-12 | met |
+| Tile underruns, sustained workload | 0 | 0 | so-12 | met |
+| Coverage of lines / branches | 90% | 99.6% / 99.1% | so-12 | met |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 29 / 18 | so-12 | met |
+| Gate-level runs of the bench | all pass | 12 of 12 on both netlists, 4 starts | so-12 | met |
+| Bench run time, twelve runs | under 40 s | 43.0 s beside other checks (33.8 s in so-10 with the same runs) | so-12 | open: follows the host, see runs/bench_time.rst and runs/signoff_10.rst |
 
 The SRAM timing rests on the kit's Liberty views, so figures on SRAM paths
 are estimates. The block is one level, so its flat timing is its own
@@ -77,34 +76,35 @@ so-4 and so-5 are described in [runs/signoff_4.rst](runs/signoff_4.rst),
 so-6 in [runs/signoff_5.rst](runs/signoff_5.rst), so-7 in
 [runs/signoff_6.rst](runs/signoff_6.rst), so-8 in
 [runs/signoff_7.rst](runs/signoff_7.rst), so-9 in
-[runs/signoff_8.rst](runs/signoff_8.rst) and so-10 and so-11 in
-[runs/signoff_9.rst](runs/signoff_9.rst).
+[runs/signoff_8.rst](runs/signoff_8.rst), so-10 and so-11 in
+[runs/signoff_9.rst](runs/signoff_9.rst) and so-12 in
+[runs/signoff_10.rst](runs/signoff_10.rst).
 
 ## Open items
 
 Every item that the sign-off command does not pass stands in
 `signoff/pending` with its figure and reason, and so does every project
-target that is missed. Three are open:
+target that is missed. Two are open:
 
 - `cell_count`: 98,012 synthesized cells against the planned 110,000. No
   logic is added to reach the size.
-- `core_clk_skew`: 0.648 ns over all core_clk sinks at the slow corner
-  against 0.6 ns. The RTL fixes of so-10 gave a new placement, in which
-  the registers of resolver 0 came out late (up to 2.678 ns against
-  2.030 ns for the earliest sinks). Timing closes at every corner with
-  this skew. No attempt at the tree has been made yet.
-- `bench_time`: the twelve RTL runs took 43.8 s within so-11 against the
+- `bench_time`: the twelve RTL runs took 43.0 s within so-12 against the
   limit of 40 s.
 
 The bench's time depends on the load of the host. The same twelve runs
-took 33.8 s in so-10, an hour before so-11 on the same host, and 39.2 s
-with the bench alone on the host in the CI run of `3979a19`. Earlier
-benches with 1.3% less simulated time took 36.3 s in so-9, 31.1 s in
-so-8 and 41.0 s in so-7, and 32.6 s alone in the CI run of `37a2877`.
-About 30% of it goes to the simulator's handling of the 120 slot clock
-gates. A build of the bench with load enables in their place ran the
-twelve runs in 0.69 of the time, but the gates stay, because the design
-is not changed for the bench (runs/bench_time.rst, section 4).
+took 43.8 s in so-11, 33.8 s in so-10, an hour before so-11 on the same
+host, and 39.2 s with the bench alone on the host in the CI run of
+`3979a19`. Earlier benches with 1.3% less simulated time took 36.3 s in
+so-9, 31.1 s in so-8 and 41.0 s in so-7, and 32.6 s alone in the CI run
+of `37a2877`. About 30% of it goes to the simulator's handling of the 120
+slot clock gates. A build of the bench with load enables in their place
+ran the twelve runs in 0.69 of the time, but the gates stay, because the
+design is not changed for the bench (runs/bench_time.rst, section 4).
+
+The core_clk skew of so-11, 0.648 ns, lay between the taps of the
+H-tree, whose balance had been set from placement estimates. The routed
+stage now balances the taps again on the extracted wires, which took the
+skew to 0.362 ns (runs/clock_tree.rst, section 5).
 
 The gate-level failures of so-2 and so-3 came from the bench, which
 changed the block's inputs at the clock edge that samples them. It now
