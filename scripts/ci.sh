@@ -28,9 +28,16 @@ layout_lane=(
   "synthesis:make synth"
   "equivalence-synth:make equiv-synth"
   "layout:make finish"
-  "floorplan-rules:make check-floorplan"
-  "early-signoff:make early"
+)
+
+# The routed checks take longest, so the shorter checks on the placed and
+# routed layout run beside them once the layout is built.
+routed_lane=(
   "routed-checks:make flow-check"
+)
+placed_lane=(
+  "floorplan-rules:make check-floorplan"
+  "early-signoff:make early JOBS=4"
   "equivalence-final:make equiv-final"
 )
 
@@ -54,7 +61,12 @@ start=$(date +%s)
 run_steps "${first[@]}"
 run_steps "${function_lane[@]}" &
 function_pid=$!
-run_steps "${layout_lane[@]}" &
+(
+  run_steps "${layout_lane[@]}"
+  run_steps "${routed_lane[@]}" &
+  run_steps "${placed_lane[@]}" &
+  wait
+) &
 layout_pid=$!
 wait "$function_pid" "$layout_pid"
 
@@ -62,7 +74,7 @@ wait "$function_pid" "$layout_pid"
 passed=0
 failed=0
 failures=""
-for step in "${first[@]}" "${function_lane[@]}" "${layout_lane[@]}"; do
+for step in "${first[@]}" "${function_lane[@]}" "${layout_lane[@]}" "${routed_lane[@]}" "${placed_lane[@]}"; do
   name="${step%%:*}"
   if grep -q " PASS " "build/ci/$name.verdict" 2>/dev/null; then
     passed=$((passed + 1))
