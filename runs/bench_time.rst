@@ -170,3 +170,43 @@ mutants were not read.
 Eight runs check fewer output lines than before, because the frames that
 were cut had been checked too, and test=rst_vout no longer shows a second
 frame after the vout release (vwc Verification, section 4).
+
+6 Runs side by side
+===================
+
+The bench's time within so-12 was 43.0 s, and 47.0 s in the CI run of
+commit 8bea8c1, where the bench ran with no other check beside it but
+with its own runs eight at a time. To separate the bench's own time from
+that of runs that share the host, the bench of commit 8bea8c1 (the bench
+and RTL of so-11 and so-12) was run three times, one after the other on
+an otherwise idle host of 15 cores, with ``signoff run --only
+lock,design,bench`` at 1, 4 and 8 jobs. The wall time of each run is
+given below.
+
+=================  ===========  ===========  ===========
+Run                1 job (s)    4 jobs (s)   8 jobs (s)
+=================  ===========  ===========  ===========
+test=windows       11.89        12.58        15.25
+test=workload      4.82         5.37         5.59
+test=frame_race    4.76         4.59         5.52
+test=rst_sweep     3.82         4.10         6.08
+test=video_errors  2.72         3.32         3.43
+test=stall         2.69         2.58         2.93
+test=regs          2.07         1.97         2.46
+test=rst_vin       1.71         2.28         2.72
+test=rst_all       1.49         0.92         1.51
+test=rst_core      1.38         2.09         2.35
+test=rst_vout      1.06         1.68         1.92
+test=rst_apb       0.95         1.01         1.10
+Total              39.36        42.49        50.84
+=================  ===========  ===========  ===========
+
+One run at a time, the twelve runs take 39.4 s on this host, under the
+limit of 40 s by a small margin, and the sign-off command gave no note.
+Eight at a time they take 29% longer, because the runs share the host's
+caches and memory. This host runs the bench about 1.3 times slower than
+the one of section 4, where the bench of that time, with 1.3% less
+simulated time, took 28.9 s one run at a time. A
+whole sign-off run starts the bench beside its other checks, so its
+figure stays over the limit, and ``bench_time`` stays open with the
+figure of so-12.

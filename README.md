@@ -18,9 +18,10 @@ run `so-12` (layout `route-14`, rebuilt by make in a clean clone of commit
 `602e161`) ended SIGNOFF PASS, with all 29 checks passed in both modes at
 the kit's three corners. The project's own checks all passed on the same
 build, the core_clk skew among them (0.362 ns against 0.6 ns). `.ci/run`
-passed end to end in a clean clone of commit `3979a19` (the RTL and bench
-of so-11 and so-12, with the flow before the routed tap balance) with an
-empty HOME, 12 steps in two lanes in 24 minutes.
+passed end to end in a clean clone of commit `8bea8c1` (the RTL, bench and
+flow of so-12) with an empty HOME, 12 steps in parallel lanes in 33
+minutes, over the aim of 30, of which the sign-off command's routed
+checks took 23.
 
 - Closed:
   - the RTL, frozen at `77cb8f2` with the later changes listed in the
@@ -92,11 +93,12 @@ target that is missed. Two are open:
   limit of 40 s.
 
 The bench's time depends on the load of the host. The same twelve runs
-took 43.8 s in so-11, 33.8 s in so-10, an hour before so-11 on the same
-host, and 39.2 s with the bench alone on the host in the CI run of
-`3979a19`. Earlier benches with 1.3% less simulated time took 36.3 s in
-so-9, 31.1 s in so-8 and 41.0 s in so-7, and 32.6 s alone in the CI run
-of `37a2877`. About 30% of it goes to the simulator's handling of the 120
+took 43.8 s in so-11 and 33.8 s in so-10, an hour before so-11 on the
+same host. On the host of so-12 they took 39.4 s one run at a time,
+42.5 s four at a time and 50.8 s eight at a time, with nothing else
+running (runs/bench_time.rst, section 6). Earlier benches with 1.3% less
+simulated time took 36.3 s in so-9, 31.1 s in so-8 and 41.0 s in so-7,
+and 32.6 s alone in the CI run of `37a2877`. About 30% of it goes to the simulator's handling of the 120
 slot clock gates. A build of the bench with load enables in their place
 ran the twelve runs in 0.69 of the time, but the gates stay, because the
 design is not changed for the bench (runs/bench_time.rst, section 4).
