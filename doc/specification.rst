@@ -998,7 +998,7 @@ off.
 The specification's limits and the check that measures each are listed
 below, where sign-off stands for the installed sign-off command and the other
 entries are scripts of the project. The tools that run each step are listed
-in tools/README.rst.
+in the notes of the tools folder (tools/).
 
 =========================================  ==================================  ==========================
 Target                                     Limit                               Measured by

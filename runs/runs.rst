@@ -21,43 +21,55 @@ grt-3     16b819d+    global route     20      +1.33     0.000     -         110
 route-1   16b819d+    GDS              20      +1.70     0.000     -0.025    19     0            63.8% utilization
 route-2   16b819d+    GDS              20      +1.41     0.000     +0.004    17     0            64.3%, 121,292 cells
 route-3   f871767     GDS              20      +1.72     0.000     +0.063    25     0            64.1%, 119,786 cells
-so-1      f871767     sign-off         20      +1.42     0.000     +0.034    -      0 (router)   see signoff_1.rst
+so-1      f871767     sign-off         20      +1.42     0.000     +0.034    -      0 (router)   no verdict (DRC cut)
 route-4   ab7a71b     GDS              20      +1.09     0.000     +0.07     18     0            64%
 route-5   abaa723     GDS              20      +1.46     0.000     -         -      0            64.3%
 route-6   673956c     GDS              20      +1.57     0.000     -         158    0            64.2%, 119,732 cells
-so-2      0c2c381     sign-off         20      +0.23     0.000     -0.022    -      0 (router)   see signoff_2.rst
+so-2      0c2c381     sign-off         20      +0.23     0.000     -0.022    -      0 (router)   SIGNOFF FAIL
 route-7   649ec24     GDS              20      +1.59     0.000     -         144    0            64.4%, 121,887 cells
 route-10  9fc4ab0+    GDS              20      -         -         met       -      0            recovery -0.46 in shift
 route-11  c13f471     GDS              20      +1.06     0.000     +0.064    -      0            64.4%, 121,287 cells
-so-3      bf19a01     sign-off         20      +1.057    0.000     +0.064    -      0 (router)   see signoff_3.rst
-so-4      cf43ef0     sign-off         20      +1.057    0.000     +0.064    -      0 (router)   see signoff_4.rst
-so-5      9977a2d     sign-off         20      +1.057    0.000     +0.064    -      0 (router)   see signoff_4.rst
-so-6      e50ca83     sign-off         20      +1.057    0.000     +0.064    -      0 (router)   see signoff_5.rst
-so-7      6087653     sign-off         20      +1.057    0.000     +0.064    -      0 (router)   see signoff_6.rst
-so-8      ed08068     sign-off         20      +1.057    0.000     +0.064    -      0 (router)   see signoff_7.rst
-so-9      671d8f0     sign-off         20      +1.057    0.000     +0.064    -      0 (router)   see signoff_8.rst
+so-3      bf19a01     sign-off         20      +1.057    0.000     +0.064    -      0 (router)   SIGNOFF OPEN
+so-4      cf43ef0     sign-off         20      +1.057    0.000     +0.064    -      0 (router)   SIGNOFF PASS
+so-5      9977a2d     sign-off         20      +1.057    0.000     +0.064    -      0 (router)   SIGNOFF PASS
+so-6      e50ca83     sign-off         20      +1.057    0.000     +0.064    -      0 (router)   SIGNOFF PASS
+so-7      6087653     sign-off         20      +1.057    0.000     +0.064    -      0 (router)   SIGNOFF PASS
+so-8      ed08068     sign-off         20      +1.057    0.000     +0.064    -      0 (router)   SIGNOFF PASS
+so-9      671d8f0     sign-off         20      +1.057    0.000     +0.064    -      0 (router)   SIGNOFF PASS
 route-12  45d635b     GDS              20      +0.493    0.000     +0.061    -      0            3 pins over slew or load
-so-10     45d635b     sign-off         20      +0.493    0.000     +0.061    -      0 (router)   see signoff_9.rst
+so-10     45d635b     sign-off         20      +0.493    0.000     +0.061    -      0 (router)   SIGNOFF FAIL
 route-13  cc8ef68     GDS              20      +0.491    0.000     +0.061    -      0            64.7%, 122,454 cells
-so-11     cc8ef68     sign-off         20      +0.491    0.000     +0.061    -      0 (router)   see signoff_9.rst
+so-11     cc8ef68     sign-off         20      +0.491    0.000     +0.061    -      0 (router)   SIGNOFF PASS
 route-14  602e161     GDS              20      +0.487    0.000     +0.061    -      0            64.7%, 122,907 cells
-so-12     602e161     sign-off         20      +0.487    0.000     +0.061    -      0 (router)   see signoff_10.rst
+so-12     602e161     sign-off         20      +0.487    0.000     +0.061    -      0 (router)   SIGNOFF PASS
 ========  ==========  ===============  ======  ========  ========  ========  =====  ===========  ======================
 
-Records: synth_sizing.rst (syn-06, syn-16, syn-20), place_channels.rst
-(place-1 and the trials before it), outline.rst (place-2), power_grid.rst,
-clock_tree.rst and route.rst (grt-1 to grt-3, route-1 to route-3),
-signoff_1.rst (so-1 and the bench run of commit 581965d), signoff_2.rst
-(so-2), closing.rst (route-10 and route-11), signoff_3.rst (so-3),
-signoff_4.rst (so-4 and so-5, both on route-11's layout), signoff_5.rst
-(so-6, the stronger bench on the same layout), bench_time.rst (the bench's
-run time after so-6), signoff_6.rst (so-7, the shorter bench on the same
-layout), signoff_7.rst (so-8, the APB and timing code checks on the same
-layout), signoff_8.rst (so-9, the output timing window and the reset
-checks on the same layout), signoff_9.rst (route-12, so-10, route-13 and
-so-11, the RTL fixes of the crossings near a reset and the routed slew
-repair), signoff_10.rst (route-14 and so-12, the tap balance on the
-routed layout). route-4 is route-3's flow on the RTL with the APB settle fix; its
+The records of the runs that decided something are listed below by title.
+
+===============================================================  ===========================================
+Run record                                                       Runs
+===============================================================  ===========================================
+Trial synthesis and slot sizing                                  syn-06, syn-16, syn-20
+First placements and the channel regions                         place-1 and the trials before it
+The outline at RTL freeze                                        place-2
+Metal5 straps over the core                                      the grid on the frozen outline
+The clock trees of vwc                                           route-3, route-11, route-13, route-14
+Global and detailed routing of vwc                               grt-1 to grt-3, route-1 to route-3
+First sign-off run of route-3 (so-1)                             so-1, and the bench run of commit 581965d
+First whole sign-off run (so-2)                                  so-2
+Hold, reset trees and well spacing after so-2                    route-7 to route-11
+Whole sign-off run of route-11                                   so-3
+Gate-level runs, sign-off runs so-4, so-5                        so-4, so-5 on route-11's layout
+Stronger bench, sign-off so-6                                    so-6 on the same layout
+Bench time                                                       the bench's run time from so-6 to so-12
+Shorter bench, sign-off so-7                                     so-7 on the same layout
+APB and timing code checks, so-8                                 so-8 on the same layout
+Output timing window and reset checks, so-9                      so-9 on the same layout
+Crossings near a reset, so-10 and so-11                          route-12, so-10, route-13, so-11
+Routed tap balance, so-12                                        route-14, so-12
+===============================================================  ===========================================
+
+route-4 is route-3's flow on the RTL with the APB settle fix; its
 slack is the flow's. route-5 adds the output unit's own copy of its timing
 and the scan-out buffers' new names, route-6 the reset synchronizer's
 multiplexer and route-7 the pass-through regions; their slack is the

@@ -38,7 +38,7 @@ checks took 23.
   - the design review's findings DR-1 to DR-11 (DR-10 and DR-11 not
     adopted, with their reasons) and the later findings L-1 to L-13,
     fixed in the RTL or in the interface's text
-    ([doc/design_review.rst](doc/design_review.rst))
+    ([vwc Design Review](doc/design_review.rst))
 - Open: the cell count, which stays 11% under the plan with
   `WINDOW_SLOTS` at its limit, and the bench's time within a whole run.
 
@@ -68,18 +68,12 @@ sign-off extraction of so-12, worst over the corners.
 | Coverage of lines / branches | 90% | 99.6% / 99.1% | so-12 | met |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | 29 / 18 | so-12 | met |
 | Gate-level runs of the bench | all pass | 12 of 12 on both netlists, 4 starts | so-12 | met |
-| Bench run time, twelve runs | under 40 s | 43.0 s beside other checks (33.8 s in so-10 with the same runs) | so-12 | open: follows the host, see runs/bench_time.rst and runs/signoff_10.rst |
+| Bench run time, twelve runs | under 40 s | 43.0 s beside other checks (33.8 s in so-10 with the same runs) | so-12 | open: follows the host (Run record: bench time) |
 
 The SRAM timing rests on the kit's Liberty views, so figures on SRAM paths
 are estimates. The block is one level, so its flat timing is its own
-timing. [runs/runs.rst](runs/runs.rst) holds every run and its record.
-so-4 and so-5 are described in [runs/signoff_4.rst](runs/signoff_4.rst),
-so-6 in [runs/signoff_5.rst](runs/signoff_5.rst), so-7 in
-[runs/signoff_6.rst](runs/signoff_6.rst), so-8 in
-[runs/signoff_7.rst](runs/signoff_7.rst), so-9 in
-[runs/signoff_8.rst](runs/signoff_8.rst), so-10 and so-11 in
-[runs/signoff_9.rst](runs/signoff_9.rst) and so-12 in
-[runs/signoff_10.rst](runs/signoff_10.rst).
+timing. The [vwc Run Table](runs/runs.rst) lists every run with its verdict
+and the title of its record.
 
 ## Open items
 
@@ -96,22 +90,22 @@ The bench's time depends on the load of the host. The same twelve runs
 took 43.8 s in so-11 and 33.8 s in so-10, an hour before so-11 on the
 same host. On the host of so-12 they took 39.4 s one run at a time,
 42.5 s four at a time and 50.8 s eight at a time, with nothing else
-running (runs/bench_time.rst, section 6). Earlier benches with 1.3% less
+running (Run record: bench time, section 6). Earlier benches with 1.3% less
 simulated time took 36.3 s in so-9, 31.1 s in so-8 and 41.0 s in so-7,
 and 32.6 s alone in the CI run of `37a2877`. About 30% of it goes to the simulator's handling of the 120
 slot clock gates. A build of the bench with load enables in their place
 ran the twelve runs in 0.69 of the time, but the gates stay, because the
-design is not changed for the bench (runs/bench_time.rst, section 4).
+design is not changed for the bench (Run record: bench time, section 4).
 
 The core_clk skew of so-11, 0.648 ns, lay between the taps of the
 H-tree, whose balance had been set from placement estimates. The routed
 stage now balances the taps again on the extracted wires, which took the
-skew to 0.362 ns (runs/clock_tree.rst, section 5).
+skew to 0.362 ns (Run record: the clock trees of vwc, section 5).
 
 The gate-level failures of so-2 and so-3 came from the bench, which
 changed the block's inputs at the clock edge that samples them. It now
 drives them after the edge, inside each port's budget, and the runs pass
-on both netlists (doc/verification.rst, section 2).
+on both netlists (vwc Verification, section 2).
 
 The kit's extra DRC rules are left out of the runs (`[decks] extra_rules =
 false`), as a release of over 10,000 cells leaves them out. In so-1 two of
@@ -119,7 +113,7 @@ them had not finished after 110 minutes.
 
 Known limits of the testbench, and the mutants that it leaves with the
 reason each changes no output, are listed in
-[doc/verification.rst](doc/verification.rst).
+[vwc Verification](doc/verification.rst), sections 3 and 4.
 
 ## Use
 
@@ -127,7 +121,7 @@ The project needs the installed sign-off command `signoff` (only SIGNOFF
 PASS is signed off), the IHP SG13G2 kit in `$PDK_ROOT`,
 OpenROAD-flow-scripts in `$FLOW_HOME`, and KLayout. The synthesis, layout,
 simulation and equivalence tools, their versions and which of them runs
-each step are listed in [tools/README.rst](tools/README.rst).
+each step are listed in [tools/](tools/README.rst).
 
 | Command | What it does |
 |---|---|
