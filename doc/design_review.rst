@@ -145,10 +145,10 @@ L-9    A read whose acknowledge is     medium       The read data register has n
        crossing to pclk when                        reset, and the interface names the
        core_rst_n falls ends with                   case, which returns the value read.
        PSLVERR = 0 and data 0.
-L-10   After presetn, the first        low          No RTL change. The interface states   Not simulated. No run
-       access can wait up to 4.5 us                 the wait.                             asserts presetn during
-       for a list access that the                                                         a list access.
-       core started before the
+L-10   After presetn, the first        low          No RTL change. The interface states   test=rst_apb (a
+       access can wait up to 4.5 us                 the wait.                             WIN_COMMIT waiting
+       for a list access that the                                                         for a list pass and
+       core started before the                                                            cut by presetn).
        reset, over the bound of 16
        pclk cycles.
 L-11   presetn clears the held         medium       The held request has no reset, and    test=rst_apb (a write
@@ -169,6 +169,12 @@ L-13   Texts that did not match the    low          Corrected: tracking entries 
                                                     vout reset, RESOLVE_CYCLES at a
                                                     clear, and a testbench check named
                                                     in the interface.
+L-14   The texts on presetn did not    low          Corrected: an access has started      test=rst_apb (the
+       say when the core has started                once the core takes the synchronized  first read after the
+       an access, and read as if only               request, a list access then still     release waits for the
+       the first transfer after                     waits for a pass, and transfers to    cut commit)
+       presetn could wait for a cut                 defined addresses wait for it.
+       list access.
 =====  ==============================  ===========  ====================================  ======================
 
 4 Status

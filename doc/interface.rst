@@ -256,9 +256,10 @@ After presetn, the APB slave answers no transfer before the third pclk edge
 after its synchronized release (vwc Design Specification, section 2.6),
 while its copy of the core's reset state settles. A transfer whose access
 phase starts before that edge takes the wait states up to it in addition to
-the bounds above, at most two more. It can also wait for a list access
-that the core started before presetn fell and still completes, up to the
-4.5 us of a list access.
+the bounds above, at most two more. Any transfer to a defined address after
+presetn can also wait for a list access that the core started before
+presetn fell and still completes, up to the 4.5 us of that list access. A
+transfer to an undefined address is answered without this wait.
 
 6.2 Errors
 ----------
@@ -301,7 +302,9 @@ PSLVERR = 0 after the fall, and a read then returns the value read.
 While presetn is asserted, apb_pready, apb_pslverr and apb_prdata are 0 and
 no transfer is accepted. A transfer in flight when presetn falls is
 abandoned on the APB side. On the core side an access that has not started
-is dropped, and an access that has started completes. A write in flight
+is dropped, and an access that has started completes. An access has started
+when the core has taken the synchronized request, which can be before a list
+access has waited for a list pass in progress. A write in flight
 therefore takes effect whole or not at all, and which of the two happens is
 free. The registers keep their values.
 

@@ -19,7 +19,13 @@ the wait states that the interface allows for its kind (1 for an undefined
 address, 16 pclk cycles for a register, 16 cycles plus 4.5 us for
 WIN_COMMIT and WIN_FETCH), and each run prints the most that it saw. An
 access phase that starts before the fifth pclk edge after presetn rises is
-allowed the wait states up to that edge on top, at most two. After
+allowed the wait states up to that edge on top, at most two. When presetn
+cuts a WIN_COMMIT or WIN_FETCH after the slave has sampled its access
+phase, the core can still be running that list access. A transfer whose
+access phase starts less than 16 pclk cycles plus 4.5 us after the access
+phase of the cut transfer is then allowed the wait states up to that point
+on top. pt_in takes a new random value in every core_clk cycle of every
+run, and pt_out must show it two cycles later. After
 every release of core_rst_n, STATUS is polled and LIST_BUSY must read 1 in
 a read that lies wholly inside the 256 cycles of the list clear and 0 in
 one that starts after them. Each read is judged over the span from its
@@ -43,7 +49,7 @@ test=workload       642        Sustained workload of the specification, with the
                                three figures of its section 8.5 (DR-4, DR-8). The
                                sources start with two blanking lines, so their
                                first frames are stored.
-test=windows        2,864      Window placement, overlap, clipping and the slot
+test=windows        2,865      Window placement, overlap, clipping and the slot
                                limit (DR-6, DR-7, DR-8, R2-1), each random commit
                                followed by a checked fetch, and two frames of
                                back-to-back WIN_FETCH accesses that must leave
@@ -62,7 +68,8 @@ test=rst_vin        371        Each vinN reset alone, abandoned frames left out 
 test=rst_apb        195        presetn alone during transfers, in the first
                                source frame, each release followed at once by
                                an access to an undefined address or a read of
-                               ID (L-1)
+                               ID (L-1), then a WIN_COMMIT cut by presetn while
+                               it waits for a list pass (L-10)
 test=rst_all        256        All resets together at their minimum length from a
                                random start, the vout release just over two
                                vout_clk periods after the timing write, a timing
@@ -96,6 +103,29 @@ states, the one allowed for an undefined address and the two added after
 presetn. The register read-back at the end of the run and the pixel checks
 show that the writes had no effect. After the other four releases the first
 access reads ID, which must not return PSLVERR while the core runs.
+
+At the end of test=rst_apb, new words of window 100 are committed about
+100 ns after a line-0 start is seen at the outputs, so that the commit
+waits for the line-0 pass of 512 core cycles (3.84 us). presetn falls 20
+pclk cycles into the access phase, later than any register access may
+take, so the core holds the commit by then. The first access after the
+release reads ID, with its access phase on the third pclk edge. It must
+complete without PSLVERR within the bound given above for a transfer after
+a cut list access, and it must take more than the 18 wait states of a
+register access after presetn, or the point has missed the list access.
+It takes 148. The interface states that a list access which the core
+started before presetn fell still completes (vwc Interface Specification,
+sections 6.1 and 6.3), so a WIN_FETCH of window 100 must then return the
+new words. The window is disabled before and after, so the picture does
+not depend on the outcome. The point is made while the run waits for its
+last two frames and adds no simulated time.
+
+With the wait for the cut list access left out of the bound, the run
+failed with "APB read of 0x000 not completed after 19 wait states, 18
+allowed, at 125470.400 ns". With the commit left out of the bench's
+register model, it failed with "window committed across presetn, window
+100: 0x100 reads 012c07d0, expected 00000000". Both checks pass on the
+current RTL.
 
 At the end of test=rst_core, core_rst_n falls during eight ID reads, 15 to
 85 ns after the first pclk edge of the access phase in steps of 10 ns. Each
@@ -295,7 +325,7 @@ These limits of the testbench are known and not yet removed:
    because transfers end on pclk edges and the release lies 27.4 ns after
    one, to keep the write before it just over two vout_clk periods away.
 9. Every run uses one seed, WINDOW_SLOTS is fixed at 20 and scan_mode is
-   tied off. pt_in is random only in test=workload and test=regs.
+   tied off.
 10. test=rst_all starts with every reset pin high and runs 100 ns from a
     random state before its first reset. The memory model takes no request
     and judges none before its first reset, and the assertions of the
@@ -318,7 +348,8 @@ These limits of the testbench are known and not yet removed:
     APB access in the first pclk cycle after a core reset, which ends with
     PSLVERR (vwc Design Review, L-7), and the late sampling of the output
     timing near a vout release (L-6) are not simulated.
-15. No run asserts presetn during a list access, in which the first access
-    after the release waits for that list access (vwc Design Review,
-    L-10), or starts a core reset within three vout_clk periods after a
-    vout release (L-12).
+15. presetn meets a list access at one point only, a WIN_COMMIT that
+    waits for the line-0 pass (vwc Design Review, L-10). No run cuts a
+    WIN_FETCH or a commit during its two list writes in this way, and no
+    run starts a core reset within three vout_clk periods after a vout
+    release (L-12).

@@ -258,7 +258,6 @@ module vwc_tb;
   // Pass-through
   // ----------------------------------------------------------------
 
-  bit           pt_random = 0;
   bit [135:0]   pt_sent [2];
   int           pt_valid = 0;
   bit           pt_armed = 0;
@@ -314,8 +313,7 @@ module vwc_tb;
       pt_sent[0] = pt_in;
       if (pt_valid < 5)
         pt_valid++;
-      if (pt_random)
-        pt_next = {random32(), random32(), random32(), random32(), random32()};
+      pt_next = {random32(), random32(), random32(), random32(), random32()};
     end
   end
 
@@ -952,7 +950,6 @@ module vwc_tb;
     real       occupancy;
 
     scene_workload();
-    pt_random       = 1;
     mem_ready_pct   = 95;
     mem_latency_min = 8;
     mem_latency_max = 40;
@@ -1429,7 +1426,6 @@ module vwc_tb;
   task automatic run_rst_core();
     longint lines;
     scene_standard();
-    pt_random       = 1;
     mem_latency_min = 20;
     mem_latency_max = 60;
     restart_all();
@@ -1544,6 +1540,74 @@ module vwc_tb;
     check_underruns(0);
   endtask
 
+  // ----------------------------------------------------------------
+  // Window commit against presetn
+  // ----------------------------------------------------------------
+
+  // A commit started just after the line-0 pass begins waits about 3.8 us
+  // for the pass to end. presetn falls 20 pclk cycles into its access
+  // phase, after the longest register access, so the core holds the commit
+  // by then. The first access after the release must wait for it, and the
+  // commit must complete. The window stays disabled, so the picture is the
+  // same either way.
+  localparam int CUT_WINDOW = 100;
+
+  task automatic commit_across_presetn();
+    bit [63:0] word0 = window_word0(2000, 300, 100, 50, 1, 1'b0);
+    bit [63:0] word1 = window_word1(24, 3);
+    bit [31:0] rdata;
+    bit        error;
+    bit        done;
+    realtime   called = $realtime;
+    realtime   commit_start;
+    realtime   cut;
+    int        register_bound;
+
+    reg_write(REG_WIN_DATA + 0,  word0[31:0]);
+    reg_write(REG_WIN_DATA + 4,  word0[63:32]);
+    reg_write(REG_WIN_DATA + 8,  word1[31:0]);
+    reg_write(REG_WIN_DATA + 12, word1[63:32]);
+    wait (out_line0_time > called);
+    #(100.0);
+    fork
+      access(1, REG_WIN_COMMIT, CUT_WINDOW, rdata, error, done);
+      begin
+        wait (apb_psel === 1'b1 && apb_penable === 1'b1);
+        repeat (20) @(posedge pclk);
+        #(3.0);
+        cut = $realtime;
+        presetn = 1'b0;
+        #(RESET_MIN_NS);
+        presetn = 1'b1;
+      end
+    join
+    commit_start = u_apb.last_start;
+    if (done) begin
+      fail($sformatf("WIN_COMMIT of window %0d started %s after the line-0 SAV ended before presetn fell",
+                     CUT_WINDOW, time_text(commit_start - out_line0_time)));
+      return;
+    end
+
+    // First access after the release, with its access phase on the third pclk edge
+    @(posedge pclk);
+    access(0, REG_ID, 0, rdata, error, done);
+    register_bound = u_apb.REGISTER_WAITS + u_apb.settle_waits(u_apb.last_start);
+    $display("rst_apb: presetn fell %0.1f ns into the access phase of a WIN_COMMIT, started %0.1f ns after the line-0 SAV; the ID read after the release took %0d wait states (%0d for a register)",
+             cut - commit_start, commit_start - out_line0_time, u_apb.last_waits, register_bound);
+    if (!done || error || rdata != ID_VALUE)
+      fail($sformatf("ID read after presetn cut a WIN_COMMIT: %s, read data %h", !done ? "not completed" :
+                     error ? "PSLVERR" : "no PSLVERR", rdata));
+    if (u_apb.last_waits <= register_bound) begin
+      fail($sformatf("ID read after presetn took %0d wait states, so it did not wait for the WIN_COMMIT cut by presetn",
+                     u_apb.last_waits));
+      return;
+    end
+
+    // The list access that the read waited for completes whole
+    shadow_write(REG_WIN_COMMIT, CUT_WINDOW);
+    fetch_window(CUT_WINDOW, "window committed across presetn");
+  endtask
+
   // The presetn points fall in the first source frame, while the output
   // still shows buffer 0. At every other pair of points the first access
   // after the release goes to an undefined address, and at the others it
@@ -1596,7 +1660,13 @@ module vwc_tb;
       if (expected >= 0)
         reg_expect(addr, expected, "register after presetn");
     end
-    wait_frames(2);
+
+    // The next line-0 start comes at least four lines before the second
+    // frame start, so the commit point adds no time
+    fork
+      wait_frames(2);
+      commit_across_presetn();
+    join
     expect_progress(lines, 2, "across presetn");
     check_frame_counts("across presetn");
     check_underruns(0);
@@ -1807,7 +1877,6 @@ module vwc_tb;
 
   task automatic run_rst_sweep();
     scene_small();
-    pt_random = 1;
     restart_all();
     wait_source_frames(2);
     sweep_apb();
@@ -2108,7 +2177,6 @@ module vwc_tb;
     bit [31:0] value;
     longint    lines;
 
-    pt_random = 1;
     scene_standard();
 
     // Reset values, with the output held in reset

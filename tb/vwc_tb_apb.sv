@@ -51,6 +51,19 @@ module vwc_tb_apb
   always @(posedge presetn)
     released = $realtime;
 
+  // A WIN_COMMIT or WIN_FETCH that the slave had passed on when presetn
+  // fell can still run in the core, and a later transfer waits for it.
+  // That list access ends within its own bound, so a transfer whose access
+  // phase starts before then may wait up to that point on top of its bound.
+  realtime list_cut_start = -1.0e9;
+
+  function automatic int list_cut_waits(realtime access_start);
+    realtime list_end = list_cut_start + LIST_WAITS * PCLK_PERIOD_NS;
+    if (access_start >= list_end)
+      return 0;
+    return int'($ceil((list_end - access_start) / PCLK_PERIOD_NS - 1.0e-6));
+  endfunction
+
   // Number of the pclk edge at t, counted from 1 after presetn rose
   function automatic int edge_after_release(realtime t);
     return int'($ceil((t - released) / PCLK_PERIOD_NS - 1.0e-6));
@@ -133,14 +146,20 @@ module vwc_tb_apb
     pwdata  = wdata;
     @(posedge pclk);
     last_start = $realtime;
-    bound      = wait_bound(addr) + settle_waits(last_start);
+    bound      = wait_bound(addr) + settle_waits(last_start) + list_cut_waits(last_start);
     if (presetn) begin
       #(APB_DRIVE_NS);
       penable = 1'b1;
       forever begin
         @(posedge pclk);
-        if (!presetn)
+
+        // The slave samples the access phase on the first edge after it
+        // starts, so only a later reset can meet a request in flight
+        if (!presetn) begin
+          if (write && waits > 0 && (addr == REG_WIN_COMMIT || addr == REG_WIN_FETCH))
+            list_cut_start = last_start;
           break;
+        end
         if (pready === 1'b1) begin
           rdata = prdata;
           error = pslverr;

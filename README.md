@@ -36,7 +36,7 @@ checks took 23.
     table, scan shift through all 17 chains, the four-state reset check
     and utilization
   - the design review's findings DR-1 to DR-11 (DR-10 and DR-11 not
-    adopted, with their reasons) and the later findings L-1 to L-13,
+    adopted, with their reasons) and the later findings L-1 to L-14,
     fixed in the RTL or in the interface's text
     ([vwc Design Review](doc/design_review.rst))
 - Open: the cell count, which stays 11% under the plan with
