@@ -240,15 +240,17 @@ buffer for one core_clk cycle 2 us after the release. The frame store's
 assertion failed once, at 2,509.65 ns, in the project's simulator and in
 that of the sign-off command.
 
-In the sign-off runs so-11 and so-12 the twelve runs passed on the RTL
+In the sign-off runs so-11 to so-13 the twelve runs passed on the RTL
 and on both netlists. The RTL runs took 43.8 s and 43.0 s beside the
-other checks, over the bench's limit of 40 s, while the same runs took
-33.8 s in so-10 an hour before so-11 on the same host. Their time follows
-the load of the host more than the bench, which took so-6 and so-7 over
-the limit as well (Run record: crossings near a reset, so-10 and so-11,
-section 5; Run record: routed tap balance, so-12, section 5). About 30% of
-it goes to the simulator's handling of the 120 slot clock gates, which
-stay (Run record: bench time, section 4).
+other checks in so-11 and so-12, over the bench's limit of 40 s, and
+35.0 s in so-13 with the point of test=rst_apb added and nearly the same
+simulated time. They took 33.8 s in so-10, an hour before so-11 on the
+same host. Their time follows the load of the host more than the bench,
+which took so-6 and so-7 over the limit as well (Run record: crossings
+near a reset, so-10 and so-11, section 5; Run record: presetn against a
+list access, so-13, section 3). About 30% of it goes to the simulator's
+handling of the 120 slot clock gates, which stay (Run record: bench
+time, section 4).
 
 3 Mutants left
 ==============

@@ -208,5 +208,9 @@ caches and memory. This host runs the bench about 1.3 times slower than
 the one of section 4, where the bench of that time, with 1.3% less
 simulated time, took 28.9 s one run at a time. A
 whole sign-off run starts the bench beside its other checks, so its
-figure stays over the limit, and ``bench_time`` stays open with the
+figure can lie over the limit, and ``bench_time`` stayed open with the
 figure of so-12.
+
+The next whole run, so-13, read 35.0 s for the same runs with 0.36 us more
+simulated time, and ``bench_time`` was taken out of signoff/pending (Run
+record: presetn against a list access, so-13, section 3).
