@@ -85,7 +85,23 @@ corner), the input lane tables (insertion at most 0.628 ns, spread at most
 the RTL and the synthesized netlist, utilization (62.23% placed), the
 power feed points and the SRAM well check.
 
-5 Not run
+5 CI
+====
+
+``.ci/run`` ran afterwards in a clean clone of commit 0d55537, the RTL,
+bench and flow of so-13 with its records, with an empty HOME. It passed
+its twelve steps in 25 minutes, within the aim of 30::
+
+    bench              PASS   148 s  make bench
+    coverage           PASS   178 s  make coverage JOBS=6
+    layout             PASS   218 s  make finish
+    mutants            PASS   648 s  make mutants JOBS=6
+    routed-checks      PASS  1046 s  make flow-check
+    12 passed, 0 failed in 1479 s
+
+Its bench read 36.2 s for the twelve RTL runs.
+
+6 Not run
 =========
 
 The kit's extra DRC rules were left out, as in every run since so-2. The

@@ -18,10 +18,10 @@ run `so-13` (layout `route-14`, rebuilt by make in a clean clone of commit
 `2dc9638`) ended SIGNOFF PASS, with all 29 checks passed in both modes at
 the kit's three corners. The project's own checks all passed on the same
 build, the core_clk skew among them (0.362 ns against 0.6 ns). `.ci/run`
-passed end to end in a clean clone of commit `8bea8c1` (the RTL and flow
-of so-13, with the bench before its last point) with an empty HOME, 12
-steps in parallel lanes in 33 minutes, over the aim of 30, of which the
-sign-off command's routed checks took 23.
+passed end to end in a clean clone of commit `0d55537` (the RTL, bench
+and flow of so-13) with an empty HOME, 12 steps in parallel lanes in 25
+minutes, within the aim of 30, of which the sign-off command's routed
+checks took 17. Its bench read 36.2 s for the twelve RTL runs.
 
 - Closed:
   - the RTL, frozen at `77cb8f2` with the later changes listed in the
