@@ -16,8 +16,10 @@ synthesized cells on a 3109.92 x 2090.34 um die.
 The block is **signed off** by the sign-off command: the whole sign-off
 run `so-13` (layout `route-14`, rebuilt by make in a clean clone of commit
 `2dc9638`) ended SIGNOFF PASS, with all 29 checks passed in both modes at
-the kit's three corners. The project's own checks all passed on the same
-build, the core_clk skew among them (0.362 ns against 0.6 ns). `.ci/run`
+the kit's three corners. A release run of the command (`--release`,
+run `rel-1` on commit `cfe6c4b`, same build) also ended SIGNOFF PASS, with
+the recorded figures compared as well. The project's own checks all passed
+on the same build, the core_clk skew among them (0.362 ns against 0.6 ns). `.ci/run`
 passed end to end in a clean clone of commit `0d55537` (the RTL, bench
 and flow of so-13) with an empty HOME, 12 steps in parallel lanes in 25
 minutes, within the aim of 30, of which the sign-off command's routed
