@@ -146,11 +146,11 @@ L-9    A read whose acknowledge is     medium       The read data register has n
        core_rst_n falls ends with                   case, which returns the value read.
        PSLVERR = 0 and data 0.
 L-10   After presetn, the first        low          No RTL change. The interface states   test=rst_apb (a
-       access can wait up to 4.5 us                 the wait.                             WIN_COMMIT waiting
-       for a list access that the                                                         for a list pass and
-       core started before the                                                            cut by presetn).
-       reset, over the bound of 16
-       pclk cycles.
+       access can wait up to 4.5 us                 the wait.                             WIN_FETCH and a
+       for a list access that the                                                         WIN_COMMIT, each
+       core started before the                                                            waiting for a list
+       reset, over the bound of 16                                                        pass and cut by
+       pclk cycles.                                                                       presetn).
 L-11   presetn clears the held         medium       The held request has no reset, and    test=rst_apb (a write
        request while the core can                   presetn clears only the request       in flight takes effect
        copy it, and the bits can                    flag.                                 whole or not at all).

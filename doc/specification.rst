@@ -235,9 +235,10 @@ vout_rst_n  The output unit is in reset and all voutT_data are 0x0000. Output
             frame store and the APB slave are not affected.
 presetn     The APB slave is idle with apb_pready low. An access that the core
             has not taken from the synchronized request is dropped. One that it
-            has taken completes, and a list access among them still waits for a
-            list pass in progress and then makes both of its list writes.
-            Registers keep their values.
+            has taken completes. A list access among them still waits for a
+            list pass in progress, and then a commit makes both of its list
+            writes and a fetch loads WIN_DATA0 to WIN_DATA3. Registers keep
+            their values.
 ==========  ======================================================================
 
 When several resets overlap, each has the effect above, and the order of

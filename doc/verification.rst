@@ -68,8 +68,9 @@ test=rst_vin        371        Each vinN reset alone, abandoned frames left out 
 test=rst_apb        195        presetn alone during transfers, in the first
                                source frame, each release followed at once by
                                an access to an undefined address or a read of
-                               ID (L-1), then a WIN_COMMIT cut by presetn while
-                               it waits for a list pass (L-10)
+                               ID (L-1), then a WIN_FETCH and a WIN_COMMIT, each
+                               cut by presetn while it waits for a list pass
+                               (L-10)
 test=rst_all        256        All resets together at their minimum length from a
                                random start, the vout release just over two
                                vout_clk periods after the timing write, a timing
@@ -104,28 +105,51 @@ presetn. The register read-back at the end of the run and the pixel checks
 show that the writes had no effect. After the other four releases the first
 access reads ID, which must not return PSLVERR while the core runs.
 
-At the end of test=rst_apb, new words of window 100 are committed about
-100 ns after a line-0 start is seen at the outputs, so that the commit
-waits for the line-0 pass of 512 core cycles (3.84 us). presetn falls 20
-pclk cycles into the access phase, later than any register access may
-take, so the core holds the commit by then. The first access after the
-release reads ID, with its access phase on the third pclk edge. It must
-complete without PSLVERR within the bound given above for a transfer after
-a cut list access, and it must take more than the 18 wait states of a
-register access after presetn, or the point has missed the list access.
-It takes 148. The interface states that a list access which the core
-started before presetn fell still completes (vwc Interface Specification,
-sections 6.1 and 6.3), so a WIN_FETCH of window 100 must then return the
-new words. The window is disabled before and after, so the picture does
-not depend on the outcome. The point is made while the run waits for its
-last two frames and adds no simulated time.
+test=rst_apb then cuts two list accesses with presetn, a WIN_FETCH in the
+first line-0 pass after the presetn points and a WIN_COMMIT in the next.
+Each access starts about 100 ns after a line-0 start is seen at the
+outputs, so that it waits for the line-0 pass of 512 core cycles
+(3.84 us). presetn falls 20 pclk cycles into the access phase, later than
+any register access may take, so the core holds the list access by then.
+The first access after the release reads ID, with its access phase on the
+third pclk edge. It must complete without PSLVERR within the bound given
+above for a transfer after a cut list access, and it must take more than
+the 18 wait states of a register access after presetn, or the point has
+missed the list access. The interface states that a list access which the
+core started before presetn fell still completes, and that presetn leaves
+the registers as they are (vwc Interface Specification, sections 6.1 and
+6.3). The outcome of each point is therefore fixed, and the bench accepts
+no other. The two points are listed below.
+
+==========  ======  =====  ===========================================
+Access      Window  Waits  Outcome checked
+==========  ======  =====  ===========================================
+WIN_FETCH   31      150    WIN_DATA0 to WIN_DATA3 read the words of
+                           window 31, where they held its complement
+WIN_COMMIT  100     148    A later WIN_FETCH of window 100 returns the
+                           new words
+==========  ======  =====  ===========================================
+
+Waits is the number of wait states of the ID read after the release. The
+fetch leaves the list as it is, and window 100 is disabled before and after
+its commit, so the picture does not depend on either outcome. The fetch
+point follows the presetn points at once, and the line-0 start that it
+uses comes 1.2 us after them. The commit point is made while the run
+waits for its last two frames. Neither adds simulated time.
 
 With the wait for the cut list access left out of the bound, the run
 failed with "APB read of 0x000 not completed after 19 wait states, 18
-allowed, at 125470.400 ns". With the commit left out of the bench's
-register model, it failed with "window committed across presetn, window
-100: 0x100 reads 012c07d0, expected 00000000". Both checks pass on the
-current RTL.
+allowed, at 125470.400 ns" at the commit point, and with "APB read of
+0x000 not completed after 19 wait states, 18 allowed, at 37930.400 ns" at
+the fetch point. With the commit left out of the bench's register model,
+it failed with "window committed across presetn, window 100: 0x100 reads
+012c07d0, expected 00000000". With the fetch left out of the model, it
+failed with "window fetched across presetn, window 31: 0x100 reads
+01e00208, expected fe1ffdf7, at 40732.400 ns". With the WIN_FETCH started
+8 us after the line-0 start, when the pass has ended, and presetn falling
+2 pclk cycles into it, the run failed with "ID read after presetn took 6
+wait states, so it did not wait for the WIN_FETCH cut by presetn". Every
+check passes on the current RTL.
 
 At the end of test=rst_core, core_rst_n falls during eight ID reads, 15 to
 85 ns after the first pclk edge of the access phase in steps of 10 ns. Each
@@ -350,8 +374,11 @@ These limits of the testbench are known and not yet removed:
     APB access in the first pclk cycle after a core reset, which ends with
     PSLVERR (vwc Design Review, L-7), and the late sampling of the output
     timing near a vout release (L-6) are not simulated.
-15. presetn meets a list access at one point only, a WIN_COMMIT that
-    waits for the line-0 pass (vwc Design Review, L-10). No run cuts a
-    WIN_FETCH or a commit during its two list writes in this way, and no
-    run starts a core reset within three vout_clk periods after a vout
-    release (L-12).
+15. presetn meets a list access at two points only, a WIN_FETCH and a
+    WIN_COMMIT that wait for the line-0 pass (vwc Design Review, L-10).
+    No run cuts a commit during its two list writes, and no run starts a
+    core reset within three vout_clk periods after a vout release (L-12).
+    The fetch point relies on the presetn points of test=rst_apb ending
+    before the line-0 start that follows the first frame start. If they
+    ended later, the run would still pass but would take one output frame
+    longer.

@@ -1541,36 +1541,28 @@ module vwc_tb;
   endtask
 
   // ----------------------------------------------------------------
-  // Window commit against presetn
+  // List access against presetn
   // ----------------------------------------------------------------
 
-  // A commit started just after the line-0 pass begins waits about 3.8 us
-  // for the pass to end. presetn falls 20 pclk cycles into its access
-  // phase, after the longest register access, so the core holds the commit
-  // by then. The first access after the release must wait for it, and the
-  // commit must complete. The window stays disabled, so the picture is the
-  // same either way.
-  localparam int CUT_WINDOW = 100;
-
-  task automatic commit_across_presetn();
-    bit [63:0] word0 = window_word0(2000, 300, 100, 50, 1, 1'b0);
-    bit [63:0] word1 = window_word1(24, 3);
+  // A list access started just after the line-0 pass begins waits about
+  // 3.8 us for the pass to end. presetn falls 20 pclk cycles into its access
+  // phase, after the longest register access, so the core holds the access
+  // by then. The first access after the release must wait for it. held is 0
+  // when the point missed the list access, which has then failed the run.
+  task automatic cut_list_access(bit [11:0] addr, int k, realtime after, output bit held);
+    string     name = addr == REG_WIN_COMMIT ? "WIN_COMMIT" : "WIN_FETCH";
     bit [31:0] rdata;
     bit        error;
     bit        done;
-    realtime   called = $realtime;
-    realtime   commit_start;
+    realtime   access_start;
     realtime   cut;
     int        register_bound;
 
-    reg_write(REG_WIN_DATA + 0,  word0[31:0]);
-    reg_write(REG_WIN_DATA + 4,  word0[63:32]);
-    reg_write(REG_WIN_DATA + 8,  word1[31:0]);
-    reg_write(REG_WIN_DATA + 12, word1[63:32]);
-    wait (out_line0_time > called);
+    held = 0;
+    wait (out_line0_time > after);
     #(100.0);
     fork
-      access(1, REG_WIN_COMMIT, CUT_WINDOW, rdata, error, done);
+      access(1, addr, k, rdata, error, done);
       begin
         wait (apb_psel === 1'b1 && apb_penable === 1'b1);
         repeat (20) @(posedge pclk);
@@ -1581,10 +1573,10 @@ module vwc_tb;
         presetn = 1'b1;
       end
     join
-    commit_start = u_apb.last_start;
+    access_start = u_apb.last_start;
     if (done) begin
-      fail($sformatf("WIN_COMMIT of window %0d started %s after the line-0 SAV ended before presetn fell",
-                     CUT_WINDOW, time_text(commit_start - out_line0_time)));
+      fail($sformatf("%s of window %0d started %s after the line-0 SAV ended before presetn fell",
+                     name, k, time_text(access_start - out_line0_time)));
       return;
     end
 
@@ -1592,20 +1584,64 @@ module vwc_tb;
     @(posedge pclk);
     access(0, REG_ID, 0, rdata, error, done);
     register_bound = u_apb.REGISTER_WAITS + u_apb.settle_waits(u_apb.last_start);
-    $display("rst_apb: presetn fell %0.1f ns into the access phase of a WIN_COMMIT, started %0.1f ns after the line-0 SAV; the ID read after the release took %0d wait states (%0d for a register)",
-             cut - commit_start, commit_start - out_line0_time, u_apb.last_waits, register_bound);
+    $display("rst_apb: presetn fell %0.1f ns into the access phase of a %s, started %0.1f ns after the line-0 SAV; the ID read after the release took %0d wait states (%0d for a register)",
+             cut - access_start, name, access_start - out_line0_time, u_apb.last_waits, register_bound);
     if (!done || error || rdata != ID_VALUE)
-      fail($sformatf("ID read after presetn cut a WIN_COMMIT: %s, read data %h", !done ? "not completed" :
+      fail($sformatf("ID read after presetn cut a %s: %s, read data %h", name, !done ? "not completed" :
                      error ? "PSLVERR" : "no PSLVERR", rdata));
     if (u_apb.last_waits <= register_bound) begin
-      fail($sformatf("ID read after presetn took %0d wait states, so it did not wait for the WIN_COMMIT cut by presetn",
-                     u_apb.last_waits));
+      fail($sformatf("ID read after presetn took %0d wait states, so it did not wait for the %s cut by presetn",
+                     u_apb.last_waits, name));
       return;
     end
+    held = 1;
+  endtask
+
+  // The window stays disabled, so the picture is the same whether the
+  // commit lands or not
+  localparam int CUT_WINDOW = 100;
+
+  task automatic commit_across_presetn();
+    bit [63:0] word0 = window_word0(2000, 300, 100, 50, 1, 1'b0);
+    bit [63:0] word1 = window_word1(24, 3);
+    realtime   called = $realtime;
+    bit        held;
+
+    reg_write(REG_WIN_DATA + 0,  word0[31:0]);
+    reg_write(REG_WIN_DATA + 4,  word0[63:32]);
+    reg_write(REG_WIN_DATA + 8,  word1[31:0]);
+    reg_write(REG_WIN_DATA + 12, word1[63:32]);
+    cut_list_access(REG_WIN_COMMIT, CUT_WINDOW, called, held);
+    if (!held)
+      return;
 
     // The list access that the read waited for completes whole
     shadow_write(REG_WIN_COMMIT, CUT_WINDOW);
     fetch_window(CUT_WINDOW, "window committed across presetn");
+  endtask
+
+  // The holding register is first loaded with the complement of the
+  // window, so every bit shows whether the cut fetch loaded it
+  localparam int FETCH_CUT_WINDOW = 31;
+
+  task automatic fetch_across_presetn();
+    bit [31:0] fetched [4];
+    realtime   called = $realtime;
+    bit        held;
+
+    fetched = '{cfg_now.word0[FETCH_CUT_WINDOW][31:0], cfg_now.word0[FETCH_CUT_WINDOW][63:32],
+                cfg_now.word1[FETCH_CUT_WINDOW][31:0], cfg_now.word1[FETCH_CUT_WINDOW][63:32]};
+    for (int i = 0; i < 4; i++)
+      reg_write(REG_WIN_DATA + 4 * i, ~fetched[i]);
+    cut_list_access(REG_WIN_FETCH, FETCH_CUT_WINDOW, called, held);
+    if (!held)
+      return;
+
+    // The fetch completes and loads the holding register
+    shadow_write(REG_WIN_FETCH, FETCH_CUT_WINDOW);
+    for (int i = 0; i < 4; i++)
+      reg_expect(REG_WIN_DATA + 4 * i, win_hold[i],
+                 $sformatf("window fetched across presetn, window %0d", FETCH_CUT_WINDOW));
   endtask
 
   // The presetn points fall in the first source frame, while the output
@@ -1653,6 +1689,10 @@ module vwc_tb;
       win_hold[0] = rdata;
       #(random_range(100, 2000) * 1.0);
     end
+
+    // The presetn points end before the line-0 start that follows the
+    // first frame start, so the fetch point adds no time
+    fetch_across_presetn();
 
     // Registers keep their values across presetn
     for (int addr = 0; addr < 12'h100; addr += 4) begin
