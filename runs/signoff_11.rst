@@ -119,11 +119,38 @@ project's own row ``cell_count`` in signoff/pending is not a check of the
 command and did not stop the release. A bench build ran beside it on four
 cores, and its bench read 37.2 s.
 
-7 Not run
+7 Fetch point and rel-2
+=======================
+
+Commit beefeeb adds a second point to test=rst_apb, a WIN_FETCH of window
+31 that waits for a line-0 pass and is cut by presetn in the same way,
+after which WIN_DATA0 to WIN_DATA3 must hold the window's words (vwc
+Verification, section 1). The run's simulated time did not change, and
+the RTL and flow did not change. rel-2 ran the sign-off command with
+``--release`` on that commit, in the same clone with the flow rebuilt by
+make to the same final DEF. It took 37 minutes, from 20:58 to 21:35 on
+2026-12-25, and ended::
+
+    PASS  bench        20 of 20 items passed, 612 s
+    PASS  gatesim      24 of 24 items passed, 1314 s
+    PASS  mutants      2 of 2 items passed, 2112 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS vwc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Both points printed their waits in the RTL run::
+
+    rst_apb: presetn fell 403.0 ns into the access phase of a WIN_FETCH, started 165.2 ns after the line-0 SAV; the ID read after the release took 150 wait states (18 for a register)
+    rst_apb: presetn fell 403.0 ns into the access phase of a WIN_COMMIT, started 163.2 ns after the line-0 SAV; the ID read after the release took 148 wait states (18 for a register)
+
+The twelve RTL runs read 33.7 s. Coverage stays at 99.57% of lines and
+99.12% of branches, and the mutant check catches 29 of 30 and 18 of 20
+with the same three survivors. The figures matched runs/signoff.csv.
+
+8 Not run
 =========
 
-The kit's extra DRC rules were left out, as in every run since so-2. The
-picture and the hand-off views were not made again, because the layout
-is route-14's. The new point cuts a WIN_COMMIT that waits for a list pass;
-no run cuts a WIN_FETCH or a commit during its list writes (vwc
-Verification, section 4).
+The kit's extra DRC rules were left out, as in every run since so-2, and
+as a release of over 10,000 cells leaves them out. The picture and the
+hand-off views were not made again, and the own checks did not run again
+after so-13, because the layout is route-14's in every run here. No run
+cuts a commit during its two list writes (vwc Verification, section 4).

@@ -13,17 +13,17 @@ synthesized cells on a 3109.92 x 2090.34 um die.
 
 ## Status
 
-The block is **signed off** by the sign-off command: the whole sign-off
-run `so-13` (layout `route-14`, rebuilt by make in a clean clone of commit
-`2dc9638`) ended SIGNOFF PASS, with all 29 checks passed in both modes at
-the kit's three corners. A release run of the command (`--release`,
-run `rel-1` on commit `cfe6c4b`, same build) also ended SIGNOFF PASS, with
-the recorded figures compared as well. The project's own checks all passed
-on the same build, the core_clk skew among them (0.362 ns against 0.6 ns). `.ci/run`
-passed end to end in a clean clone of commit `0d55537` (the RTL, bench
-and flow of so-13) with an empty HOME, 12 steps in parallel lanes in 25
-minutes, within the aim of 30, of which the sign-off command's routed
-checks took 17. Its bench read 36.2 s for the twelve RTL runs.
+The block is **signed off** by the sign-off command. The release run
+`rel-2` (`--release`, commit `beefeeb`, layout `route-14` rebuilt by make)
+ended SIGNOFF PASS with all 30 checks passed in both modes at the kit's
+three corners, the comparison with the recorded figures included. The
+whole run `so-13` (commit `2dc9638`, in a clean clone) recorded the
+figures below with the same layout, and the project's own checks all
+passed on its build, the core_clk skew among them (0.362 ns against
+0.6 ns). `.ci/run` passed end to end in a clean clone of commit `0d55537`
+(the RTL, flow and all but the last bench point of rel-2) with an empty
+HOME, 12 steps in parallel lanes in 25 minutes, within the aim of 30, of
+which the sign-off command's routed checks took 17.
 
 - Closed:
   - the RTL, frozen at `77cb8f2` with the later changes listed in the
@@ -87,8 +87,8 @@ target that is missed. One is open:
   logic is added to reach the size.
 
 The bench's time depends on the load of the host. Its twelve RTL runs
-took 35.0 s within so-13, under the limit of 40 s, and 43.0 s within
-so-12 with 0.36 us less simulated time. The same runs took 43.8 s in so-11
+took 35.0 s within so-13 and 33.7 s within rel-2, under the limit of
+40 s, and 43.0 s within so-12 with 0.36 us less simulated time. The same runs took 43.8 s in so-11
 and 33.8 s in so-10, an hour before so-11 on the same host. On the host of
 so-12 they took 39.4 s one run at a time, 42.5 s four at a time and 50.8 s
 eight at a time, with nothing else running (Run record: bench time,
