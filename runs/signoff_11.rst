@@ -146,6 +146,10 @@ The twelve RTL runs read 33.7 s. Coverage stays at 99.57% of lines and
 99.12% of branches, and the mutant check catches 29 of 30 and 18 of 20
 with the same three survivors. The figures matched runs/signoff.csv.
 
+``.ci/run`` then passed in a clean clone of commit beefeeb with an empty
+HOME, its twelve steps in 1,319 s (22 minutes), the routed checks in 888 s
+of them. Its bench read 38.6 s for the twelve RTL runs.
+
 8 Not run
 =========
 

@@ -20,10 +20,10 @@ three corners, the comparison with the recorded figures included. The
 whole run `so-13` (commit `2dc9638`, in a clean clone) recorded the
 figures below with the same layout, and the project's own checks all
 passed on its build, the core_clk skew among them (0.362 ns against
-0.6 ns). `.ci/run` passed end to end in a clean clone of commit `0d55537`
-(the RTL, flow and all but the last bench point of rel-2) with an empty
-HOME, 12 steps in parallel lanes in 25 minutes, within the aim of 30, of
-which the sign-off command's routed checks took 17.
+0.6 ns). `.ci/run` passed end to end in a clean clone of commit `beefeeb`
+(the RTL, bench and flow of rel-2) with an empty HOME, 12 steps in
+parallel lanes in 22 minutes, within the aim of 30, of which the sign-off
+command's routed checks took 15.
 
 - Closed:
   - the RTL, frozen at `77cb8f2` with the later changes listed in the
