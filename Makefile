@@ -72,10 +72,15 @@ flow-check:
 # Sign-off from a clean checkout
 # ------------------------------------------------------------------
 
+# The IR-drop feed points are written from the final layout before the
+# sign-off command reads them.
 signoff: finish
+	$(MAKE) power-sources
 	signoff run $(CONFIG) -j $(JOBS) || true
-	$(MAKE) -k own-checks
-	python3 -c "import json,sys; v=json.load(open('build/signoff/vwc/report.json'))['verdict']; print('sign-off verdict:', v); sys.exit(v != 'PASS')"
+	$(MAKE) -k own-checks; own=$$?; \
+	python3 -c "import json,sys; v=json.load(open('build/signoff/vwc/report.json'))['verdict']; \
+	    print('sign-off verdict:', v); print('own checks:', 'FAIL' if $$own else 'PASS'); \
+	    sys.exit(v != 'PASS' or $$own != 0)"
 
 # ------------------------------------------------------------------
 # Landing checks

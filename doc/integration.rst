@@ -44,8 +44,8 @@ Addressing                       mem_req_addr is a 128-bit word address. Each
 Bandwidth                        At least 55% of core cycles in the sustained
                                  workload, with no more than 64 reads in
                                  flight.
-Read latency                     Below about 180 core cycles on average at
-                                 full load.
+Read latency                     Below 188 core cycles on average at full
+                                 load.
 ===============================  ==============================================
 
 The read latency follows from the bandwidth. The workload reads on 34% of
@@ -64,7 +64,7 @@ the first 1.84 MB of the address space for the block.
 3 On-screen display pass-through
 ================================
 
-pt_in enters on the south edge at x = 1,950 to 2,230 um and pt_out leaves on
+pt_in enters on the south edge at x = 2,000 to 2,280 um and pt_out leaves on
 the north edge at the same x. pt_out is pt_in delayed by two rising edges of
 core_clk. The two register stages are two of the display engine's pipeline
 stages, and the engine's own timing must count them. The first stage is

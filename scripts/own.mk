@@ -20,12 +20,12 @@ FINAL_DEF     ?= $(FLOW_RESULTS)/6_final.def
 FINAL_NETLIST ?= $(FLOW_RESULTS)/6_final.v
 
 .PHONY: own-checks clock-report clock-report-estimate scan-shift scan-shift-placed \
-        utilization power-sources macro-wells picture test-own
+        utilization power-sources macro-wells cell-count picture test-own
 
 # Every check runs even when an earlier one fails
 own-checks:
 	$(MAKE) -k clock-report scan-shift reset-xcheck-rtl reset-xcheck-synth \
-	    utilization power-sources macro-wells
+	    utilization power-sources macro-wells cell-count
 
 # ------------------------------------------------------------------
 # Corners
@@ -141,6 +141,14 @@ utilization:
 
 power-sources:
 	python3 scripts/power_sources.py --def $(FINAL_DEF) --output signoff/vwc_power.toml
+
+# ------------------------------------------------------------------
+# Cell count against the planned size
+# ------------------------------------------------------------------
+
+cell-count: $(SYNTH_DIR)/vwc.v
+	python3 scripts/cell_count.py --netlist $(SYNTH_DIR)/vwc.v --macros $(OWN_SRAMS) \
+	    --expect-macros 12 --slots $(WINDOW_SLOTS)
 
 # ------------------------------------------------------------------
 # Well rules inside the SRAM macros
