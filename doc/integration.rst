@@ -164,29 +164,186 @@ points adds to it, so the chip's own budget must leave room for the block's
 8 Hand-off views
 ================
 
-The block's Makefile builds the hand-off views from a clean checkout with
-make views, into build/views, and the per-lane tables with make
-own-checks, into build/own. They are listed below.
+The hand-off views are built from a clean checkout with ``make views``,
+into build/views. The target runs the layout flow only for results that are
+missing, extracts the parasitics, runs the clock report for the lane tables,
+writes the views from the routed database and reads them back. On the
+current layout a run with the parasitics up to date took 3 min 9 s, of which
+the read-back took 1 min. Extraction of the three corners adds about
+3.5 min. The files are listed below.
 
-===================  ==============================================================
-View                 Content
-===================  ==============================================================
-GDS                  Final layout, merged with the cell and SRAM layouts
-LEF                  Abstract with pins, obstructions on Metal1 to Metal5 and
-                     TopMetal1, and the supply straps
-Liberty              Timing model of the block at the slow, typical and fast
-                     corners, each written alone, from the functional
-                     constraints without the input driving cell on the clock
-                     pins. Paths with -through or -to exceptions are left out
-                     of the model, which can make it tighter than the block.
-Netlist              Final Verilog netlist with the scan chains stitched
-SPEF                 Parasitics extracted from the final layout, at each corner
-SDC                  One constraint file for each mode, func and shift
-Per-lane skew table  For each input port and corner, each of the 16 lanes with
-                     its clock arrival, data arrival and clock minus data, taken
-                     from the extracted database
-===================  ==============================================================
+==============================  ===============================================
+File                            Content
+==============================  ===============================================
+vwc.gds                         Final layout, merged with the cell and SRAM
+                                layouts
+vwc.lef                         Abstract with pins, obstructions on Metal1 to
+                                Metal5 and TopMetal1, and the supply straps
+vwc.v                           Final netlist with the scan chains stitched
+vwc_slow_1p08V_125C.spef        Parasitics at maximum RC
+vwc_typ_1p20V_25C.spef          Parasitics at nominal RC
+vwc_fast_1p32V_m40C.spef        Parasitics at minimum RC
+vwc_func.sdc                    Functional-mode constraints
+vwc_shift.sdc                   Scan-shift constraints
+vwc_func_slow_1p08V_125C.lib    Timing model, functional mode, slow corner
+vwc_func_typ_1p20V_25C.lib      Timing model, functional mode, typical corner
+vwc_func_fast_1p32V_m40C.lib    Timing model, functional mode, fast corner
+vwc_shift_slow_1p08V_125C.lib   Timing model, shift mode, slow corner
+vwc_shift_typ_1p20V_25C.lib     Timing model, shift mode, typical corner
+vwc_shift_fast_1p32V_m40C.lib   Timing model, shift mode, fast corner
+vwc_lane_skew_vin0.csv          Per-lane skew table of vin0_data
+vwc_lane_skew_vin1.csv          Per-lane skew table of vin1_data
+vwc_lane_skew_vin2.csv          Per-lane skew table of vin2_data
+==============================  ===============================================
+
+The corners are named by the standard cells' Liberty. At the fast corner the
+SRAM models are characterized at -55 C, against -40 C for the cells. The
+folder build/views/work holds the logs of every step and is not handed off.
 
 The block is ready for integration when the sign-off run passes and every
 lane in the skew table is within the input budget. Until then the README
 states that it is not signed off.
+
+
+8.1 Netlist and parasitics
+--------------------------
+
+The netlist is written from the final layout without its fill cells. It
+keeps the 20 antenna diodes (sg13g2_antennanp) that the router placed,
+because the parasitics connect their pins. It is otherwise the routed
+netlist that the equivalence check proves equal to the RTL.
+
+Each SPEF is the sign-off run's extraction of its corner where that is newer
+than the final layout, else the project's own extraction. The slow corner
+takes maximum RC and the fast corner minimum RC, 12% either side of the
+platform's nominal rules.
+
+
+8.2 Constraints
+---------------
+
+The source constraints of both modes take their port budgets from the mean
+clock arrival at the registers, through a procedure of the sign-off
+installation that exists only on the build machine. The view of each mode is
+therefore written by the layout tool's timer after it has read the source
+constraints on the routed layout, with all three corners loaded and the
+clock tree taken as built. The procedure's effect then stands in plain SDC
+commands. The forms that differ from the source are listed below.
+
+================================  =============================================
+Source                            View
+================================  =============================================
+Budget from the mean clock        ``-reference_pin`` on one register clock pin
+arrival                           per clock, the one nearest the mean arrival
+                                  at all three corners
+Clock tree built                  ``set_propagated_clock`` on all six clocks
+Loops over ports and chains       One delay command per port and per min or
+                                  max
+Driving cell and load on all      One command per port, the driving cell with
+ports                             input transitions of 0
+Four derate commands              Two, early 0.95 and late 1.05, each for
+                                  cells and nets
+Hold false path per pair of       One command per launch clock, naming the
+clocks                            five others
+One exception per reset pin       One command naming the six reset pins
+Comments                          None. The reasons of the exceptions stand
+                                  in the source constraints.
+================================  =============================================
+
+The written constraints were compared with the source on the current layout,
+and every count below is the same in both. Exceptions are counted by their
+pairs of start and end points, because the timer joins commands with a
+common start. In the functional mode 85 exception commands become 51, and in
+the shift mode 72 become 38.
+
+=====================================================  ======  ======
+Constraint                                             func    shift
+=====================================================  ======  ======
+Clocks                                                 6       6
+Clock uncertainties (clock and setup or hold)          12      12
+Case analysis on scan_en and scan_mode                 2       2
+Input delays (port and min or max)                     756     756
+Output delays (port and min or max)                    884     884
+Driving cells (input ports)                            392     392
+Loads (output ports)                                   442     442
+Maximum delay between clocks (pairs)                   30      30
+Maximum delay from reset pins                          6       6
+Maximum delay from reset synchronizers (cells)         7       0
+Hold false paths between clocks (pairs)                30      30
+Hold false paths from reset pins                       6       6
+Multicycle paths from SRAM read ports (setup, hold)    12      0
+Maximum fanout limit                                   8       8
+=====================================================  ======  ======
+
+In both the source and the view, the six reset inputs have no input delay
+(they are bounded by set_max_delay) and nine endpoints are unconstrained.
+These are the D pins of the first stages of reset synchronizers whose input
+is tied high.
+
+
+8.3 Timing models
+-----------------
+
+Each timing model is written in a session with one corner, because with
+several corners loaded every model takes the slow delays. It is written from
+the source constraints of its mode, with the clock tree taken as built and
+without the input driving cell on the clock pins, which the model would
+otherwise count into every arc from a clock pin. Paths with -through or -to
+exceptions are left out of the model, which can make it tighter than the
+block.
+
+
+8.4 Lane tables
+---------------
+
+Each lane table is written by the clock report from the extracted database
+in the functional mode, with one row for each corner and lane. The columns
+are listed below, in ns.
+
+==============  =============================================================
+Column          Content
+==============  =============================================================
+corner          slow, typ or fast
+lane            Bit of vinN_data, 0 to 15
+capture_flop    Register that captures the bit
+clock_early_ns  Earliest clock arrival at the capture flop
+clock_late_ns   Latest clock arrival at the capture flop
+data_min_ns     Earliest data arrival at the capture flop
+data_max_ns     Latest data arrival at the capture flop
+hold_side_ns    Late clock minus earliest data
+setup_side_ns   Early clock minus latest data
+==============  =============================================================
+
+A table is written only when every corner was measured, and a missing table
+stops ``make views``. A missed clock target does not stop it, so that the
+hand-off can go on from the best layout. The clock report's verdict then
+stands in the log of the run.
+
+
+8.5 Read-back
+-------------
+
+``make views`` ends by reading the views back in OpenSTA, in a fresh session
+for each mode. Each session loads the handed-off netlist with the kit's
+slow-corner Liberty, the slow SPEF, the view SDC of its mode and that mode's
+three timing models, and nothing of the build machine. The step fails in the
+cases listed below.
+
+===================  ==========================================================
+Check                Fails when
+===================  ==========================================================
+Load                 Any error or warning is given, among them a name in the
+                     SDC or SPEF that matches nothing
+Stand-alone SDC      The view SDC sources a file or requires a package
+Clocks               A clock differs in name, period or source from the source
+                     constraints on the routed layout
+Constraint gaps      check_setup lists an object that it does not list for the
+                     source constraints, or the reverse
+Abstract             A port of the netlist has no pin in vwc.lef
+Lane tables          A table lacks one of the 16 lanes at a corner
+===================  ==========================================================
+
+The abstract and the lane tables are checked in the functional session. The
+read-back was seen to fail on a view SDC in which one port was misspelt, and
+on a plain copy of the source constraints, which loads on the build machine
+alone.

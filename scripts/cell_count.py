@@ -11,26 +11,30 @@ import sys
 PLANNED   = 110000
 RANGE_PCT = 10.0
 
-INSTANCE = re.compile(r"^\s*([A-Za-z_][A-Za-z0-9_$]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\(")
-KEYWORDS = {"module", "input", "output", "inout", "wire", "reg", "assign", "endmodule"}
+NAME      = r"(?:\\\S+|[A-Za-z_][A-Za-z0-9_$]*)"
+STATEMENT = re.compile(r"^\s*(" + NAME + r")\s+(" + NAME + r")\s*\(", re.S)
+KEYWORDS  = {"module", "input", "output", "inout", "wire", "reg", "assign", "endmodule"}
 
 
 def count_cells(path, macros):
+    """Modules, cells and macros of a netlist, one statement at a time."""
+    with open(path) as netlist:
+        text = re.sub(r"//[^\n]*|/\*.*?\*/", " ", netlist.read(), flags=re.S)
     cells = 0
     macro_count = 0
     modules = 0
-    with open(path) as netlist:
-        for line in netlist:
-            if line.lstrip().startswith("module "):
-                modules += 1
-                continue
-            found = INSTANCE.match(line)
-            if not found or found.group(1) in KEYWORDS:
-                continue
-            if found.group(1) in macros:
-                macro_count += 1
-            else:
-                cells += 1
+    for statement in text.split(";"):
+        statement = re.sub(r"^\s*endmodule\b", "", statement)
+        if re.match(r"\s*module\b", statement):
+            modules += 1
+            continue
+        found = STATEMENT.match(statement)
+        if not found or found.group(1) in KEYWORDS:
+            continue
+        if found.group(1) in macros:
+            macro_count += 1
+        else:
+            cells += 1
     return modules, cells, macro_count
 
 

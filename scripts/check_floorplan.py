@@ -16,7 +16,7 @@ from collections import defaultdict
 # ------------------------------------------------------------------
 
 UTILIZATION_TARGET = 62.0
-UTILIZATION_RANGE = (55.0, 70.0)
+UTILIZATION_RANGE = (60.0, 64.0)
 CHANNEL_MIN_UM = 80.0
 ROUTING_LAYERS = ("Metal1", "Metal5")
 
@@ -31,6 +31,7 @@ PASS_THROUGH_X = (445.0, 725.0)
 PASS_THROUGH_SLACK_UM = 20.0
 CORE_CLK_X = -155.0
 CORE_CLK_SLACK_UM = 10.0
+PIN_EDGE_SLACK_UM = 1.0
 
 CHAINS = [("core_clk", 12), ("vin0_clk", 1), ("vin1_clk", 1),
           ("vin2_clk", 1), ("vout_clk", 1), ("pclk", 1)]
@@ -320,10 +321,12 @@ def check_utilization(design, masters, report):
 
 
 def pin_side(design, location):
+    """Nearest die edge and the distance to it, in DEF units."""
     x, y = location
     x1, y1, x2, y2 = design["die"]
     distances = {"west": x - x1, "east": x2 - x, "south": y - y1, "north": y2 - y}
-    return min(distances, key=distances.get)
+    side = min(distances, key=distances.get)
+    return side, distances[side]
 
 
 def channel_span(design, boxes, fragment):
@@ -386,10 +389,12 @@ def check_pins(design, boxes, settings, report):
             continue
         if pin["layer"] not in allowed:
             report.fail("port %s is on %s" % (name, pin["layer"]))
-        actual = pin_side(design, pin["location"])
+        actual, depth = pin_side(design, pin["location"])
         x, y = pin["location"]
         if actual != side:
             report.fail("port %s is on the %s edge, not %s" % (name, actual, side))
+        elif depth > PIN_EDGE_SLACK_UM * units:
+            report.fail("port %s is %.1f um inside the %s edge" % (name, depth / units, side))
         elif span is not None and not span[0] <= y <= span[1]:
             report.fail("port %s at y = %.1f is outside its channel %.1f to %.1f um"
                         % (name, y / units, span[0] / units, span[1] / units))

@@ -8,6 +8,7 @@ import argparse
 import csv
 import os
 import re
+import shlex
 import subprocess
 import sys
 from concurrent.futures import ThreadPoolExecutor
@@ -63,7 +64,7 @@ def run_session(args, mode, sdc, corner, libs, spef):
         environment["CLOCK_RC"] = args.estimate
     if os.path.exists(output):
         os.unlink(output)
-    command = [args.timer, "-no_init", "-no_splash", "-exit", "-threads", "1", MEASURE]
+    command = shlex.split(args.timer) + [MEASURE]
     try:
         with open(log, "w") as handle:
             status = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT,
@@ -199,13 +200,18 @@ def main():
     parser.add_argument("--estimate", metavar="RC_SCRIPT",
                         help="estimate parasitics from the placement where no SPEF is given")
     parser.add_argument("--tree-built", action="store_true")
-    parser.add_argument("--timer", default="openroad")
+    parser.add_argument("--timer", default=os.environ.get("TIMER"),
+                        help="timer command that runs a script in batch, default $TIMER")
     parser.add_argument("--work", required=True)
     parser.add_argument("--lane-table", required=True, metavar="DIR")
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--timeout", type=int, default=3600)
     parser.add_argument("--reuse", action="store_true", help="read the last measurements again")
     args = parser.parse_args()
+    if not args.timer:
+        print("FAIL  no timer command given, by --timer or in TIMER")
+        print("clock_report: FAIL")
+        return 1
 
     modes = [entry.split("=", 1) for entry in args.mode]
     corners = [(name, libs.split(",")) for name, libs in (entry.split("=", 1) for entry in args.corner)]

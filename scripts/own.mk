@@ -8,7 +8,6 @@ FLOW_HOME     ?= /opt/orfs/flow
 KIT_REF       ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
 FLOW_RESULTS  ?= build/flow/results/ihp-sg13g2/vwc/base
 THREADS       ?= 4
-TIMER         ?= openroad
 
 PLATFORM_DIR   = $(FLOW_HOME)/platforms/ihp-sg13g2
 OWN_SRAMS      = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
@@ -70,7 +69,7 @@ parasitics: $(foreach corner,$(CORNERS),$(call spef_of,$(corner)))
 $(OWN_DIR)/parasitics/%.spef: $(FINAL_DEF) scripts/extract_rc.tcl
 	@mkdir -p $(@D)
 	RC_LEFS="$(OWN_LEFS)" RC_DEF=$(FINAL_DEF) RC_RULES=$(RC_RULES) RC_SCALE=$(RC_SCALE_$*) RC_SPEF=$@.part \
-	    $(TIMER) -no_init -no_splash -exit -threads 1 scripts/extract_rc.tcl > $(@:.spef=.log) 2>&1 \
+	    $(TIMER) scripts/extract_rc.tcl > $(@:.spef=.log) 2>&1 \
 	    || { tail -n 20 $(@:.spef=.log); exit 1; }
 	mv $@.part $@
 
@@ -79,7 +78,7 @@ $(OWN_DIR)/parasitics/%.spef: $(FINAL_DEF) scripts/extract_rc.tcl
 # ------------------------------------------------------------------
 
 CLOCK_MODES = --mode func=constraints/func.sdc --mode shift=constraints/shift.sdc
-CLOCK_ARGS  = --lef $(OWN_LEFS) $(CLOCK_MODES) --timer $(TIMER) --jobs 3 \
+CLOCK_ARGS  = --lef $(OWN_LEFS) $(CLOCK_MODES) --timer "$(TIMER)" --jobs 3 \
               $(foreach corner,$(CORNERS),--corner $(corner)=$(call corner_libs,$(corner)))
 
 clock-report: $(foreach corner,$(CORNERS),$(call spef_of,$(corner)))
@@ -99,35 +98,21 @@ clock-report-estimate:
 # Scan shift simulation
 # ------------------------------------------------------------------
 
-# Cell models are made from the kit's Liberty. The clock gate is left
-# out there, so the project's own model stands in for it.
-OWN_CELL_MODELS = $(OWN_DIR)/cells/sg13g2_cells.v
-SCAN_MODELS     = $(OWN_CELL_MODELS) scripts/models/sg13g2_slgcp_1.v \
-                  $(foreach sram,$(OWN_SRAMS),$(KIT_REF)/sg13g2_sram/verilog/$(sram).v) \
-                  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-                  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
-
-$(OWN_CELL_MODELS):
-	@mkdir -p $(@D)
-	yosys -q -p "read_liberty -ignore_miss_func $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib; \
-	    write_verilog -noattr $@.part"
-	mv $@.part $@
-
-scan-shift: $(OWN_CELL_MODELS)
-	python3 scripts/scan_shift.py --netlist $(FINAL_NETLIST) --chains-from $(FINAL_DEF) \
-	    --lef $(OWN_LEFS) --models $(SCAN_MODELS) --work $(OWN_DIR)/scan --threads $(THREADS)
+scan-shift:
+	python3 scripts/scan_shift.py --netlist $(FINAL_NETLIST) --chains-from $(FINAL_DEF) --lef $(OWN_LEFS) \
+	    --models $(SCAN_MODELS) --work $(OWN_DIR)/scan --threads $(THREADS) -- $(SCAN_SIM)
 
 # The placed layout has no netlist file, so one is written from its DEF
 $(OWN_DIR)/placed/vwc.v: $(PLACED_DEF)
 	@mkdir -p $(@D)
 	printf '%s\n' $(foreach lef,$(OWN_LEFS),"read_lef $(lef)") "read_def $(PLACED_DEF)" "write_verilog $@" \
 	    > $(@D)/write_netlist.tcl
-	$(TIMER) -no_init -no_splash -exit $(@D)/write_netlist.tcl > $(@D)/write_netlist.log 2>&1 \
+	$(TIMER) $(@D)/write_netlist.tcl > $(@D)/write_netlist.log 2>&1 \
 	    || { tail -n 20 $(@D)/write_netlist.log; exit 1; }
 
-scan-shift-placed: $(OWN_CELL_MODELS) $(OWN_DIR)/placed/vwc.v
-	python3 scripts/scan_shift.py --netlist $(OWN_DIR)/placed/vwc.v --chains-from $(PLACED_DEF) \
-	    --lef $(OWN_LEFS) --models $(SCAN_MODELS) --work $(OWN_DIR)/scan_placed --threads $(THREADS)
+scan-shift-placed: $(OWN_DIR)/placed/vwc.v
+	python3 scripts/scan_shift.py --netlist $(OWN_DIR)/placed/vwc.v --chains-from $(PLACED_DEF) --lef $(OWN_LEFS) \
+	    --models $(SCAN_MODELS) --work $(OWN_DIR)/scan_placed --threads $(THREADS) -- $(SCAN_SIM)
 
 # ------------------------------------------------------------------
 # Utilization and IR-drop feed points
@@ -164,8 +149,20 @@ macro-wells:
 # Tests of these checks
 # ------------------------------------------------------------------
 
+# The small test netlists run on cell models made from the kit's
+# Liberty. The clock gate is left out there, so the project's own model
+# stands in for it.
+OWN_CELL_MODELS = $(OWN_DIR)/cells/sg13g2_cells.v
+
+$(OWN_CELL_MODELS):
+	@mkdir -p $(@D)
+	$(call write_cell_models,$(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib,$@.part)
+	mv $@.part $@
+
 test-own: $(OWN_CELL_MODELS)
-	OWN_CELL_MODELS=$(OWN_CELL_MODELS) python3 tests/test_own_checks.py
+	OWN_CELL_MODELS=$(OWN_CELL_MODELS) TIMER="$(TIMER)" SCAN_SIM="$(SCAN_SIM)" SCAN_MODELS="$(SCAN_MODELS)" \
+	    python3 tests/test_own_checks.py
+	python3 tests/test_views_check.py
 
 # ------------------------------------------------------------------
 # Layout picture
@@ -178,6 +175,6 @@ PICTURE_WIDTH ?= 1200
 picture:
 	@mkdir -p $(dir $(PICTURE_PNG))
 	PICTURE_LEFS="$(OWN_LEFS)" PICTURE_DEF=$(FINAL_DEF) PICTURE_WIDTH=$(PICTURE_WIDTH) PICTURE_PNG=$(PICTURE_PNG) \
-	    QT_QPA_PLATFORM=offscreen $(TIMER) -gui -no_splash flow/picture.tcl > $(OWN_DIR)/picture.log 2>&1 \
+	    $(PICTURE_TOOL) flow/picture.tcl > $(OWN_DIR)/picture.log 2>&1 \
 	    || { tail -n 20 $(OWN_DIR)/picture.log; exit 1; }
 	@test -s $(PICTURE_PNG) || { echo "no picture written"; exit 1; }

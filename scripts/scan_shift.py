@@ -7,6 +7,8 @@
 import argparse
 import os
 import re
+import shlex
+import signal
 import subprocess
 import sys
 
@@ -99,49 +101,63 @@ def trace_chains(path, masters):
 # Simulation
 # ------------------------------------------------------------------
 
-def build(netlist, models, work, threads):
+def write_arguments(netlist, models, lengths, inverted, work):
+    """File of sources and plusargs that the simulator is given by -f."""
     os.makedirs(work, exist_ok=True)
-    command = [os.environ.get("VERILATOR", "verilator"), "--binary", "--timing",
-               "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN",
-               "--top-module", "scan_shift_tb", "-j", str(threads), "-O1",
-               "--x-initial", "unique", "--x-assign", "unique",
-               "--Mdir", os.path.join(work, "obj"), "-o", "scan_sim"] + models + [netlist, BENCH]
-    with open(os.path.join(work, "build.log"), "w") as log:
-        try:
-            result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT)
-        except OSError as error:
-            raise InputError("the simulator did not start: %s" % error)
-    if result.returncode != 0:
-        raise InputError("the simulator build failed, see %s" % os.path.join(work, "build.log"))
-    return os.path.join(work, "obj", "scan_sim")
+    lines = [os.path.abspath(path) for path in models + [netlist, BENCH]]
+    lines += ["+chain_length_%d=%d" % (index, length) for index, length in enumerate(lengths)]
+    lines += ["+chain_inverted_%d" % index for index, flag in enumerate(inverted) if flag]
+    path = os.path.join(work, "shift.f")
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    return path
 
 
-def simulate(binary, lengths, inverted, work, timeout):
-    plusargs = ["+chain_length_%d=%d" % (index, length) for index, length in enumerate(lengths)]
-    plusargs += ["+chain_inverted_%d" % index for index, flag in enumerate(inverted) if flag]
-    plusargs += ["+verilator+rand+reset+2", "+verilator+seed+1"]
+def simulate(command, arguments, work, timeout):
+    log_path = os.path.join(work, "sim.log")
     try:
-        result = subprocess.run([binary] + plusargs, capture_output=True, text=True, timeout=timeout)
-    except subprocess.TimeoutExpired:
-        raise InputError("the shift simulation ran past %d s" % timeout)
+        process = subprocess.Popen(command + ["-f", arguments], stdout=subprocess.PIPE, stderr=subprocess.PIPE,
+                                   text=True, start_new_session=True)
     except OSError as error:
-        raise InputError("the shift simulation did not start: %s" % error)
-    with open(os.path.join(work, "sim.log"), "w") as log:
-        log.write(result.stdout + result.stderr)
-    if result.returncode != 0:
-        raise InputError("the shift simulation exited with %d: %s"
-                         % (result.returncode, (result.stdout + result.stderr).strip()[-300:]))
+        raise InputError("the simulator did not start: %s" % error)
+
+    # The whole process group is ended on a time-out, so that no worker
+    # of the simulator is left running.
+    timed_out = False
+    try:
+        stdout, stderr = process.communicate(timeout=timeout)
+    except subprocess.TimeoutExpired:
+        os.killpg(process.pid, signal.SIGKILL)
+        stdout, stderr = process.communicate()
+        timed_out = True
+    with open(log_path, "w") as log:
+        log.write(stdout + stderr)
+    if timed_out:
+        raise InputError("the shift simulation ran past %d s, see %s" % (timeout, log_path))
+    if process.returncode != 0:
+        raise InputError("the shift simulation exited with %d, see %s: %s"
+                         % (process.returncode, log_path, (stdout + stderr).strip()[-300:]))
+
     results = {}
-    done = False
-    for line in result.stdout.splitlines():
-        found = re.match(r"CHAIN (\d+) length (\d+) checked (\d+) mismatches (\d+) first (-?\d+)$", line)
-        if found:
-            results[int(found.group(1))] = tuple(int(n) for n in found.groups()[1:])
+    cycles = None
+    for line in stdout.splitlines():
+        line = line.strip()
+        if line.startswith("CHAIN"):
+            found = re.fullmatch(r"CHAIN (\d+) length (\d+) checked (\d+) mismatches (\d+) first (-?\d+)", line)
+            if found is None:
+                raise InputError("the shift simulation printed '%s', which cannot be read" % line)
+            index = int(found.group(1))
+            if index in results:
+                raise InputError("the shift simulation reported chain %d twice" % index)
+            results[index] = tuple(int(n) for n in found.groups()[1:])
         elif line.startswith("SHIFT DONE"):
-            done = True
-    if not done:
-        raise InputError("the shift simulation printed no end line")
-    return results
+            found = re.fullmatch(r"SHIFT DONE cycles (\d+)", line)
+            if found is None:
+                raise InputError("the shift simulation printed '%s', which cannot be read" % line)
+            cycles = int(found.group(1))
+    if cycles is None:
+        raise InputError("the shift simulation printed no end line, see %s" % log_path)
+    return results, cycles
 
 
 # ------------------------------------------------------------------
@@ -155,13 +171,21 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--models", nargs="+", required=True)
     parser.add_argument("--work", required=True)
-    parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--threads", type=int, default=4, help="replaces @THREADS@ in the command")
     parser.add_argument("--timeout", type=int, default=3600)
+    parser.add_argument("command", nargs=argparse.REMAINDER,
+                        help="simulator command after --, default $SCAN_SIM; it is given -f with the "
+                             "sources and plusargs")
     args = parser.parse_args()
+    command = args.command[1:] if args.command[:1] == ["--"] else args.command
+    command = command or shlex.split(os.environ.get("SCAN_SIM", ""))
+    command = [word.replace("@THREADS@", str(args.threads)) for word in command]
 
     source = args.chains_from or args.netlist
     failures = []
     try:
+        if not command:
+            raise InputError("no simulator command given, after -- or in SCAN_SIM")
         masters = read_lef(args.lef)
         traced = trace_chains(source, masters)
         for index, (length, inverted, problem) in enumerate(traced):
@@ -171,8 +195,11 @@ def main():
         if not failures:
             lengths = [t[0] for t in traced]
             inversions = [t[1] for t in traced]
-            binary = build(args.netlist, args.models, args.work, args.threads)
-            results = simulate(binary, lengths, inversions, args.work, args.timeout)
+            arguments = write_arguments(args.netlist, args.models, lengths, inversions, args.work)
+            results, cycles = simulate(command, arguments, args.work, args.timeout)
+            expected = max(lengths) + CHECKED_BITS + 1
+            if cycles != expected:
+                failures.append("the bench shifted %d cycles, not %d" % (cycles, expected))
     except InputError as error:
         print("FAIL  " + str(error))
         print("scan_shift: FAIL")
@@ -183,7 +210,7 @@ def main():
         if problem:
             print("%5d  %s" % (index, problem))
             continue
-        result = results.get(index)
+        result = results.pop(index, None)
         if result is None:
             failures.append("chain %d gave no result" % index)
             continue
@@ -198,6 +225,9 @@ def main():
         if mismatches:
             failures.append("chain %d does not shift: %d of %d bits wrong, first at cycle %d"
                             % (index, mismatches, checked, first))
+
+    for index in sorted(results):
+        failures.append("the shift simulation reported chain %d, which the netlist does not have" % index)
 
     for failure in failures:
         print("FAIL  " + failure)

@@ -401,5 +401,241 @@ class OwnChecks(unittest.TestCase):
         self.assertIn("macro-wells: FAIL", output)
 
 
+# ------------------------------------------------------------------
+# Clock insertion and macro clock pins
+# ------------------------------------------------------------------
+
+def delayed(text, clock, stages):
+    """Netlist with a chain of buffers between a clock port and its tree."""
+    late = clock + "_late"
+    chain = []
+    net = clock
+    for stage in range(stages):
+        output = late if stage == stages - 1 else "%s_stage%d" % (clock, stage)
+        chain.append(" sg13g2_buf_1 %s_delay%d (.A(%s), .X(%s));" % (clock, stage, net, output))
+        net = output
+    text = text.replace("(%s)" % clock, "(%s)" % late)
+    return text.replace("endmodule", "\n".join(chain) + "\nendmodule")
+
+
+def failures(output):
+    return [line for line in output.splitlines() if line.startswith("FAIL  ")]
+
+
+class ClockLimits(unittest.TestCase):
+
+    setUp = OwnChecks.setUp
+    tearDown = OwnChecks.tearDown
+    write = OwnChecks.write
+    clock_report = OwnChecks.clock_report
+
+    def test_core_clock_insertion_fails(self):
+        status, output = self.clock_report(delayed(clock_netlist(), "core_clk", 36))
+        self.assertEqual(status, 1, output)
+        self.assertRegex(output, r"FAIL  func slow: core_clk insertion \d\.\d+ ns is over 3\.0 ns")
+        self.assertEqual(len(failures(output)), 1, output)
+
+    def test_vout_clock_insertion_fails(self):
+        status, output = self.clock_report(delayed(clock_netlist(), "vout_clk", 34))
+        self.assertEqual(status, 1, output)
+        self.assertRegex(output, r"FAIL  func slow: vout_clk insertion \d\.\d+ ns is over 2\.7 ns")
+        self.assertEqual(len(failures(output)), 1, output)
+
+    def test_capture_clock_insertion_fails(self):
+        # The delay is common to all lanes, so only the insertion fails
+        status, output = self.clock_report(delayed(clock_netlist(), "vin0_clk", 14))
+        self.assertEqual(status, 1, output)
+        self.assertRegex(output,
+                         r"FAIL  func slow: vin0_clk insertion to the capture flops \d\.\d+ ns is over 1\.2 ns")
+        self.assertEqual(len(failures(output)), 1, output)
+
+    def test_macro_clock_pin_on_wrong_clock_fails(self):
+        text = clock_netlist()
+        window_list = " %s win_list (.A_CLK(core_clk));" % SRAMS["list"]
+        self.assertEqual(text.count(window_list), 1)
+        status, output = self.clock_report(text.replace(window_list, window_list.replace("core_clk", "pclk")))
+        self.assertEqual(status, 1, output)
+        self.assertIn("FAIL  func slow: core_clk reaches 13 macro clock pins, not 14", output)
+        self.assertIn("FAIL  func slow: pclk reaches 1 macro clock pins, not 0", output)
+        self.assertEqual(len(failures(output)), 2, output)
+
+
+# ------------------------------------------------------------------
+# Cell count
+# ------------------------------------------------------------------
+
+MACRO_CELLS = [SRAMS["in"]] * 9 + [SRAMS["queue"]] * 2 + [SRAMS["list"]]
+
+
+def synthesized_netlist(cells, macros=MACRO_CELLS, submodule=False):
+    """Flat netlist written as synthesis writes it, one pin per line."""
+    lines = ["module vwc(core_clk, a, y);", "  input core_clk;", "  input a;", "  output y;"]
+    for index, macro in enumerate(macros):
+        lines += ["  %s u_ram%d (" % (macro, index), "    .A_CLK(core_clk)", "  );"]
+    for index in range(cells):
+        lines += ["  sg13g2_inv_1 _%06d_ (" % index, "    .A(a),", "    .Y(y)", "  );"]
+    if submodule:
+        lines += ["  vwc_part u_part (", "    .a(a)", "  );"]
+    lines.append("endmodule")
+    if submodule:
+        lines += ["module vwc_part(a);", "  input a;", "  sg13g2_inv_1 _0_ (", "    .A(a)", "  );", "endmodule"]
+    return "\n".join(lines) + "\n"
+
+
+class CellCount(unittest.TestCase):
+
+    setUp = OwnChecks.setUp
+    tearDown = OwnChecks.tearDown
+    write = OwnChecks.write
+
+    def cell_count(self, netlist):
+        return script("cell_count.py", "--netlist", netlist, "--macros", *SRAM_NAMES,
+                      "--expect-macros", "12", "--slots", "20")
+
+    def test_count_in_range_passes(self):
+        for cells in (99000, 110000, 121000):
+            with self.subTest(cells=cells):
+                status, output = self.cell_count(self.write("vwc.v", synthesized_netlist(cells)))
+                self.assertEqual(status, 0, output)
+                self.assertRegex(output, r"cells +%d " % cells)
+                self.assertIn("cell count: PASS", output)
+
+    def test_count_out_of_range_fails(self):
+        # 98,012 is the count of the synthesized netlist at WINDOW_SLOTS = 20
+        for cells, offset in ((98012, "-10.9"), (98999, "-10.0"), (121001, "10.0")):
+            with self.subTest(cells=cells):
+                status, output = self.cell_count(self.write("vwc.v", synthesized_netlist(cells)))
+                self.assertEqual(status, 1, output)
+                self.assertIn("FAIL  %d cells, %s%% from the planned 110000" % (cells, offset), output)
+                self.assertEqual(len(failures(output)), 1, output)
+
+    def test_two_modules_fail(self):
+        status, output = self.cell_count(self.write("vwc.v", synthesized_netlist(110000, submodule=True)))
+        self.assertEqual(status, 1, output)
+        self.assertIn("FAIL  2 modules in the netlist, not one flat module", output)
+
+    def test_wrong_macro_count_fails(self):
+        status, output = self.cell_count(self.write("vwc.v", synthesized_netlist(110000, MACRO_CELLS[1:])))
+        self.assertEqual(status, 1, output)
+        self.assertIn("FAIL  11 macros, not 12", output)
+        self.assertEqual(len(failures(output)), 1, output)
+
+    def test_missing_netlist_fails(self):
+        status, output = self.cell_count(os.path.join(self.folder, "vwc.v"))
+        self.assertEqual(status, 1, output)
+        self.assertIn("No such file", output)
+        self.assertIn("cell count: FAIL", output)
+
+
+# ------------------------------------------------------------------
+# Scan shift through the simulator command
+# ------------------------------------------------------------------
+
+# Stands in for the simulator. It reads the chain lengths from the file
+# that the check gives it by -f and reports each chain as shifted, with
+# one fault of its own.
+FAKE_SIMULATOR = r'''
+import os
+import re
+import signal
+import sys
+import time
+
+fault = sys.argv[1]
+with open(sys.argv[sys.argv.index("-f") + 1]) as handle:
+    found = re.findall(r"^\+chain_length_(\d+)=(\d+)$", handle.read(), re.M)
+lengths = {int(chain): int(length) for chain, length in found}
+
+if fault == "crash":
+    os.kill(os.getpid(), signal.SIGSEGV)
+if fault == "hang":
+    time.sleep(60)
+
+for chain, length in sorted(lengths.items()):
+    if fault == "missing" and chain == 7:
+        continue
+    mismatches = "none" if fault == "garbled" and chain == 3 else "0"
+    print("CHAIN %d length %d checked 256 mismatches %s first -1" % (chain, length, mismatches))
+if fault != "no_end":
+    print("SHIFT DONE cycles %d" % (max(lengths.values()) + 257))
+'''
+
+
+class ScanShiftCommand(unittest.TestCase):
+
+    setUp = OwnChecks.setUp
+    tearDown = OwnChecks.tearDown
+    write = OwnChecks.write
+
+    def shift(self, command, netlist_text=None, environment=None, timeout=120):
+        chains = self.write("chains.v", scan_netlist())
+        netlist = self.write("shifted.v", netlist_text) if netlist_text else chains
+        models = os.environ.get("SCAN_MODELS", "").split()
+        self.assertTrue(models, "SCAN_MODELS names no cell models")
+        arguments = [sys.executable, os.path.join(SCRIPTS, "scan_shift.py"), "--netlist", netlist,
+                     "--chains-from", chains, "--lef", *LEFS, "--models", *models,
+                     "--work", os.path.join(self.folder, "scan"), "--threads", "2", "--timeout", str(timeout)]
+        return run(arguments + (["--"] + command if command else []), env=environment)
+
+    def fake(self, fault):
+        return [sys.executable, self.write("fake_simulator.py", FAKE_SIMULATOR), fault]
+
+    # The simulator of SCAN_SIM on the kit's cell models
+
+    def test_kit_models_pass(self):
+        self.assertTrue(os.environ.get("SCAN_SIM"), "SCAN_SIM gives no simulator command")
+        status, output = self.shift([])
+        self.assertEqual(status, 0, output)
+        self.assertIn("scan_shift: PASS", output)
+        with open(os.path.join(self.folder, "scan", "shift.f")) as handle:
+            self.assertIn("+chain_length_5=4", handle.read().splitlines())
+
+    def test_kit_models_fail_on_broken_chain(self):
+        status, output = self.shift([], netlist_text=scan_netlist(broken=True))
+        self.assertEqual(status, 1, output)
+        self.assertIn("chain 5 does not shift", output)
+        self.assertNotIn("chain 4 does not shift", output)
+
+    # Faults of the simulator run
+
+    def test_fake_simulator_passes(self):
+        status, output = self.shift(self.fake("none"))
+        self.assertEqual(status, 0, output)
+        self.assertIn("scan_shift: PASS", output)
+
+    def test_missing_chain_line_fails(self):
+        status, output = self.shift(self.fake("missing"))
+        self.assertEqual(status, 1, output)
+        self.assertIn("FAIL  chain 7 gave no result", output)
+        self.assertNotIn("chain 6 gave no result", output)
+
+    def test_crash_fails(self):
+        status, output = self.shift(self.fake("crash"))
+        self.assertEqual(status, 1, output)
+        self.assertIn("FAIL  the shift simulation exited with -11", output)
+
+    def test_time_out_fails(self):
+        status, output = self.shift(self.fake("hang"), timeout=2)
+        self.assertEqual(status, 1, output)
+        self.assertIn("FAIL  the shift simulation ran past 2 s", output)
+
+    def test_unreadable_result_fails(self):
+        status, output = self.shift(self.fake("garbled"))
+        self.assertEqual(status, 1, output)
+        self.assertIn("FAIL  the shift simulation printed 'CHAIN 3 length 6 checked 256 mismatches none first -1', "
+                      "which cannot be read", output)
+
+    def test_missing_end_line_fails(self):
+        status, output = self.shift(self.fake("no_end"))
+        self.assertEqual(status, 1, output)
+        self.assertIn("FAIL  the shift simulation printed no end line", output)
+
+    def test_missing_command_fails(self):
+        environment = {name: value for name, value in os.environ.items() if name != "SCAN_SIM"}
+        status, output = self.shift([], environment=environment)
+        self.assertEqual(status, 1, output)
+        self.assertIn("FAIL  no simulator command given", output)
+
+
 if __name__ == "__main__":
     unittest.main(verbosity=2)
