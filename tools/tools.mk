@@ -191,28 +191,89 @@ reset-xcheck-synth: $(SYNTH_DIR)/vwc.v
 # Views for chip integration
 # ------------------------------------------------------------------
 
-VIEWS_DIR   ?= build/views
-VIEW_ODB     = $(FLOW_RESULTS)/6_final.odb
+VIEWS_DIR           ?= build/views
+VIEW_WORK            = $(VIEWS_DIR)/work
+VIEW_ODB             = $(FLOW_RESULTS)/6_final.odb
+VIEW_LAYOUT          = $(foreach kind,odb def v gds,$(FLOW_RESULTS)/6_final.$(kind))
+VIEW_MODES           = func shift
+VIEW_PORTS           = vin0 vin1 vin2
+VIEW_READBACK_CORNER = slow
 
-.PHONY: views
-# Each corner's timing model is written in a session of its own, because
-# with several corners loaded every model takes the slow delays.
-views: $(VIEW_ODB) parasitics
+# The views are read back in the open timer from the netlist, as the
+# chip's tools read them, with nothing of the layout tool's database.
+VIEW_TIMER          ?= sta
+
+# Layout results are made by the flow only where they are missing. CI
+# runs its routed checks side by side once the flow has finished, and a
+# check that started the flow again would rewrite the others' inputs.
+$(VIEW_LAYOUT) &:
+	$(MAKE) finish
+
+view_libs    = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_$(CELL_CORNER_$(1)).lib \
+               $(foreach sram,$(SRAMS),$(KIT_REF)/sg13g2_sram/lib/$(sram)_$(SRAM_CORNER_$(1)).lib)
+view_corners = VIEW_CORNERS="$(1)" $(foreach corner,$(1),VIEW_LIBS_$(corner)="$(call view_libs,$(corner))" \
+               VIEW_SPEF_$(corner)=$(call spef_of,$(corner)))
+view_model   = $(VIEWS_DIR)/vwc_$(1)_$(CELL_CORNER_$(2)).lib
+view_session = VIEW_ODB=$(VIEW_ODB) VIEW_WORK=$(VIEW_WORK) $(2) \
+               $(PNR) -no_init -no_splash -exit -threads $(THREADS) scripts/views.tcl > $(VIEW_WORK)/$(1).log 2>&1 \
+               || { tail -n 20 $(VIEW_WORK)/$(1).log; exit 1; }
+
+.PHONY: views view-lanes
+
+# The lane tables are handed off while a clock target is still missed,
+# so only a table that the clock report did not write stops the views.
+view-lanes: parasitics
+	rm -f $(foreach port,$(VIEW_PORTS),$(OWN_DIR)/lane_skew_$(port).csv)
+	$(MAKE) clock-report || echo "views: the clock report failed, and its lane tables are handed off as measured"
+
+# The constraints of each mode are written in one session with every
+# corner, so that each port budget refers to the register nearest the
+# mean clock arrival at all of them. Each timing model is written in a
+# session of its own, because with several corners loaded every model
+# takes the slow delays.
+views: $(VIEW_LAYOUT) parasitics view-lanes
 	@test -n "$(OPENROAD_EXE)" || { echo "$(PNR) is not on the path"; exit 1; }
-	mkdir -p $(VIEWS_DIR)
-	VIEW_ODB=$(VIEW_ODB) VIEW_LEF=$(VIEWS_DIR)/vwc.lef \
-	    $(PNR) -no_init -no_splash -exit scripts/views.tcl > $(VIEWS_DIR)/vwc_lef.log 2>&1 \
-	    || { tail -n 20 $(VIEWS_DIR)/vwc_lef.log; exit 1; }
-	$(foreach corner,$(CORNERS), \
-	    VIEW_ODB=$(VIEW_ODB) VIEW_CORNER=$(CELL_CORNER_$(corner)) VIEW_SPEF=$(call spef_of,$(corner)) \
-	    VIEW_LIBS="$(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_$(CELL_CORNER_$(corner)).lib \
-	               $(foreach sram,$(SRAMS),$(KIT_REF)/sg13g2_sram/lib/$(sram)_$(SRAM_CORNER_$(corner)).lib)" \
-	    VIEW_SDC=$(FUNC_SDC) VIEW_LIB=$(VIEWS_DIR)/vwc_$(CELL_CORNER_$(corner)).lib \
-	    $(PNR) -no_init -no_splash -exit scripts/views.tcl > $(VIEWS_DIR)/vwc_$(corner).log 2>&1 \
-	    || { tail -n 20 $(VIEWS_DIR)/vwc_$(corner).log; exit 1; };)
+	rm -rf $(VIEW_WORK) $(wildcard $(VIEWS_DIR)/vwc*)
+	mkdir -p $(VIEW_WORK)
+	$(call view_session,abstract,VIEW_LEF=$(VIEWS_DIR)/vwc.lef VIEW_NETLIST=$(VIEWS_DIR)/vwc.v)
+	$(foreach mode,$(VIEW_MODES),$(call view_session,vwc_$(mode),$(call view_corners,$(CORNERS)) \
+	    VIEW_SDC=constraints/$(mode).sdc VIEW_SDC_OUT=$(VIEWS_DIR)/vwc_$(mode).sdc \
+	    VIEW_SETUP=$(VIEW_WORK)/vwc_$(mode)_source.txt);)
+	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(CORNERS), \
+	    $(call view_session,vwc_$(mode)_$(corner),$(call view_corners,$(corner)) \
+	    VIEW_SDC=constraints/$(mode).sdc VIEW_LIB=$(call view_model,$(mode),$(corner)));))
 	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS_DIR)/vwc.gds
-	cp $(FLOW_RESULTS)/6_final.v $(VIEWS_DIR)/vwc.v
 	$(foreach corner,$(CORNERS),cp $(call spef_of,$(corner)) $(VIEWS_DIR)/vwc_$(CELL_CORNER_$(corner)).spef;)
-	cp constraints/func.sdc $(VIEWS_DIR)/vwc_func.sdc
-	cp constraints/shift.sdc $(VIEWS_DIR)/vwc_shift.sdc
+	$(foreach port,$(VIEW_PORTS),cp $(OWN_DIR)/lane_skew_$(port).csv $(VIEWS_DIR)/vwc_lane_skew_$(port).csv;)
+	failed=0; $(foreach mode,$(VIEW_MODES), \
+	    VIEW_WORK=$(VIEW_WORK) VIEW_NETLIST=$(VIEWS_DIR)/vwc.v VIEW_LIBS="$(call view_libs,$(VIEW_READBACK_CORNER))" \
+	    VIEW_SPEF=$(VIEWS_DIR)/vwc_$(CELL_CORNER_$(VIEW_READBACK_CORNER)).spef VIEW_SDC=$(VIEWS_DIR)/vwc_$(mode).sdc \
+	    VIEW_SETUP=$(VIEW_WORK)/vwc_$(mode)_source.txt \
+	    VIEW_MODELS="$(foreach corner,$(CORNERS),$(call view_model,$(mode),$(corner)))" \
+	    $(if $(filter func,$(mode)),VIEW_LEF=$(VIEWS_DIR)/vwc.lef VIEW_CORNERS="$(CORNERS)" \
+	        VIEW_LANES="$(foreach port,$(VIEW_PORTS),$(VIEWS_DIR)/vwc_lane_skew_$(port).csv)") \
+	    $(VIEW_TIMER) -no_init -exit -threads $(THREADS) scripts/views_check.tcl > $(VIEW_WORK)/readback_$(mode).log 2>&1 \
+	    || failed=1; grep -E "^(load|constraints|abstract|lanes|FAIL|Error|views_check)" $(VIEW_WORK)/readback_$(mode).log;) \
+	test $$failed -eq 0
 	ls -l $(VIEWS_DIR)
+
+# ------------------------------------------------------------------
+# Own checks
+# ------------------------------------------------------------------
+
+# Extraction, the clock report and the placed netlist run in batch in
+# the router's own timer.
+TIMER        ?= $(PNR) -no_init -no_splash -exit -threads 1
+
+# The router has no -gui mode and its save_image writes nothing, so the
+# layout picture is drawn by OpenROAD.
+PICTURE_TOOL ?= QT_QPA_PLATFORM=offscreen openroad -gui -no_splash
+
+# The shift bench runs on the kit's cell models, from unknown values and
+# without delays. The check appends -f with its sources and plusargs and
+# fills in @THREADS@.
+SCAN_MODELS  ?= $(CELL_MODELS)
+SCAN_SIM     ?= $(SIM) sim -nospecify --top scan_shift_tb --threads @THREADS@
+
+# Cell models of the checks' small test netlists, written from Liberty
+write_cell_models = yosys -q -p "read_liberty -ignore_miss_func $(1); write_verilog -noattr $(2)"
