@@ -171,7 +171,7 @@ foreach macro [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] {
     set clock_pin [get_pins $name/${port}_CLK]
     if {"core_clk" ni [lmap clock [get_property $clock_pin clocks] {get_name $clock}]} continue
     set read_data [get_pins $name/${port}_DOUT*]
-    # The slow-corner access time of 5.2 to 6.7 ns leaves no room in a
+    # The slow-corner access time of 5.15 to 6.86 ns leaves no room in a
     # 7.5 ns cycle. The wrapper holds the port idle in the cycle after a
     # read and takes the data on the second edge. Its assertion of that
     # idle cycle runs in every bench run.

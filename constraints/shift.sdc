@@ -108,8 +108,10 @@ foreach {first last clock} {
 
 foreach reset {core_rst_n vin0_rst_n vin1_rst_n vin2_rst_n vout_rst_n presetn} {
     # scan_mode takes the reset pins past their synchronizers to every
-    # register, and the pins carry no clock. Their delay is bounded to
-    # 7.5 ns, as in functional mode, and they are given no hold check.
+    # register. The tester holds them inactive while the chains shift and
+    # changes them only with the clocks stopped, so no clock launches them.
+    # Their delay is bounded to 7.5 ns, as in functional mode, and they
+    # are given no hold check.
     set_max_delay 7.5 -ignore_clock_latency -from [get_ports $reset]
     set_false_path -hold -from [get_ports $reset]
 }

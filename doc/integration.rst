@@ -141,7 +141,10 @@ the flops directly, and it enables the clock gates. scan_en selects shift.
 In functional use both are tied to 0. In shift mode all clock pins run at
 25 MHz, and the tester side takes 16 ns of the 40 ns period at each scan
 port. The SRAMs are not in the chains and their BIST inputs are tied off
-inside the block.
+inside the block. The reset pins must be held inactive while the chains
+shift and changed only with the clocks stopped, because in scan_mode they
+act on the flops directly. The shift-mode constraints therefore give them
+no hold check.
 
 
 7 Power

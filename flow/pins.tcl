@@ -8,7 +8,7 @@ set die   [$block getDieArea]
 
 set die_top [expr {double([$die yMax]) / $dbu}]
 
-# South and north pins keep the plan's offsets from the die's centre
+# South and north pins keep the specification's offsets from the die's centre
 # line, rounded to whole microns, so that they follow the outline.
 set centre [expr {round(double([$die xMin] + [$die xMax]) / 2 / $dbu)}]
 

@@ -9,8 +9,8 @@ Run record: first placements and the channel regions
 1 Purpose
 =========
 
-The first placements at full size check the floorplan of the plan's
-section 7 (macros in two strips, 80 um channels, pins by interface), the
+The first placements at full size check the floorplan of the vwc Design
+Specification, section 10 (macros in two strips, 80 um channels, pins by interface), the
 power grid, the scan swap and the stitching, and read placed timing and the
 congestion estimate. Every run below went through the floorplan, grid,
 global placement with the chains stitched, resizing and detailed placement.
