@@ -47,15 +47,15 @@ DR-7   An odd bezel or window offset   medium       Window x, width, crop x and 
 DR-8   41 spans exceed a 40-span       medium       Regions of 42 spans. A line starts    test=windows,
        region, and 198 spans meet one               only with room for 2 x WINDOW_SLOTS   test=workload
        write port in 160 cycles.                    + 1 spans.
-DR-9   SRAM inputs driven from flops   medium       About 2,000 delay cells on about 665  Hold slack at each
-       on the same tree miss hold by                inputs, or launch on the falling      SRAM input in the
-       about 1 ns.                                  edge, chosen at the first placement.  first placed and
-                                                                                          routed timing reports
+DR-9   SRAM inputs driven from flops   medium       Delay cells from the hold repair      Hold slack at each
+       on the same tree miss hold by                after the clock tree, chosen over a   SRAM input in the
+       about 1 ns.                                  falling-edge launch once the first    first placed and
+                                                    routed run closed every input.        routed timing reports
 DR-10  The size check passes 1.5       not adopted  The ceiling is twice the estimate on  Cell count of each
        times the locked 220,000                     purpose, because synthesis settings   synthesis in the run
-       cells.                                       alone move the count by half. The     table
-                                                    planned 110,000 is held by the
-                                                    project's cell count.
+       cells.                                       alone move the count by half. The     table, and the
+                                                    planned 110,000 is held by the        project's cell count
+                                                    project's cell count.                 check
 DR-11  The sign-off command's clock    not adopted  The project's clock scripts measure   The project's clock
        insertion and skew leave out                 all sinks on the extracted layout,    scripts
        the macro clock pins.                        and make signoff fails on a miss.

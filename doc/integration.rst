@@ -124,7 +124,7 @@ and OUT_V_ACTIVE when vout_rst_n is released and keeps them until its next
 reset. To change the output timing later, the chip asserts vout_rst_n,
 software writes the registers, and the chip releases it at least two
 vout_clk periods after the last write ends. A core reset alone returns the
-registers to their reset values without changing the running timing;
+registers to their reset values without changing the running timing, so
 software writes them again before the next vout reset. The output then starts at the first
 blanking line, and composed video returns at the first line 0 that follows.
 The release of vout_rst_n sets the phase of the output frame, which is how

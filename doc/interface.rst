@@ -376,7 +376,7 @@ or may not be kept.
 
 **OUT_H_TOTAL, OUT_V_TOTAL, OUT_V_ACTIVE.** These set the output timing.
 The output unit takes them when vout_rst_n is released and keeps them until
-its next reset; the composed frames have OUT_V_ACTIVE lines of that timing.
+its next reset. The composed frames have OUT_V_ACTIVE lines of that timing.
 The last write before a release must end at least two vout_clk periods
 before vout_rst_n rises, and the first write after it must end at least
 eight pclk periods after vout_rst_n rises. A write that ends between these
@@ -386,8 +386,10 @@ because the register changes in the core before the transfer ends
 effect at the next release. A core reset returns the registers to their
 reset values and does not change the timing in use, so software writes them
 again before the next vout reset if that timing is to be kept. A core reset
-that starts less than three vout_clk periods after vout_rst_n rises can
-give the reset timing, or an undefined one, until the next vout reset. The active
+that starts less than three vout_clk periods after vout_rst_n rises gives
+the reset timing until the next vout reset, or, if it starts at the edge on
+which the output unit samples the registers, a timing in which each bit
+is that of the reset value or of the register. The active
 width is fixed at 1280. OUT_H_TOTAL must be at least 1300, and OUT_V_ACTIVE
 must be 1 to OUT_V_TOTAL - 3.
 
@@ -564,11 +566,12 @@ resource is listed below.
 | Write to RESOLVE_CYCLES in the cycle of  | The new measurement may or may not be kept, and the  |
 | a new measurement                        | same holds within four core cycles of it.            |
 +------------------------------------------+------------------------------------------------------+
-| Output timing write while vout_rst_n is  | No effect on the timing in use; the value is taken   |
+| Output timing write while vout_rst_n is  | No effect on the timing in use. The value is taken   |
 | high                                     | at the next release of vout_rst_n. A write that ends |
 |                                          | less than two vout_clk periods before a release, or  |
-|                                          | less than eight pclk periods after it, gives an      |
-|                                          | undefined timing until the next vout reset.          |
+|                                          | less than eight pclk periods after it, gives a       |
+|                                          | timing in which each bit of the written register is  |
+|                                          | its old or its new value, until the next vout reset. |
 +------------------------------------------+------------------------------------------------------+
 | BEZEL or BG_COLOR write during active    | The line in progress can use either value.           |
 | lines                                    |                                                      |

@@ -13,7 +13,10 @@ The first floorplan used a core of 2970 x 1980 um, sized from the plan's
 cell estimate. With the current RTL at WINDOW_SLOTS = 20 that core was
 66% full after placement, over the 62% target, and placed core_clk missed
 by 0.17 ns. The outline is recomputed here from the placed design, as the
-specification requires at RTL freeze.
+specification requires at RTL freeze. These figures are of the RTL of commit
+16b819d and the changes over it that place-2 lists. The earlier run place-1
+(commit 2ae6be5, before the address paths were pipelined) read 65.3% and
++0.121 ns on the same core.
 
 2 Derivation
 ============

@@ -2,14 +2,17 @@
 vwc Run Table
 =============
 
-Every run that reached a stage is listed below, newest last. Slack is at the
-slow corner for setup and the fast corner for hold, core_clk unless noted.
-A dash marks a figure that the stage does not give.
+Every run that reached a stage is listed below, newest last, except
+route-8 and route-9, trials within the record on hold, reset trees and
+well spacing whose figures were not kept. Slack is at the slow corner for
+setup and the fast corner for hold, core_clk unless noted. A dash marks a
+figure that the stage does not give. The area of a sign-off run is that of
+the layout it judged.
 
-========  ==========  ===============  ======  ========  ========  ========  =====  ===========  ======================
-Run       Commit      Stage reached    Slots   WNS (ns)  TNS (ns)  Hold      Over-  DRC          Cell area / cells
+========  ==========  ===============  ======  ========  ========  ========  =====  ===========  ======================  ====================
+Run       Commit      Stage reached    Slots   WNS (ns)  TNS (ns)  Hold      Over-  DRC          Cell area / cells       Verdict or note
                                                                    (ns)      flow   violations
-========  ==========  ===============  ======  ========  ========  ========  =====  ===========  ======================
+========  ==========  ===============  ======  ========  ========  ========  =====  ===========  ======================  ====================
 syn-06    f0ac176     synthesis        6       -0.87     -31.4     -         -      -            63,274 without buffers
 syn-16    f0ac176     synthesis        16      -1.07     -37.8     -         -      -            81,241 without buffers
 syn-20    f0ac176     synthesis        20      -0.87     -34.7     -         -      -            88,834 without buffers
@@ -21,31 +24,31 @@ grt-3     16b819d+    global route     20      +1.33     0.000     -         110
 route-1   16b819d+    GDS              20      +1.70     0.000     -0.025    19     0            63.8% utilization
 route-2   16b819d+    GDS              20      +1.41     0.000     +0.004    17     0            64.3%, 121,292 cells
 route-3   f871767     GDS              20      +1.72     0.000     +0.063    25     0            64.1%, 119,786 cells
-so-1      f871767     sign-off         20      +1.42     0.000     +0.034    -      0 (router)   no verdict (DRC cut)
+so-1      f871767     sign-off         20      +1.42     0.000     +0.034    -      0 (router)   64.1%, 119,786 cells    no verdict (DRC cut)
 route-4   ab7a71b     GDS              20      +1.09     0.000     +0.07     18     0            64%
 route-5   abaa723     GDS              20      +1.46     0.000     -         -      0            64.3%
 route-6   673956c     GDS              20      +1.57     0.000     -         158    0            64.2%, 119,732 cells
-so-2      0c2c381     sign-off         20      +0.23     0.000     -0.022    -      0 (router)   SIGNOFF FAIL
+so-2      0c2c381     sign-off         20      +0.23     0.000     -0.022    -      0 (router)   -                       SIGNOFF FAIL
 route-7   649ec24     GDS              20      +1.59     0.000     -         144    0            64.4%, 121,887 cells
-route-10  9fc4ab0+    GDS              20      -         -         met       -      0            recovery -0.46 in shift
+route-10  9fc4ab0+    GDS              20      -         -         met       -      0            -                       recovery -0.46 in shift
 route-11  c13f471     GDS              20      +1.06     0.000     +0.064    -      0            64.4%, 121,287 cells
-so-3      bf19a01     sign-off         20      +1.057    0.000     +0.064    -      0 (router)   SIGNOFF OPEN
-so-4      cf43ef0     sign-off         20      +1.057    0.000     +0.064    -      0 (router)   SIGNOFF PASS
-so-5      9977a2d     sign-off         20      +1.057    0.000     +0.064    -      0 (router)   SIGNOFF PASS
-so-6      e50ca83     sign-off         20      +1.057    0.000     +0.064    -      0 (router)   SIGNOFF PASS
-so-7      6087653     sign-off         20      +1.057    0.000     +0.064    -      0 (router)   SIGNOFF PASS
-so-8      ed08068     sign-off         20      +1.057    0.000     +0.064    -      0 (router)   SIGNOFF PASS
-so-9      671d8f0     sign-off         20      +1.057    0.000     +0.064    -      0 (router)   SIGNOFF PASS
-route-12  45d635b     GDS              20      +0.493    0.000     +0.061    -      0            3 pins over slew or load
-so-10     45d635b     sign-off         20      +0.493    0.000     +0.061    -      0 (router)   SIGNOFF FAIL
+so-3      bf19a01     sign-off         20      +1.057    0.000     +0.064    -      0 (router)   64.4%, 121,287 cells    SIGNOFF OPEN
+so-4      cf43ef0     sign-off         20      +1.057    0.000     +0.064    -      0 (router)   64.4%, 121,287 cells    SIGNOFF PASS
+so-5      9977a2d     sign-off         20      +1.057    0.000     +0.064    -      0 (router)   64.4%, 121,287 cells    SIGNOFF PASS
+so-6      e50ca83     sign-off         20      +1.057    0.000     +0.064    -      0 (router)   64.4%, 121,287 cells    SIGNOFF PASS
+so-7      6087653     sign-off         20      +1.057    0.000     +0.064    -      0 (router)   64.4%, 121,287 cells    SIGNOFF PASS
+so-8      ed08068     sign-off         20      +1.057    0.000     +0.064    -      0 (router)   64.4%, 121,287 cells    SIGNOFF PASS
+so-9      671d8f0     sign-off         20      +1.057    0.000     +0.064    -      0 (router)   64.4%, 121,287 cells    SIGNOFF PASS
+route-12  45d635b     GDS              20      +0.493    0.000     +0.061    -      0            -                       3 pins over slew or load
+so-10     45d635b     sign-off         20      +0.493    0.000     +0.061    -      0 (router)   -                       SIGNOFF FAIL
 route-13  cc8ef68     GDS              20      +0.491    0.000     +0.061    -      0            64.7%, 122,454 cells
-so-11     cc8ef68     sign-off         20      +0.491    0.000     +0.061    -      0 (router)   SIGNOFF PASS
+so-11     cc8ef68     sign-off         20      +0.491    0.000     +0.061    -      0 (router)   64.7%, 122,454 cells    SIGNOFF PASS
 route-14  602e161     GDS              20      +0.487    0.000     +0.061    -      0            64.7%, 122,907 cells
-so-12     602e161     sign-off         20      +0.487    0.000     +0.061    -      0 (router)   SIGNOFF PASS
-so-13     2dc9638     sign-off         20      +0.487    0.000     +0.061    -      0 (router)   SIGNOFF PASS
-rel-1     cfe6c4b     release          20      +0.487    0.000     +0.061    -      0 (router)   SIGNOFF PASS
-rel-2     beefeeb     release          20      +0.487    0.000     +0.061    -      0 (router)   SIGNOFF PASS
-========  ==========  ===============  ======  ========  ========  ========  =====  ===========  ======================
+so-12     602e161     sign-off         20      +0.487    0.000     +0.061    -      0 (router)   64.7%, 122,907 cells    SIGNOFF PASS
+so-13     2dc9638     sign-off         20      +0.487    0.000     +0.061    -      0 (router)   64.7%, 122,907 cells    SIGNOFF PASS
+rel-1     cfe6c4b     release          20      +0.487    0.000     +0.061    -      0 (router)   64.7%, 122,907 cells    SIGNOFF PASS
+rel-2     beefeeb     release          20      +0.487    0.000     +0.061    -      0 (router)   64.7%, 122,907 cells    SIGNOFF PASS
+========  ==========  ===============  ======  ========  ========  ========  =====  ===========  ======================  ====================
 
 The records of the runs that decided something are listed below by title.
 

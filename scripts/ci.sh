@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ------------------------------------------------------------------
-# ci.sh   Landing checks of vwc in two lanes
+# ci.sh   Landing checks of vwc in parallel lanes
 # ------------------------------------------------------------------
 set -uo pipefail
 cd "$(dirname "$0")/.."
