@@ -545,8 +545,10 @@ resource is listed below.
 | Read response while the output lane is   | mem_rsp_ready stays low until the lane is free.      |
 | busy                                     |                                                      |
 +------------------------------------------+------------------------------------------------------+
-| Read response while vout_rst_n is        | Accepted and discarded.                              |
-| asserted                                 |                                                      |
+| Read response while vout_rst_n is        | Accepted and discarded. The response port and the    |
+| asserted                                 | aligner are in the core domain, which is not in      |
+|                                          | reset. The aligner drops the words, because the      |
+|                                          | output FIFOs that they are for are held in reset.    |
 +------------------------------------------+------------------------------------------------------+
 | APB access while the core is in reset    | PSLVERR = 1, no effect.                              |
 +------------------------------------------+------------------------------------------------------+
