@@ -60,16 +60,22 @@ Total                                 116,600
 The parameter WINDOW_SLOTS of the top module sets the number of window slots
 in each resolver. It is the most windows that one tile line can show, and it
 sets most of the resolver area. Its range is 6 to 20 and the planned value is
-16. Six slots take about 40% off the cell count (estimate). The count is
-measured at the first synthesis, and WINDOW_SLOTS is then set within its range
+16. The count is measured at the first synthesis, and WINDOW_SLOTS is then set within its range
 to come nearest 110,000 cells.
 
-The first synthesis gave 86,967 cells at 16 slots and 95,521 at 20, about
-2,150 cells a slot, so WINDOW_SLOTS is 20, the top of its range. The design
-then stays about 12% under the planned size, because each resolver came out
-at about 7,100 cells at 16 slots against the 12,000 of the first estimate. No
-logic was added to close the gap. After the fixes for timing and the bench,
-synthesis gives 97,209 cells.
+The first synthesis gave 67,204 cells at 6 slots, 86,967 at 16 and 95,521 at
+20, about 2,150 cells a slot, so six slots take 23% off the count at 16
+rather than the 40% first estimated. WINDOW_SLOTS is 20, the top of its
+range. The design then stays under the planned size, because each resolver
+came out at about 7,100 cells at 16 slots against the 12,000 of the first
+estimate. No logic was added to close the gap. After the fixes for timing
+and the bench, synthesis gives 98,012 cells (run so-13), 10.9% under the
+plan.
+
+The project's cell count check (make cell-count) counts the cells of the
+flat synthesized netlist, macros aside, and reads "about 110,000" as within
+10%, from 99,000 to 121,000 cells. At 98,012 it fails, and the count stands
+as an open item.
 
 1.3 RTL freeze
 --------------
@@ -705,8 +711,11 @@ A flop on the same clock tree gives about 0.3 ns of clock-to-output, and about
 tied, which leaves about 665 inputs driven from flops (470 on core_clk, 129
 on the vinN_clk write ports and 66 on the vout_clk read ports). They need
 about 2,000 delay cells, unless they are launched on the falling edge of the
-macro's clock. The choice is made at the first placement from the measured
-hold slack, at both corners.
+macro's clock. Delay cells were chosen: the hold repair after the clock
+tree inserts them, and it closed every SRAM input at both corners in the
+first routed run (route-1), where the worst input had missed by 0.26 ns at
+the fast corner and 0.65 ns at the slow one before repair. No pin is
+launched on the falling edge.
 
 
 8 Throughput
@@ -758,19 +767,33 @@ engines, and it holds 80% of a tile line.
 8.5 Bench figures
 -----------------
 
-The workload run of the testbench prints three figures, measured over active
-output lines after the first complete source frame. They are listed below
-with the specification's limits.
+The workload run of the testbench prints three figures, measured over two
+whole output frames after the first complete source frame. They are listed
+below with the specification's limits.
 
 ==================================  ===========  ==========================================
 Figure                              Limit        Meaning
 ==================================  ===========  ==========================================
-mem_occupancy_pct                   at most 55   Cycles with a request handshake, percent
+mem_occupancy_pct                   at most 55   Read handshakes per core cycle of active
+                                                 output lines, plus write handshakes per
+                                                 core cycle at the sources' full line rate,
+                                                 percent
 resolver_pixels_per_cycle           at least 8   1280 over the most cycles from a line's first
                                                  group to its last, over resolvers and lines
 tile_underruns                      0            Active output pixels shown black because
                                                  the entry was late
 ==================================  ===========  ==========================================
+
+The bench's frames are short, with four active lines in an output frame of
+seven and six active lines in a source frame of seven, to keep its run time
+down. The reads of each frame's first output line are made in the vertical
+blanking before it, and the sources rest one line in seven. The share of
+handshakes in the active output lines alone (41.55% in the workload run)
+therefore understates the specified workload, in which 720 of 750 output
+lines are active and the sources send at the full line rate of section 8.2.
+The figure counts the reads of whole frames against their active lines and
+scales the writes by the sources' frame length over their active lines
+(7/6), which gives the shares of section 8.2 for the specified workload.
 
 
 9 Timing budgets
@@ -1016,7 +1039,7 @@ Top signal and supply layer                Metal5, TopMetal1                   s
 Memory port occupancy                      at most 55%                         sign-off, from the bench
 Resolver pixels per cycle                  at least 8                          sign-off, from the bench
 Tile underruns                             0                                   sign-off, from the bench
-Cells                                      about 110,000 planned               project cell count
+Cells                                      99,000 to 121,000 (about 110,000)   project cell count
 Utilization                                62%                                 floorplan check
 core_clk insertion and skew, all sinks     3.0 ns, 0.6 ns                      project clock script
 vout_clk insertion and skew, all sinks     2.7 ns, 0.6 ns                      project clock script
@@ -1029,7 +1052,7 @@ Control outputs after reset                None unknown                        f
 
 The limits file sets the cell ceiling at 220,000, twice the planned count,
 because synthesis settings alone move the count by half. The planned size is
-held by the project's cell count in the run table. The sign-off command's
+held by the project's cell count check (section 1.2). The sign-off command's
 clock figures count registers only. Insertion and skew over all sinks, macro
 clock pins included, are measured by the project's clock script. The floorplan
 check in CI holds the placed design and the flow settings to the

@@ -54,17 +54,21 @@ test=windows        2,865      Window placement, overlap, clipping and the slot
                                followed by a checked fetch, and two frames of
                                back-to-back WIN_FETCH accesses that must leave
                                every line as committed
-test=rst_core       391        Core reset alone in mid-traffic with reads
+test=rst_core       428        Core reset alone in mid-traffic with reads
                                outstanding, an access in the first cycle after it,
-                               output timing kept (DR-1, DR-3, L-2), then eight
-                               core resets against ID reads
+                               output timing kept (DR-1, DR-3, L-2), then core
+                               resets in each core_clk cycle of an ID read's
+                               handshake (L-9)
 test=rst_vout       316        vout reset alone, reads returned and discarded,
                                output timing taken at the release, and the first
                                frame after the release composed whole (DR-3, R2-2,
                                L-2), then four vout resets that cut a list pass
                                with a WIN_FETCH waiting
-test=rst_vin        371        Each vinN reset alone, abandoned frames left out of
-                               the SRC_STATUS count (DR-2, R2-4)
+test=rst_vin        371        vin0_rst_n, vin1_rst_n and vin2_rst_n, each alone
+                               in mid-frame while the sources before it recover.
+                               The frame cut by each reset is never shown, a newer
+                               frame of each source is, and SRC_STATUS leaves the
+                               cut frames out of its count (DR-2, R2-4)
 test=rst_apb        195        presetn alone during transfers, in the first
                                source frame, each release followed at once by
                                an access to an undefined address or a read of
@@ -77,9 +81,17 @@ test=rst_all        256        All resets together at their minimum length from 
                                write that ends just over eight pclk periods after
                                the release and must not act, and two whole
                                composed frames (DR-1, R2-5)
-test=rst_sweep      746        Resets at their minimum length in each phase of a
-                               transfer between clocks, and two whole composed
-                               frames after the last core reset (DR-1, R2-5)
+test=rst_sweep      891        Each reset alone at its minimum length in each
+                               cycle of the transfers between clocks that it can
+                               cut (table below): 12 presetn points across a
+                               WIN_DATA1 write, 9 points of each vinN_rst_n at a
+                               frame start, 19 vout_rst_n points (2 in active
+                               lines, 8 just after a release, 1 in an output
+                               FIFO fill, 8 at line-0 starts) and 37 core_rst_n
+                               points (9 after marker writes, 14 after vout
+                               releases, 1 in an output FIFO fill, 13 at line-0
+                               starts), then two whole composed frames after the
+                               last core reset (DR-1, R2-5, L-12)
 test=stall          371        Memory port held off, underrun and recovery, with
                                the frame after the stall composed exactly (DR-3)
 test=video_errors   450        Bad timing codes and lost sync on the inputs, and
@@ -151,15 +163,19 @@ failed with "window fetched across presetn, window 31: 0x100 reads
 wait states, so it did not wait for the WIN_FETCH cut by presetn". Every
 check passes on the current RTL.
 
-At the end of test=rst_core, core_rst_n falls during eight ID reads, 15 to
-85 ns after the first pclk edge of the access phase in steps of 10 ns. Each
+At the end of test=rst_core, core_rst_n falls during 22 ID reads, each
+time one core_clk cycle later in the read's handshake. The first fall comes
+24.8 ns before the pclk edge on which the APB side samples the access phase,
+the latest that the APB side sees at that edge, and the last 135.2 ns after
+it, one core cycle after the acknowledge is seen low again in pclk. Each
 reset has the minimum length and is followed by the LIST_BUSY poll above. A
 read must end either with PSLVERR and read data 0 or without PSLVERR and
 with the ID value (vwc Interface Specification, section 6.2). The run prints
 how many reads ended each way, and it fails if no read completed without
 PSLVERR after core_rst_n fell, because the case of an acknowledge already
-crossing to pclk would then go untested. Three reads end with PSLVERR and
-five complete with the ID.
+crossing to pclk would then go untested. Nine reads end with PSLVERR, eight
+complete with the ID after core_rst_n fell (from 42.8 ns after the sampling
+edge), and five complete before it.
 
 At the end of test=rst_vout, windows 94 to 99 are committed disabled with
 distinct words and OUT_H_TOTAL is set to 1300. Four vout resets follow, each
@@ -181,7 +197,106 @@ commit 490e7e8, from before the fix of these crossings, and the rest of the
 RTL unchanged. The fetches of windows 10 and 33 then returned windows 98
 and 97, and the reads with core_rst_n falling 45 to 75 ns into the access
 phase completed without PSLVERR and with read data 0, so both runs failed.
-With the current RTL both pass.
+The reads of the current test=rst_core, with that APB slave alone, fail in
+the same way ("ID read completed 57.2 ns after core_rst_n fell without
+PSLVERR returns 00000000, expected 56574301"). With the current RTL both
+pass.
+
+test=rst_sweep asserts each reset alone, at its minimum length, in each
+cycle of the transfers between clocks that it can cut. The transfers are
+the crossings of the vwc Design Specification (sections 2.3, 6.1, 6.7 and
+9.3): the APB request and acknowledge, the FRAME_START, LINE0_START and
+FRAME_ACK toggles, the Gray-coded pointers of the input and output FIFOs,
+the output timing registers and the output unit's OUT_V_ACTIVE taken at a
+vout release, and the UNDERRUNS counts. Each length is counted in cycles of
+the reset's own clock, from the two-flop synchronizers, the edge detector
+and delay stage of the event crossings and the registered pointer on each
+FIFO side. A point asserts the reset just after a clock edge counted from
+an event that the testbench sees or sets at the ports. The points of
+test=rst_sweep, with those of test=rst_core, are listed below.
+
+===========  ====================================  =============  ==================================================
+Reset        Transfer                              Cycles         Points
+===========  ====================================  =============  ==================================================
+presetn      APB request and acknowledge, from     8 or 9 pclk    12, one per pclk cycle from the setup phase of a
+             the setup phase until the                            WIN_DATA1 write
+             acknowledge is seen low
+core_rst_n   APB request and acknowledge, from     21 core_clk    22, one per core_clk cycle of an ID read
+             the latest fall seen as the access                   (test=rst_core)
+             phase is sampled until the
+             acknowledge is seen low
+vinN_rst_n   Marker's write pointer to core_clk    5 vinN_clk     9 per source, on the 4th to 12th vinN_clk edge
+             and read pointer back                                after the one that samples the first word of a
+                                                                  frame's SAV, up to the first pixel pair's write
+core_rst_n   The same, cut from the core side      9 core_clk     9, on the 1st to 9th core_clk edge after a
+                                                                  blanking marker's write pointer steps, on the
+                                                                  three sources in turn
+vout_rst_n   Synchronized release, output timing   8 vout_clk     8, again on the 1st to 8th vout_clk edge after
+             taken, OUT_V_ACTIVE to core_clk,                     the pin rises
+             FRAME_START to core_clk
+core_rst_n   Output timing and OUT_V_ACTIVE taken  13 core_clk    14, on the 1st to 13th core_clk edge after
+             at a vout release, FRAME_START to                    vout_rst_n rises, and one 0.5 ns after three
+             core_clk                                             vout_clk periods
+vout_rst_n   LINE0_START to core_clk, FRAME_ACK    8 vout_clk     8, from two vout_clk edges before to five after
+             back                                                 the one that sends the SAV of line
+                                                                  OUT_V_TOTAL - 2
+core_rst_n   LINE0_START to core_clk, frame        13 core_clk    13, on the 1st to 13th core_clk edge after the
+             started, FRAME_ACK to vout_clk                       one that sends LINE0_START
+vout_rst_n   Output FIFO read pointers to          2 vout_clk     2, one and two vout_clk edges into an active
+             core_clk                                             line
+vout_rst_n   Output FIFO write pointers to         3 vout_clk     1, 7 us after a line-0 start, in the fill for
+             vout_clk                                             line 0
+core_rst_n   Output FIFO write pointers to         6 core_clk     1, as above
+             vout_clk
+core_rst_n   Output FIFO read pointers to          3 core_clk     None (section 4)
+             core_clk
+core_rst_n,  UNDERRUNS counts to core_clk          3 core_clk,    None (section 4)
+vout_rst_n                                         2 vout_clk
+===========  ====================================  =============  ==================================================
+
+The transfer of a FIFO pointer or an event is one step and its crossing.
+In a fill for line 0 each lane writes a pair in most core cycles, so a
+single point there meets write pointer steps at every stage of their
+crossing. A core_rst_n point less than three vout_clk periods after
+vout_rst_n rises leaves the output timing undefined until the next vout
+reset (vwc Interface Specification, section 7.2), and five of the 13 points
+after a release do. The outputs then go unchecked, and a vout reset follows
+at once. The point 0.5 ns after three periods is the earliest at which the
+timing taken must be kept.
+
+The checks after each point follow the specification's outcome for the
+reset. A WIN_DATA1 write cut by presetn has taken effect whole or not at
+all, and a write and a read-back follow. A vinN point is followed by a read
+of SRC_STATUS, and the source's next frame, the first that the reset leaves
+to be stored, must be counted within 12 us of its last marker. After every
+core point STATUS is polled as above, and the scoreboard checks every output
+word against the timing taken at the last vout release. The vout points in
+active lines, at a release and in a fill are followed by a checked line,
+the first of the next frame. The core points leave the registers at their
+reset values, with only the output timing written again, and the sources
+send blanking lines meanwhile, so no frame is stored with those values while
+the markers still cross. After the last line-0 point the picture is
+programmed again, and the two frames that start one line after its release
+must be composed whole, with the output timing kept, SRC_STATUS counts in
+range and every UNDERRUNS count 0.
+
+A core reset leaves the output timing running, so each core point at a
+line-0 start is followed by a vout reset that restarts it, and each line-0
+point, core or vout, takes one output line (17.5 us) and up to 1.4 us more.
+The 21 of them take 389 us. The vinN points of the three sources run beside
+the vout points in active lines, at a release and in a fill. The sources'
+frames start a line apart, and a point that would meet another reset waits
+for its next reference, so that every reset acts alone.
+
+The sweep was also run with an output unit that takes its timing one
+vout_clk cycle later than the RTL, outside the project, and failed at the
+point 0.5 ns after three periods with "tile 0 line 3 word 0: seen 1080,
+expected ffff, at 314774.051 ns", as the output unit ran the reset timing.
+The bench before these points passes with that change. With the event
+crossings' edge detectors taking their edge one stage earlier, or without
+their mask during the other domain's reset, both benches pass, because the
+window scanner and the output unit ignore the events while they see that
+reset.
 
 In test=rst_all the output timing is written while vout_rst_n is asserted.
 The last write ends 27.4 ns before the release, just over the two vout_clk
@@ -234,6 +349,14 @@ and draws mutants of the RTL that the runs must catch. The project's own
 scripts simulate the scan shift through all chains and check, in a
 four-state simulation, that no control output is unknown after reset.
 
+The netlist runs start from three random states and from all ones, with
+the memories and the testbench's own variables filled in the same way.
+Every run asserts its resets together at time 0, or after 100 ns in
+test=rst_all, so these runs apply the resets together to a random state,
+beside test=rst_all on the RTL. The resets alone come later in each run,
+from the state that the run has reached, and the random start does not
+reach them (section 4).
+
 The APB master and the video sources drive the block's inputs after the
 clock edge that samples them, inside each port's budget. While they changed
 the inputs at the sampling edge itself, the flops of the netlists, which
@@ -276,6 +399,32 @@ list access, so-13, section 3). About 30% of it goes to the simulator's
 handling of the 120 slot clock gates, which stay (Run record: bench
 time, section 4).
 
+The reset points of section 1 raised the simulated time of the twelve
+runs from 7,754 us to 7,936 us (2.3%). test=rst_core grew from 391 to
+428 us for its 14 more ID reads, and test=rst_sweep from 746 to 891 us.
+test=rst_vin kept its 371 us, because the reset of vin2_rst_n falls in the
+same output frame as the other two. Three waits of test=rst_sweep were
+shortened to make room. Each of its three core points waited for a checked
+output line, about 280 us in all, and the core points now have no wait of
+their own (section 4, item 4). Each vinN point waited for the second source
+frame after the one that it cut, and 3 us more, while the first is already
+the one that the reset leaves to be stored. SRC_STATUS is now read from
+1 us after that frame's last marker until it counts the frame. The presetn
+points run during the wait for the first two source frames, which they do
+not need. The sign-off command's bench check then gave rtl_simulation_s of
+34.5 s and 37.9 s, in two runs one after the other with load averages of
+1.1 to 1.5. The runs were also made alone, one after the other, twice with
+the bench before the points and twice with the bench after them. The sums
+of each run's shorter time were 34.5 s and 36.4 s, but runs whose code did
+not change differed by up to 44% between the two builds, so the host's load
+still outweighs the points.
+
+With the reset points of section 1 the project's simulator target still
+exits with 0 and prints BENCH PASS on all twelve runs. Coverage
+stays at 99.57% of lines and 99.12% of branches, and the mutant check
+catches 29 of 30 mutants drawn over all modules and 18 of 20 in control
+logic, with the three survivors of section 3.
+
 3 Mutants left
 ==============
 
@@ -315,12 +464,41 @@ These limits of the testbench are known and not yet removed:
 1. The input clocks follow vout_clk in test=windows, rst_core, rst_vout,
    rst_apb, rst_all and regs, to keep the runs' total time down. Every
    clock has a fixed period without jitter.
-2. The reset sweeps are quantized (12 presetn points, 8 vinN, 3 vout and 3
-   core in test=rst_sweep, 4 vout points against a window fetch and 8 core
-   points against an ID read, at fixed phases). Not every cycle of every
-   crossing is hit, and test=frame_race finds its boundary to within one or
-   two core cycles.
-3. core_clk, vout_clk and the input clocks are high for a third of their
+2. Three transfers are not cut by any reset point (section 1): the output
+   FIFO read pointers by core_rst_n (3 core_clk cycles), and the UNDERRUNS
+   counts by core_rst_n (3 core_clk cycles) or vout_rst_n (2 vout_clk
+   cycles). A point in a read pointer's crossing needs an armed active
+   output line, which a core reset ends and which comes three lines after
+   a vout release, and a point in an UNDERRUNS count needs a memory stall
+   over most of a line as well, so each would cost most of an output frame.
+   Only the core reset of test=rst_core in mid-traffic is made in an active
+   line on purpose. test=frame_race finds its boundary to within one or two
+   core cycles.
+3. Each reset point lands in one cycle of a transfer, at the phase relation
+   of the two clocks that its event meets, and the points are placed from
+   latencies of the RTL that the specification does not give: the marker's
+   write pointer steps on the fifth vinN_clk edge after the first word of
+   its SAV is sampled, LINE0_START leaves one vout_clk edge before the
+   first word of its SAV, and the output FIFOs are filled for line 0 from
+   about 4 us after a line-0 start, with a pair written in most core
+   cycles. A design with other latencies would meet the points in other
+   cycles, and the bench checks none of these latencies.
+4. The vout and core points of test=rst_sweep follow each other with
+   only the LIST_BUSY poll and the scoreboard's check of the output
+   timing between them. The line-0 points come one output line apart
+   with no checked line, and the core points find the registers at their
+   reset values and the sources sending blanking lines, so no frame is
+   stored between them. An effect of a point that the next reset clears
+   goes unseen. Of these points, checked lines follow only the vout
+   points in active lines and in a fill, the last of the eight at a
+   release and the last line-0 point.
+5. Every run asserts its resets together at time 0, or after 100 ns in
+   test=rst_all, so the gate-level runs of the sign-off command from three
+   random start states and from all ones apply the resets together to a
+   random state (section 2). Each reset alone comes later in its run and
+   meets the state that the run has reached, so none acts alone on a
+   random state.
+6. core_clk, vout_clk and the input clocks are high for a third of their
    period, and the models change the block's inputs at their falling edge:
    2.5 ns after core_clk rises on the memory port and pt_in, and 4.49 ns
    after an input clock rises on the video inputs. The APB master changes
@@ -328,57 +506,49 @@ These limits of the testbench are known and not yet removed:
    but the edges of the input windows are not swept, the output delays are
    not modelled, and a netlist simulation without delays shows nothing of
    the block's timing there.
-4. The simulator used by the sign-off runs is two-state, so the checks for
+7. The simulator used by the sign-off runs is two-state, so the checks for
    unknown values on the outputs, the memory port and the APB port can
    hardly fire there. Unknowns are checked only by the four-state reset
    check.
-5. Pixel checks accept any register version within 500 ns of a line pass
+8. Pixel checks accept any register version within 500 ns of a line pass
    and several candidate source frames, and a black pair is accepted for
    any pixel in the windows after a reset or a stall.
-6. Some fields are not checked: the wrap of UNDERRUNS and of the SRC_STATUS
+9. Some fields are not checked: the wrap of UNDERRUNS and of the SRC_STATUS
    count, and a memory response with no read outstanding.
-7. Only short frames are simulated (4 to 7 output lines, at most 6 source
-   lines), so upper counter bits and the full vertical blanking are not
-   exercised. No run uses OUT_V_ACTIVE above 720.
-8. The scoreboard takes the output timing at the first vout_clk falling
-   edge after the release of vout_rst_n. The write in test=rst_all that
-   must not act ends 172.6 ns after the release, and in the RTL simulation
-   it changes the register in the core after 101.8 ns (7.6 vout_clk
-   periods). The RTL samples the registers on the first vout_clk edge after
-   the release. A design that sampled them up to seven vout_clk cycles
-   later would still pass, which is about six cycles past the latest edge
-   that the specification allows. The write cannot end nearer its bound,
-   because transfers end on pclk edges and the release lies 27.4 ns after
-   one, to keep the write before it just over two vout_clk periods away.
-9. Every run uses one seed, WINDOW_SLOTS is fixed at 20 and scan_mode is
-   tied off.
-10. test=rst_all starts with every reset pin high and runs 100 ns from a
+10. Only short frames are simulated (4 to 7 output lines, at most 6 source
+    lines), so upper counter bits and the full vertical blanking are not
+    exercised. No run uses OUT_V_ACTIVE above 720.
+11. Every run uses one seed, WINDOW_SLOTS is fixed at 20 and scan_mode is
+    tied off.
+12. test=rst_all starts with every reset pin high and runs 100 ns from a
     random state before its first reset. The memory model takes no request
     and judges none before its first reset, and the assertions of the
     design are off until then (section 1). In the sign-off command's bench
     check the block starts with every register at 0.
-11. LIST_BUSY is resolved only to the span of one APB read, 20 to 30 core
-    cycles, at each core reset. The phases of the resets differ between the
-    runs, but no run sweeps them.
-12. The lower bound of the SRC_STATUS count, like the scoreboard's choice
+13. LIST_BUSY is resolved only to the span of one APB read, 20 to 30 core
+    cycles, at each core reset.
+14. The lower bound of the SRC_STATUS count, like the scoreboard's choice
     of source frame, takes a frame as stored 12 us after its last marker at
     the pins. The specification gives no such latency.
-13. To save time, frames that only waited were taken out, so eight runs
+15. To save time, frames that only waited were taken out, so eight runs
     check fewer output lines than before: test=workload 16 (20 before),
-    windows 43 (45), rst_vout 3 (4), rst_apb 4 (6), rst_sweep 14 (16),
+    windows 43 (45), rst_vout 3 (4), rst_apb 4 (6), rst_sweep 7 (16),
     stall 8 (10), frame_race 10 (11) and regs 8 (10). test=rst_vout no
-    longer shows a second frame after the vout release, and test=rst_apb
-    makes its presetn points while the output still shows buffer 0.
-14. The simulator resolves every synchronizer in the cycle that it
+    longer shows a second frame after the vout release, test=rst_apb
+    makes its presetn points while the output still shows buffer 0, and
+    the core points of test=rst_sweep no longer wait for a checked line
+    each (item 4).
+16. The simulator resolves every synchronizer in the cycle that it
     samples, so no run sees a crossing resolve late. The late case of an
     APB access in the first pclk cycle after a core reset, which ends with
     PSLVERR (vwc Design Review, L-7), and the late sampling of the output
     timing near a vout release (L-6) are not simulated.
-15. presetn meets a list access at two points only, a WIN_FETCH and a
+17. presetn meets a list access at two points only, a WIN_FETCH and a
     WIN_COMMIT that wait for the line-0 pass (vwc Design Review, L-10).
-    No run cuts a commit during its two list writes, and no run starts a
-    core reset within three vout_clk periods after a vout release (L-12).
-    The fetch point relies on the presetn points of test=rst_apb ending
-    before the line-0 start that follows the first frame start. If they
-    ended later, the run would still pass but would take one output frame
-    longer.
+    No run cuts a commit during its two list writes. The core resets of
+    test=rst_sweep within three vout_clk periods after a vout release
+    (L-12) check only that the vout reset that follows restores the
+    timing. The fetch point relies on the presetn points of test=rst_apb
+    ending before the line-0 start that follows the first frame start. If
+    they ended later, the run would still pass but would take one output
+    frame longer.

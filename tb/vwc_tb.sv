@@ -948,6 +948,9 @@ module vwc_tb;
     bit [31:0] resolve;
     int        underruns = 0;
     real       occupancy;
+    real       read_share;
+    real       write_share;
+    real       full_rate;
 
     scene_workload();
     mem_ready_pct   = 95;
@@ -965,6 +968,9 @@ module vwc_tb;
       reg_read(REG_UNDERRUNS + 4 * t, under_start[t]);
     measure_cycles = 0;
     measure_beats  = 0;
+    frame_cycles   = 0;
+    frame_writes   = 0;
+    frame_reads    = 0;
     measure_on     = 1;
     wait_frames(2);
     measure_on = 0;
@@ -978,12 +984,24 @@ module vwc_tb;
       fail($sformatf("workload measured nothing (%0d cycles, RESOLVE_CYCLES %0d)", measure_cycles, resolve));
       return;
     end
-    occupancy = 100.0 * measure_beats / measure_cycles;
+    // The frames are short, so each frame's first line is fetched in the
+    // vertical blanking, and the sources rest one line in seven. Reads are
+    // counted over whole frames against their active lines, and writes at
+    // the sources' full line rate, as in the specified workload.
+    full_rate   = real'(src_lines[0] + src_blank[0]) / src_lines[0];
+    read_share  = 100.0 * frame_reads / measure_cycles;
+    write_share = 100.0 * frame_writes / frame_cycles * full_rate;
+    occupancy   = read_share + write_share;
     $display("FIGURE mem_occupancy_pct %0.2f", occupancy);
     $display("FIGURE resolver_pixels_per_cycle %0.3f", 1280.0 / resolve[15:0]);
     $display("FIGURE tile_underruns %0d", underruns);
-    $display("workload: %0d beats in %0d core cycles of active output lines, RESOLVE_CYCLES %0d",
-             measure_beats, measure_cycles, resolve[15:0]);
+    $display("workload: %0d reads in %0d core cycles of active output lines (%0.2f%%), %0d writes in %0d core cycles (%0.2f%% at the full line rate)",
+             frame_reads, measure_cycles, read_share, frame_writes, frame_cycles, write_share);
+    $display("workload: %0d beats in %0d core cycles of active output lines (%0.2f%%), RESOLVE_CYCLES %0d",
+             measure_beats, measure_cycles, 100.0 * measure_beats / measure_cycles, resolve[15:0]);
+    for (int s = 1; s < SOURCES; s++)
+      if (src_lines[s] != src_lines[0] || src_blank[s] != src_blank[0])
+        fail("workload sources differ in their frame lines");
     if (resolve[15:0] != 160)
       fail($sformatf("RESOLVE_CYCLES reads %0d: a resolver stalled inside a line", resolve[15:0]));
     check_frame_counts("workload");
@@ -1251,12 +1269,15 @@ module vwc_tb;
     disturb_close(s, $realtime);
   endtask
 
+  realtime vout_released = 0.0;
+
   task automatic vout_reset_alone();
     vout_rst_n = 1'b0;
     black_allow($realtime, 1.0e15);
     #(RESET_MIN_NS);
     vout_rst_n = 1'b1;
     black_end[black_end.size() - 1] = $realtime;
+    vout_released = $realtime;
   endtask
 
   // A reset of one domain with reads outstanding in an active output line
@@ -1287,12 +1308,16 @@ module vwc_tb;
   // Register read against a core reset
   // ----------------------------------------------------------------
 
-  // core_rst_n falls at eight points 10 ns apart, from just before the
-  // core serves an ID read to just before the transfer ends. A read whose
-  // acknowledge is already crossing to pclk completes without PSLVERR and
-  // must then carry the ID. The sources are held off, because the frame
-  // store runs on reset register values until the run ends.
-  localparam int RACE_POINTS = 8;
+  // core_rst_n falls in each core_clk cycle of an ID read's handshake. The
+  // first point lies just over one pclk period before the edge on which
+  // the APB side samples the access phase, the latest fall that the APB
+  // side can still see at that edge, and the last one core cycle after
+  // the acknowledge is seen low again in pclk, 120 ns after that edge. A
+  // read whose acknowledge is already crossing to pclk completes without
+  // PSLVERR and must then carry the ID. The sources are held off, because
+  // the frame store runs on reset register values until the run ends.
+  localparam int      RACE_POINTS   = 22;
+  localparam realtime RACE_FIRST_NS = 28.0;
 
   task automatic read_across_core_reset();
     int refused = 0;
@@ -1303,12 +1328,17 @@ module vwc_tb;
       bit        error;
       bit        done;
       realtime   fall;
+      realtime   sampled;
       fork
         access(0, REG_ID, 0, rdata, error, done);
         begin
-          wait (apb_psel === 1'b1 && apb_penable === 1'b1);
-          @(posedge pclk);
-          #(15.0 + 10.0 * point);
+          // The access phase is sampled two pclk edges after the setup
+          // phase is driven
+          wait (apb_psel === 1'b1 && apb_penable === 1'b0);
+          sampled = $realtime + 2.0 * PCLK_PERIOD_NS - APB_DRIVE_NS;
+          #(sampled - RACE_FIRST_NS - $realtime);
+          repeat (point + 1) @(posedge core_clk);
+          #(1.0);
           fall       = $realtime;
           core_rst_n = 1'b0;
           mark_core_reset_begin();
@@ -1320,8 +1350,8 @@ module vwc_tb;
       join
 
       if (!done)
-        fail($sformatf("ID read with core_rst_n falling %0d ns into its access phase did not complete",
-                       15 + 10 * point));
+        fail($sformatf("ID read with core_rst_n falling %0.1f ns from the sampling of its access phase did not complete",
+                       fall - sampled));
       else if (error && rdata != 0)
         fail($sformatf("ID read refused by a core reset returns %h, expected 0", rdata));
       else if (!error && rdata != ID_VALUE)
@@ -1331,8 +1361,8 @@ module vwc_tb;
         refused++;
       if (done && !error && u_apb.last_end > fall)
         raced++;
-      $display("rst_core: core_rst_n %0d ns into the access phase of an ID read, %s, PSLVERR %b, read data %h",
-               15 + 10 * point, !done ? "not completed" : $sformatf("completed %0.1f ns later", u_apb.last_end - fall),
+      $display("rst_core: core_rst_n %0.1f ns from the sampling of an ID read's access phase, %s, PSLVERR %b, read data %h",
+               fall - sampled, !done ? "not completed" : $sformatf("completed %0.1f ns later", u_apb.last_end - fall),
                error, rdata);
       check_list_busy(0);
     end
@@ -1514,22 +1544,22 @@ module vwc_tb;
 
   task automatic run_rst_vin();
     longint      lines;
-    vwc_tb_frame partial [2];
+    vwc_tb_frame partial [SOURCES];
     scene_standard();
     restart_all();
     wait_source_frames(1);
     wait_frames(1);
     lines = out_lines_checked;
 
-    // vin0 alone, then vin1 alone while source 0 recovers
-    for (int s = 0; s < 2; s++) begin
+    // Each vinN alone, in turn, while the sources before it recover
+    for (int s = 0; s < SOURCES; s++) begin
       wait_mid_frame(s, partial[s]);
       $display("rst_vin: vin%0d_rst_n asserted at %s in source frame %0d", s, time_text($realtime), partial[s].id);
       vin_reset_alone(s);
     end
     wait_frames(3);
     expect_progress(lines, 3, "after input resets");
-    for (int s = 0; s < 2; s++) begin
+    for (int s = 0; s < SOURCES; s++) begin
       if (was_shown(s, partial[s].id))
         fail($sformatf("source %0d frame %0d, cut by its reset, was shown", s, partial[s].id));
       if (frame_shown[s] <= partial[s].id)
@@ -1814,11 +1844,28 @@ module vwc_tb;
   // Run: resets swept across transfers between clocks
   // ----------------------------------------------------------------
 
-  int sweep_apb_points  = 12;
-  int sweep_vin_points  = 8;
-  int sweep_vout_points = 3;
-  int sweep_core_points = 3;
+  // The vinN_clk edge, counted from the one that samples the first word
+  // of a SAV, on which the marker's write pointer steps in the RTL. The
+  // pixel pairs of an active line follow from the tenth edge on.
+  localparam int MARKER_WRITE_EDGE = 5;
 
+  int sweep_apb_points   = 12;
+  int sweep_vin_points   = 9;
+  int sweep_input_points = 9;
+  int sweep_line0_points = 8;
+
+  // Set while a vout point is due, so that no vinN reset starts meanwhile
+  bit sweep_quiet = 0;
+
+  function automatic int resets_low();
+    return int'(!vin0_rst_n) + int'(!vin1_rst_n) + int'(!vin2_rst_n) + int'(!vout_rst_n) + int'(!core_rst_n)
+           + int'(!presetn);
+  endfunction
+
+  // presetn falls in each pclk cycle of a WIN_DATA1 write, from its setup
+  // phase to three cycles after its handshake is idle again. The request
+  // rises on the third edge, and the acknowledge is seen low in pclk six
+  // or seven edges after that.
   task automatic sweep_apb();
     for (int k = 0; k < sweep_apb_points; k++) begin
       bit [31:0] value  = random32();
@@ -1829,9 +1876,8 @@ module vwc_tb;
       fork
         access(1, REG_WIN_DATA + 4, value, rdata, error, done);
         begin
-          @(posedge pclk);
-          repeat (k) @(posedge pclk);
-          #(3.0);
+          wait (apb_psel === 1'b1 && apb_penable === 1'b0);
+          #(1.0 + k * PCLK_PERIOD_NS);
           presetn = 1'b0;
           #(RESET_MIN_NS);
           presetn = 1'b1;
@@ -1847,33 +1893,69 @@ module vwc_tb;
     end
   endtask
 
+  // vinN_rst_n falls in each of nine vinN_clk cycles at the start of a
+  // frame, from the edge before the marker's write pointer steps. They
+  // hold the marker's write pointer crossing to the core, the read
+  // pointer's return and the write of the first pixel pair. The reset
+  // cuts the frame's first line, so the next frame is the first that must
+  // be stored. A reset that would meet another one waits for the next frame.
   task automatic sweep_vin(int s);
     for (int k = 0; k < sweep_vin_points; k++) begin
-      longint    count = src_sav_count[s];
-      bit [31:0] previous;
-      bit [31:0] after;
-      int        first;
-      wait (src_sav_count[s] != count);
-      repeat (k) vin_clock_edge(s);
-      #(1.0);
+      bit [31:0]   previous;
+      bit [31:0]   after;
+      int          stored;
+      vwc_tb_frame f;
+      realtime     deadline;
+      realtime     cut;
+
+      forever begin
+        longint count = src_sav_count[s];
+        bit     first_line;
+        wait (src_sav_count[s] != count);
+        first_line = frame_by_id(s, src_frame_id[s] - 1).line_length.size() == 0;
+
+        // The SAV's first word is sampled on the second edge from here
+        repeat (2 + MARKER_WRITE_EDGE - 1 + k) vin_clock_edge(s);
+        #(1.0);
+        if (first_line && !sweep_quiet && resets_low() == 0)
+          break;
+      end
+      cut = $realtime;
       vin_reset_alone(s);
       read_src_status(s, "after a vin reset", previous);
-      first = src_frame_id[s];
+      stored = src_frame_id[s];
+
+      // Published once its last write is accepted, well within the
+      // bench's marker latency
       forever begin
-        vwc_tb_frame f = frame_by_id(s, first + 1);
-        if (f != null && f.complete && $realtime > f.t_complete + 3000.0)
+        f = frame_by_id(s, stored);
+        if (f != null && f.complete)
           break;
-        #(1000.0);
+        #(500.0);
       end
-      read_src_status(s, "after a vin reset", after);
+      deadline = f.t_complete + MARKER_LATENCY_NS;
+      #(1000.0);
+      forever begin
+        read_src_status(s, "after a vin reset", after);
+        if (after[31:16] != previous[31:16] || $realtime > deadline)
+          break;
+        #(500.0);
+      end
+      $display("rst_sweep: vin%0d_rst_n at %s, edge %0d of source frame %0d; frame %0d completed at %s, counted at %s",
+               s, time_text(cut), MARKER_WRITE_EDGE - 1 + k, stored - 1, stored, time_text(f.t_complete),
+               time_text(u_apb.last_start));
       if (after[31:16] == previous[31:16])
-        fail($sformatf("vin%0d reset in cycle %0d of a line start: no frame completed after it", s, k));
+        fail($sformatf("vin%0d reset in cycle %0d of a frame start: frame %0d, the next, was not stored", s,
+                       MARKER_WRITE_EDGE - 1 + k, stored));
     end
   endtask
 
-  task automatic sweep_vout();
-    for (int k = 0; k < sweep_vout_points; k++) begin
-      longint lines;
+  // vout_rst_n falls one or two vout_clk cycles after an active output
+  // line is seen to start. The output FIFOs are popped every other cycle
+  // from there, so the two points fall in both cycles of a read pointer's
+  // crossing to the core.
+  task automatic vout_fifo_point(int k);
+    forever begin
       forever begin
         longint count = out_line_count;
         wait (out_line_count != count);
@@ -1882,50 +1964,257 @@ module vwc_tb;
       end
       repeat (1 + k) @(posedge vout_clk);
       #(1.0);
-      vout_reset_alone();
-      expect_lines(1, "after vout reset");
+      if (resets_low() == 0)
+        break;
     end
+    vout_reset_alone();
   endtask
 
-  // Each core reset meets an APB write. The second also falls just after
-  // a line-0 start, in vertical blanking, with the frame acknowledged.
-  task automatic sweep_core();
-    int reset_line [3] = '{1, scene_v_total - 2, 1};
-    keep_timing();
-    for (int k = 0; k < sweep_core_points; k++) begin
-      bit [31:0] rdata;
-      bit        error;
-      bit        done;
-      wait_output_line(reset_line[k % 3], 100, 150);
-      fork
-        access(1, REG_WIN_DATA + 8, random32(), rdata, error, done);
-        begin
-          @(posedge pclk);
-          @(posedge pclk);
-          repeat (k + 1) @(posedge core_clk);
-          #(1.0);
-          core_reset_alone();
-        end
-      join
-      if (!done)
-        fail($sformatf("core reset in cycle %0d of an APB write: the write did not complete", k));
-      close_black_window();
-      expect_lines(1, "after core reset");
+  // vout_rst_n falls again on the first to eighth vout_clk edge after the
+  // pin rose: through the synchronized release, the output timing taken,
+  // the output unit's OUT_V_ACTIVE crossing to the core, and FRAME_START
+  // sent at the first SAV and crossing to the core
+  task automatic vout_release_points();
+    sweep_quiet = 1;
+    for (int k = 1; k <= 8; k++) begin
+      repeat (k) @(posedge vout_clk);
+      #(1.0);
+      vout_reset_alone();
     end
-    check_timing_kept("core resets of the sweep");
+    sweep_quiet = 0;
+  endtask
+
+  // vout_rst_n falls 7 us after a line-0 start, while the output FIFOs are
+  // filled for line 0 and each lane writes a pair in most core cycles, so
+  // the write pointers' crossings to vout_clk are in flight at every stage
+  task automatic vout_fill_point();
+    realtime sav;
+    wait_line0_sav(sav);
+    wait_until(sav + 6000.0, "vout reset in an output FIFO fill");
+    sweep_quiet = 1;
+    wait (resets_low() == 0);
+    wait_until(sav + 7000.0, "vout reset in an output FIFO fill");
+    @(posedge vout_clk);
+    #(1.0);
+    vout_reset_alone();
+    sweep_quiet = 0;
+  endtask
+
+  task automatic sweep_vout();
+    vout_fifo_point(0);
+    vout_release_points();
+    vout_fill_point();
+    expect_lines(1, "after the vout resets at a release and in a fill");
+    vout_fifo_point(1);
+    expect_lines(1, "after a vout reset in an active line");
+  endtask
+
+  // Edge that sends the first word of the SAV of line OUT_V_TOTAL - 2,
+  // found from the SAV of the line before, which the release before it
+  // starts
+  task automatic wait_line0_sav(output realtime sav);
+    while (!(out_line == scene_v_total - 3 && out_line_time > vout_released)) begin
+      longint count = out_line_count;
+      wait (out_line_count != count);
+    end
+    sav = out_line_time - VOUT_PERIOD_NS / 3.0 + out_h_total_used * VOUT_PERIOD_NS;
+  endtask
+
+  task automatic wait_until(realtime t, string what);
+    if (t < $realtime)
+      fail($sformatf("%s called %0.3f ns too late, at %s", what, $realtime - t, time_text($realtime)));
+    else
+      #(t - $realtime);
+  endtask
+
+  // vout_rst_n falls k vout_clk edges after the edge that sends the first
+  // word of the SAV of line OUT_V_TOTAL - 2, for k = -2 to 5. LINE0_START
+  // leaves one edge before that word, reaches the core within four core
+  // cycles, and FRAME_ACK is seen in the output unit five or six edges
+  // after the word. The release before each point restarts the timing at
+  // line OUT_V_ACTIVE, the line before, so the points follow one line apart.
+  task automatic vout_line0_point(int k);
+    realtime sav;
+    wait_line0_sav(sav);
+    wait_until(sav + k * VOUT_PERIOD_NS + 1.0, "vout reset at a line-0 start");
+    vout_reset_alone();
+  endtask
+
+  // A core reset of the sweep. The registers stay at their reset values
+  // until the picture is programmed again, and the sources send blanking
+  // lines alone meanwhile, so that no frame is stored with them.
+  task automatic core_reset_point();
+    core_rst_n = 1'b0;
+    mark_core_reset_begin();
+    #(RESET_MIN_NS);
+    core_rst_n = 1'b1;
+    mark_core_reset_end();
+    check_list_busy(0);
+  endtask
+
+  // core_rst_n falls just after the j-th core_clk edge after vout_rst_n
+  // rose, up to the edge on which FRAME_START, sent at the first SAV, has
+  // crossed. Within three vout_clk periods of the release the output
+  // timing is undefined until the next vout reset (vwc Interface
+  // Specification, section 7.2), so the outputs go unchecked and a vout
+  // reset follows. Later points must keep the timing taken at the release.
+  task automatic core_release_point(int j);
+    realtime released = $realtime;
+    bit      undefined;
+    repeat (j) @(posedge core_clk);
+    #(1.0);
+    undefined = $realtime - released < 3.0 * VOUT_PERIOD_NS;
+    if (undefined)
+      u_scoreboard.timing_undefined();
+    core_reset_point();
+    program_timing();
+    if (undefined)
+      vout_reset_alone();
+  endtask
+
+  // core_rst_n falls 0.5 ns after three vout_clk periods from the release
+  // of vout_rst_n, the earliest start at which the output timing taken at
+  // the release must be kept. A design that took it later would take the
+  // reset timing here.
+  task automatic core_bound_point();
+    #(3.0 * VOUT_PERIOD_NS + 0.5);
+    core_reset_point();
+    program_timing();
+  endtask
+
+  // core_rst_n falls j core_clk cycles after the vinN_clk edge on which
+  // the marker of a blanking line is written, through its write pointer's
+  // crossing to the core and the read pointer's return
+  task automatic core_input_point(int s, int j);
+    forever begin
+      longint count = src_line_count[s];
+      wait (src_line_count[s] != count);
+      repeat (2 + MARKER_WRITE_EDGE) vin_clock_edge(s);
+      repeat (j) @(posedge core_clk);
+      #(1.0);
+      if (resets_low() == 0)
+        break;
+    end
+    core_reset_point();
+  endtask
+
+  // core_rst_n falls j core_clk cycles after the vout_clk edge that sends
+  // LINE0_START, for j = 1 to 13: through its crossing to the core, the
+  // frame started and FRAME_ACK sent, and FRAME_ACK's crossing to the
+  // output unit. A core reset leaves the output timing running, so a vout
+  // reset restarts it to bring the next line-0 start one line on. The
+  // timing is written first, to be taken at that release, and the vout
+  // reset then runs beside the LIST_BUSY poll.
+  task automatic core_line0_point(int j);
+    realtime sav;
+    wait_line0_sav(sav);
+    wait_until(sav - VOUT_PERIOD_NS + 0.1, "core reset at a line-0 start");
+    repeat (j) @(posedge core_clk);
+    #(1.0);
+    core_rst_n = 1'b0;
+    mark_core_reset_begin();
+    #(RESET_MIN_NS);
+    core_rst_n = 1'b1;
+    mark_core_reset_end();
+    program_timing();
+    fork
+      check_list_busy(0);
+      vout_reset_alone();
+    join
+  endtask
+
+  // core_rst_n falls 7 us after a line-0 start, while the output FIFOs are
+  // filled for line 0. With the registers at their reset values every span
+  // is background, and each lane writes a pair in most core cycles, so
+  // the write pointers' crossings to vout_clk are in flight at every stage.
+  task automatic core_fill_point();
+    realtime sav;
+    wait_line0_sav(sav);
+    wait_until(sav + 7000.0, "core reset in an output FIFO fill");
+    @(posedge core_clk);
+    #(1.0);
+    core_reset_point();
+    program_timing();
+  endtask
+
+  task automatic sweep_core();
+    int      black_index;
+    realtime start;
+
+    // One window of black pairs serves all the core resets, and it is
+    // closed at the first line-0 pass after the picture is programmed again
+    sources_gate(0);
+    black_allow($realtime, 1.0e15);
+    black_index = black_begin.size() - 1;
+
+    // Input FIFO pointers, on each source in turn
+    for (int j = 1; j <= sweep_input_points; j++)
+      core_input_point(j % SOURCES, j);
+
+    // After a vout release: the timing taken, OUT_V_ACTIVE and FRAME_START.
+    // The first five points fall within three vout_clk periods, so the vout
+    // reset that follows each is the release of the next. The points of the
+    // sixth to thirteenth edge follow other vout resets below.
+    vout_reset_alone();
+    for (int j = 1; j <= 5; j++)
+      core_release_point(j);
+    core_bound_point();
+
+    // Output FIFO fill and line-0 starts cut by core resets, each followed
+    // by a vout reset that restarts the timing
+    core_fill_point();
+    vout_reset_alone();
+    core_release_point(13);
+    for (int j = 1; j <= 13; j++)
+      core_line0_point(j);
+
+    // Line-0 starts cut by vout resets, each but the last followed by a
+    // core point after its release. The picture is programmed again
+    // across the last one, so that the line-0 start one line after its
+    // release begins the checked frames.
+    for (int k = 0; k < sweep_line0_points - 1; k++) begin
+      vout_line0_point(k - 2);
+      core_release_point(6 + k);
+    end
+    fork
+      vout_line0_point(sweep_line0_points - 3);
+      begin
+        program_sources();
+        sources_gate(1);
+        program_picture();
+      end
+    join
+    keep_timing();
+    start = $realtime;
+    wait (out_line0_time > start + 2000.0);
+    black_end[black_index] = out_line0_time;
   endtask
 
   task automatic run_rst_sweep();
     scene_small();
+
+    // Frames of the three sources a line apart, so that their points
+    // need not wait for each other
+    for (int s = 0; s < SOURCES; s++)
+      src_lead_in[s] = s;
     restart_all();
-    wait_source_frames(2);
-    sweep_apb();
+    $display("rst_sweep: presetn points from %s", time_text($realtime));
+    fork
+      sweep_apb();
+      wait_source_frames(2);
+    join
+    $display("rst_sweep: vinN and vout points from %s", time_text($realtime));
     fork
       sweep_vin(0);
+      sweep_vin(1);
+      sweep_vin(2);
       sweep_vout();
     join
+    $display("rst_sweep: core points from %s", time_text($realtime));
     sweep_core();
+    $display("rst_sweep: last frames from %s", time_text($realtime));
     expect_composed_frames(2, "after the core resets of the sweep");
+    check_timing_kept("after the core resets of the sweep");
     check_frame_counts("after the sweep");
     check_underruns(0);
   endtask
@@ -2405,8 +2694,9 @@ module vwc_tb;
       fail("no output line was checked");
     if (test_known && pt_checked == 0)
       fail("the pass-through was never checked");
-    $display("run %s: %0d output lines and %0d pixels checked, %0d core cycles, %0d memory beats, %0d APB transfers",
-             test_name, out_lines_checked, out_pixels_checked, core_cycles, mem_handshakes, u_apb.transfers);
+    $display("run %s: %0.1f us simulated, %0d output lines and %0d pixels checked, %0d core cycles, %0d memory beats, %0d APB transfers",
+             test_name, $realtime / 1000.0, out_lines_checked, out_pixels_checked, core_cycles, mem_handshakes,
+             u_apb.transfers);
     $display("run %s: most APB wait states %0d for a decode error, %0d for a register, %0d for a list access",
              test_name, u_apb.most_decode_waits, u_apb.most_register_waits, u_apb.most_list_waits);
     if (test_name == "workload")

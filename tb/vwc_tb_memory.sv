@@ -193,6 +193,13 @@ module vwc_tb_memory
         queue_data.push_back(mem_req_wdata);
         queue_due.push_back(due);
       end
+      if (measure_on) begin
+        frame_cycles++;
+        if (accepted && mem_req_write)
+          frame_writes++;
+        if (accepted && !mem_req_write)
+          frame_reads++;
+      end
       if (measure_on && out_active_line) begin
         measure_cycles++;
         if (accepted)

@@ -512,6 +512,9 @@ package vwc_tb_pkg;
   bit          measure_on        = 0;
   longint      measure_cycles    = 0;
   longint      measure_beats     = 0;
+  longint      frame_cycles      = 0;
+  longint      frame_writes      = 0;
+  longint      frame_reads       = 0;
   bit          check_writes      = 1;
 
   // Video sources
@@ -524,7 +527,8 @@ package vwc_tb_pkg;
   int          src_lead_in    [SOURCES] = '{0, 0, 0};
   bit          src_hold       [SOURCES] = '{0, 0, 0};
   realtime     src_hold_until [SOURCES] = '{0.0, 0.0, 0.0};
-  longint      src_sav_count  [SOURCES] = '{0, 0, 0};
+  longint      src_sav_count  [SOURCES] = '{0, 0, 0};   // active SAVs
+  longint      src_line_count [SOURCES] = '{0, 0, 0};   // every SAV
   bit          src_in_frame   [SOURCES] = '{0, 0, 0};
   int          inject_frame   [SOURCES][8];
   int          inject_line    [SOURCES][8];

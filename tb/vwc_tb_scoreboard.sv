@@ -27,6 +27,7 @@ module vwc_tb_scoreboard
   bit          timing_due   = 0;
   int          composed     = 0;
   bit          lost         = 0;
+  bit          undefined    = 0;
   int          wait_count   = 0;
   int          h            = 0;
   int          v            = 0;
@@ -82,6 +83,13 @@ module vwc_tb_scoreboard
       end
     end
     roles_reset = 1;
+  endfunction
+
+  // The output timing is undefined until the next vout reset, so the
+  // stream is not checked until then
+  function automatic void timing_undefined();
+    undefined       = 1;
+    out_active_line = 0;
   endfunction
 
   function automatic void set_static(bit on);
@@ -445,10 +453,11 @@ module vwc_tb_scoreboard
       end
       synced          = 0;
       lost            = 0;
+      undefined       = 0;
       wait_count      = 0;
       timing_due      = 1;
       out_active_line = 0;
-    end else if (reset_seen && !lost && !run_done) begin
+    end else if (reset_seen && !lost && !undefined && !run_done) begin
       reset_samples = 0;
 
       // The output unit takes its timing at the release and keeps it until

@@ -67,6 +67,7 @@ module vwc_tb_source
       src_hold_until[INDEX] = 0.0;
     end
     before_blank_sav = last_sav;
+    src_line_count[INDEX]++;
     send_code(1'b1, 1'b0, code_flip(completes, src_lines[INDEX], 1'b0));
     last_sav       = $realtime;
     last_blank_sav = $realtime;
@@ -106,6 +107,7 @@ module vwc_tb_source
       end
 
     src_sav_count[INDEX]++;
+    src_line_count[INDEX]++;
     send_code(1'b0, 1'b0, code_flip(frame, y, 1'b0));
     last_sav = $realtime;
     if (y == 0)
