@@ -157,11 +157,11 @@ L-11   presetn clears the held         medium       The held request has no rese
        clear at different times, so                                                       The skew between bits
        a write can reach another                                                          is not simulated.
        register.
-L-12   A core reset less than three    low          No RTL change. The interface names    Not simulated.
-       vout_clk periods after                       the case, and the specification the
-       vout_rst_n rises makes the                   reset path of the output timing
-       output unit take the reset                   synchronizers.
-       timing.
+L-12   A core reset less than three    low          No RTL change. The interface names    test=rst_sweep (core
+       vout_clk periods after                       the case, and the specification the   resets in each core
+       vout_rst_n rises makes the                   reset path of the output timing       cycle after a vout
+       output unit take the reset                   synchronizers.                        release, and 0.5 ns
+       timing.                                                                            after three periods)
 L-13   Texts that did not match the    low          Corrected: tracking entries after a   -
        RTL in corner cases.                         vout reset, the list pass length,
                                                     the APB port's first edge, the

@@ -258,10 +258,11 @@ The transfer of a FIFO pointer or an event is one step and its crossing.
 In a fill for line 0 each lane writes a pair in most core cycles, so a
 single point there meets write pointer steps at every stage of their
 crossing. A core_rst_n point less than three vout_clk periods after
-vout_rst_n rises leaves the output timing undefined until the next vout
-reset (vwc Interface Specification, section 7.2), and five of the 13 points
-after a release do. The outputs then go unchecked, and a vout reset follows
-at once. The point 0.5 ns after three periods is the earliest at which the
+vout_rst_n rises gives the reset timing until the next vout reset, or a
+timing whose bits mix the reset values and the registers if it meets the
+sampling edge (vwc Interface Specification, section 7.2). Five of the 13
+points after a release do, and the bench does not know which edge each
+meets, so the outputs then go unchecked and a vout reset follows at once. The point 0.5 ns after three periods is the earliest at which the
 timing taken must be kept.
 
 The checks after each point follow the specification's outcome for the
@@ -306,7 +307,8 @@ pclk periods, and the two frames that follow must show the timing written
 before the release. This write is started from the wait states of the
 write before it. The bench measures both gaps at the pclk edges that
 complete the transfers, prints them, and fails the run if either write
-ends inside the window in which the output timing is undefined.
+ends inside the window in which each bit of the timing taken can be its
+old or its new value.
 
 test=rst_all holds every reset pin high for its first 100 ns, so the block
 runs from an undefined state until its first reset. The assertions of the
