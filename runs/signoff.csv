@@ -1,6 +1,6 @@
 name,figure,value
 vwc,bench_cycles,85546
-vwc,bench_mem_occupancy_pct,41.55
+vwc,bench_mem_occupancy_pct,52.13
 vwc,bench_resolver_pixels_per_cycle,8
 vwc,bench_tile_underruns,0
 vwc,cell_area_um2,2.42105e+06

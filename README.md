@@ -13,17 +13,13 @@ synthesized cells on a 3109.92 x 2090.34 um die.
 
 ## Status
 
-The block is **signed off** by the sign-off command. The release run
-`rel-2` (`--release`, commit `beefeeb`, layout `route-14` rebuilt by make)
-ended SIGNOFF PASS with all 30 checks passed in both modes at the kit's
-three corners, the comparison with the recorded figures included. The
-whole run `so-13` (commit `2dc9638`, in a clean clone) recorded the
-figures below with the same layout, and the project's own checks all
-passed on its build, the core_clk skew among them (0.362 ns against
-0.6 ns). `.ci/run` passed end to end in a clean clone of commit `beefeeb`
-(the RTL, bench and flow of rel-2) with an empty HOME, 12 steps in
-parallel lanes in 22 minutes, within the aim of 30, of which the sign-off
-command's routed checks took 15.
+The sign-off command passes every check on the block. The whole run
+`so-14` (commit `4e88bf6`, layout `route-14` rebuilt by make in a clean
+clone) ended SIGNOFF PASS with all 29 checks passed in both modes at the
+kit's three corners, and recorded the figures below. The project's own
+checks on its build all passed but one: the cell count, which stays 10.9%
+under the planned size with `WINDOW_SLOTS` at the top of its range. The
+block is therefore **not signed off in full**, and that target stays open.
 
 - Closed:
   - the RTL, frozen at `77cb8f2` with the later changes listed in the
@@ -32,50 +28,59 @@ command's routed checks took 15.
   - setup and hold in `func` and `shift` at every corner, crossings,
     power and IR drop
   - all twelve bench runs on the RTL and on the synthesized and routed
-    netlists, with coverage and mutants above their bars
+    netlists, with coverage and mutants above their bars, and every reset
+    swept through each cycle of the crossings that it can cut but three
+    (vwc Verification, section 4)
   - equivalence of both netlists with the RTL
   - clock insertion and skew of core_clk and vout_clk, the input lane
     table, scan shift through all 17 chains, the four-state reset check
     and utilization
+  - the hand-off views, built by make from a clean checkout and read back
+    in the open timer (vwc Integration Notes, section 8)
   - the design review's findings DR-1 to DR-11 (DR-10 and DR-11 not
     adopted, with their reasons) and the later findings L-1 to L-14,
     fixed in the RTL or in the interface's text
     ([vwc Design Review](doc/design_review.rst))
-- Open: the cell count, which stays 11% under the plan with
-  `WINDOW_SLOTS` at its limit.
+- Open: the cell count, 98,012 against the planned 110,000.
 
 The targets of the specification against the measured results are listed
-below. Figures come from the sign-off run `so-13` unless the row names
+below. Figures come from the sign-off run `so-14` unless the row names
 another. Clock figures come from the project's own clock report on the
-sign-off extraction of so-13, worst over the corners.
+sign-off extraction of so-14, worst over the corners.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Cells (planned size) | about 110,000 | 98,012 at WINDOW_SLOTS = 20 | so-13 | open: 11% under with the parameter at its limit |
-| Utilization | 62% | 62.2% placed, 64.7% routed | so-13 own checks, so-13 | met |
-| Setup slack, both modes, all corners | not negative | +0.487 ns worst (recovery in shift mode), +1.254 ns register to register | so-13 | met |
-| Hold slack, both modes, all corners | not negative | +0.061 ns worst | so-13 | met |
-| core_clk insertion / skew (all sinks and SRAM clock pins) | 3.0 / 0.6 ns | 2.677 / 0.362 ns | so-13 own checks | met (0.648 ns on route-13 in so-11, before the routed tap balance) |
-| vout_clk insertion / skew | 2.7 / 0.6 ns | 1.211 / 0.194 ns | so-13 own checks | met |
-| Input clock pin to capture flops | 1.2 ns | 0.628 ns worst | so-13 own checks | met |
-| Clock-minus-data spread over 16 lanes | 0.5 ns | 0.061 ns worst | so-13 own checks | met |
-| Router DRC violations | 0 | 0 | so-13 | met |
-| DRC, kit's main rules | no marker | 0 | so-13 | met (extra rules left out, as at a release) |
-| LVS | clean | clean | so-13 | met |
-| Static IR drop per rail | 3% | 0.13% (1.58 mV) | so-13 | met |
-| Power on the workload, typical corner | reported | 142.7 mW | so-13 | - |
-| Memory port occupancy, sustained workload | at most 55% | 41.55% | so-13 | met |
-| Resolver rate | at least 8 pixels per cycle | 8 | so-13 | met |
-| Tile underruns, sustained workload | 0 | 0 | so-13 | met |
-| Coverage of lines / branches | 90% | 99.6% / 99.1% | so-13 | met |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 29 / 18 | so-13 | met |
-| Gate-level runs of the bench | all pass | 12 of 12 on both netlists, 4 starts | so-13 | met |
-| Bench run time, twelve runs | under 40 s | 35.0 s beside other checks (43.0 s in so-12 with nearly the same runs) | so-13 | met in so-13, varies with the load of the host (Run record: bench time) |
+| Cells (planned size) | about 110,000 (99,000 to 121,000) | 98,012 at WINDOW_SLOTS = 20 | so-14 own checks | open: 10.9% under with the parameter at its limit |
+| Utilization | 62% | 62.2% placed, 64.7% routed | so-14 own checks, so-14 | met |
+| Setup slack, both modes, all corners | not negative | +0.487 ns worst (recovery in shift mode), +1.254 ns register to register | so-14 | met |
+| Hold slack, both modes, all corners | not negative | +0.061 ns worst | so-14 | met |
+| core_clk insertion / skew (all sinks and SRAM clock pins) | 3.0 / 0.6 ns | 2.677 / 0.362 ns | so-14 own checks | met |
+| vout_clk insertion / skew | 2.7 / 0.6 ns | 1.210 / 0.194 ns | so-14 own checks | met |
+| Input clock pin to capture flops | 1.2 ns | 0.628 ns worst | so-14 own checks | met |
+| Clock-minus-data spread over 16 lanes | 0.5 ns | 0.061 ns worst | so-14 own checks | met |
+| Router DRC violations | 0 | 0 | so-14 | met |
+| DRC, kit's main rules | no marker | 0 | so-14 | met (extra rules left out, as at a release) |
+| LVS | clean | clean | so-14 | met |
+| Static IR drop per rail | 3% | 0.13% (1.58 mV) | so-14 | met |
+| Power on the workload, typical corner | reported | 142.7 mW | so-14 | - |
+| Memory port occupancy, sustained workload | at most 55% | 52.13% (41.55% in the bench's active lines alone) | so-14 | met |
+| Resolver rate | at least 8 pixels per cycle | 8 | so-14 | met |
+| Tile underruns, sustained workload | 0 | 0 | so-14 | met |
+| Coverage of lines / branches | 90% | 99.6% / 99.1% | so-14 | met |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 29 / 18 | so-14 | met |
+| Gate-level runs of the bench | all pass | 12 of 12 on both netlists, 4 starts | so-14 | met |
+| Bench run time, twelve runs | under 40 s | 39.1 s beside other checks | so-14 | met, with little margin (see below) |
 
 The SRAM timing rests on the kit's Liberty views, so figures on SRAM paths
 are estimates. The block is one level, so its flat timing is its own
 timing. The [vwc Run Table](runs/runs.rst) lists every run with its verdict
 and the title of its record.
+
+The occupancy figure counts the reads of whole output frames against
+their active lines and the writes at the sources' full line rate, because
+the bench's frames are short (vwc Design Specification, section 8.5).
+Measured over the bench's active output lines alone it reads 41.55%, the
+figure that earlier runs recorded.
 
 ## Open items
 
@@ -83,20 +88,23 @@ Every item that the sign-off command does not pass stands in
 `signoff/pending` with its figure and reason, and so does every project
 target that is missed. One is open:
 
-- `cell_count`: 98,012 synthesized cells against the planned 110,000. No
-  logic is added to reach the size.
+- `cell_count`: 98,012 synthesized cells against the planned 110,000,
+  measured by the project's cell count check (`make cell-count`), which
+  passes from 99,000 to 121,000. The sizing parameter is at the top of its
+  range (6, 16 and 20 slots measured), and no logic is added to reach the
+  size.
 
 The bench's time depends on the load of the host. Its twelve RTL runs
-took 35.0 s within so-13 and 33.7 s within rel-2, under the limit of
-40 s, and 43.0 s within so-12 with 0.36 us less simulated time. The same runs took 43.8 s in so-11
-and 33.8 s in so-10, an hour before so-11 on the same host. On the host of
-so-12 they took 39.4 s one run at a time, 42.5 s four at a time and 50.8 s
-eight at a time, with nothing else running (Run record: bench time,
-section 6), so a whole run on a busier host can read over 40 s again.
-About 30% of the time goes to the simulator's handling of the 120 slot
-clock gates. A build of the bench with load enables in their place ran the
-twelve runs in 0.69 of the time, but the gates stay, because the design
-is not changed for the bench (Run record: bench time, section 4).
+took 39.1 s within so-14, with 2.3% more simulated time than before
+for the new reset points, 33.7 s within rel-2 and 43.0 s within so-12.
+On the host of so-12 the older runs took 39.4 s one run at a time, 42.5 s
+four at a time and 50.8 s eight at a time, with nothing else running (Run
+record: bench time, section 6), so a whole run on a busier host can read
+over 40 s and fail the bench check. About 30% of the time goes to the
+simulator's handling of the 120 slot clock gates. A build of the bench
+with load enables in their place ran the twelve runs in 0.69 of the time,
+but the gates stay, because the design is not changed for the bench (Run
+record: bench time, section 4).
 
 The core_clk skew of so-11, 0.648 ns, lay between the taps of the
 H-tree, whose balance had been set from placement estimates. The routed
@@ -136,8 +144,8 @@ each step are listed in [tools/](tools/README.rst).
 | `make early` | Early sign-off on the placed design |
 | `make flow-check` | Sign-off's timing, constraint and routing checks on the layout |
 | `make equiv`, `make equiv-final` | Equivalence of the synthesized and routed netlists with the RTL |
-| `make own-checks` | Clock report, lane table, scan shift, reset check, utilization, IR feed points, SRAM wells |
-| `make views` | Hand-off views in `build/views`: GDS, abstract LEF, netlist, SPEF and Liberty per corner, constraints per mode |
+| `make own-checks` | Clock report, lane table, scan shift, reset check, utilization, IR feed points, SRAM wells, cell count |
+| `make views` | Hand-off views in `build/views`: GDS, abstract LEF, netlist, SPEF per corner, SDC per mode, Liberty per mode and corner, lane tables, read back at the end |
 | `make picture` | Picture of the routed layout |
 | `make signoff` | The whole sign-off from a clean checkout, with the own checks |
 
