@@ -69,8 +69,8 @@ rather than the 40% first estimated. WINDOW_SLOTS is 20, the top of its
 range. The design then stays under the planned size, because each resolver
 came out at about 7,100 cells at 16 slots against the 12,000 of the first
 estimate. No logic was added to close the gap. After the fixes for timing
-and the bench, synthesis gives 98,012 cells (run so-13), 10.9% under the
-plan.
+and the bench, synthesis gives 98,012 cells (runs so-13 and so-14), 10.9%
+under the plan.
 
 The project's cell count check (make cell-count) counts the cells of the
 flat synthesized netlist, macros aside, and reads "about 110,000" as within

@@ -389,7 +389,7 @@ buffer for one core_clk cycle 2 us after the release. The frame store's
 assertion failed once, at 2,509.65 ns, in the project's simulator and in
 that of the sign-off command.
 
-In the sign-off runs so-11 to so-13 the twelve runs passed on the RTL
+In the sign-off runs so-11 to so-14 the twelve runs passed on the RTL
 and on both netlists. The RTL runs took 43.8 s and 43.0 s beside the
 other checks in so-11 and so-12, over the bench's limit of 40 s, and
 35.0 s in so-13 with the point of test=rst_apb added and nearly the same
@@ -415,7 +415,10 @@ the one that the reset leaves to be stored. SRC_STATUS is now read from
 points run during the wait for the first two source frames, which they do
 not need. The sign-off command's bench check then gave rtl_simulation_s of
 34.5 s and 37.9 s, in two runs one after the other with load averages of
-1.1 to 1.5. The runs were also made alone, one after the other, twice with
+1.1 to 1.5, and 48.7 s on the final bench in a third run, with a load
+average of up to 1.6 and other work on the host. In the whole sign-off run
+so-14 the twelve runs took 39.1 s, 0.9 s under the limit (Run record:
+reset sweeps, hand-off views and full-rate occupancy, so-14, section 4). The runs were also made alone, one after the other, twice with
 the bench before the points and twice with the bench after them. The sums
 of each run's shorter time were 34.5 s and 36.4 s, but runs whose code did
 not change differed by up to 44% between the two builds, so the host's load
