@@ -129,7 +129,28 @@ come from the project's own extraction rather than sign-off's, which
 gives 2.3% more capacitance in total. The views were not built again on
 sign-off's extraction.
 
-7 Not run
+7 Release run rel-3
+===================
+
+rel-3 ran ``signoff run --release`` in the same clone at commit b4fa470,
+which adds the new record of so-14 and changes no source, from 02:57 to
+03:41. It ended SIGNOFF PASS with 30 checks, the record among them::
+
+    PASS  bench        20 of 20 items passed, 301 s
+    PASS  gatesim      24 of 24 items passed, 1810 s
+    PASS  mutants      2 of 2 items passed, 2352 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS vwc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The twelve RTL runs took 45.2 s there, 6.1 s more than in so-14 on the same
+bench and host. Nine runs were slower, by up to 60% (test=workload, 5.16 s
+against 3.23 s), and three faster (test=rst_core, 1.43 s against 2.15 s),
+so the difference is the host's and not the bench's. The
+sign-off command reports the time as the figure rtl_simulation_s and
+passed the bench check. The limit of 40 s is the project's, so the time
+stands in signoff/pending as ``bench_time`` with the cell count.
+
+8 Not run
 =========
 
 The kit's extra DRC rules were left out, as in every run since so-1. The

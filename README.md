@@ -16,10 +16,15 @@ synthesized cells on a 3109.92 x 2090.34 um die.
 The sign-off command passes every check on the block. The whole run
 `so-14` (commit `4e88bf6`, layout `route-14` rebuilt by make in a clean
 clone) ended SIGNOFF PASS with all 29 checks passed in both modes at the
-kit's three corners, and recorded the figures below. The project's own
-checks on its build all passed but one: the cell count, which stays 10.9%
-under the planned size with `WINDOW_SLOTS` at the top of its range. The
-block is therefore **not signed off in full**, and that target stays open.
+kit's three corners, and recorded the figures below. The release run
+`rel-3` (`--release`, commit `b4fa470`, the same RTL, bench and layout)
+ended SIGNOFF PASS with all 30 checks, the comparison with the recorded
+figures included. The project's own checks on so-14's build all passed
+but one, the cell count, which stays 10.9% under the planned size with
+`WINDOW_SLOTS` at the top of its range. The bench's twelve runs took
+39.1 s in so-14 but 45.2 s in rel-3, over their limit of 40 s, which the
+sign-off command reports without failing. The block is therefore **not
+signed off in full**, and these two targets stay open.
 
 - Closed:
   - the RTL, frozen at `77cb8f2` with the later changes listed in the
@@ -41,7 +46,8 @@ block is therefore **not signed off in full**, and that target stays open.
     adopted, with their reasons) and the later findings L-1 to L-14,
     fixed in the RTL or in the interface's text
     ([vwc Design Review](doc/design_review.rst))
-- Open: the cell count, 98,012 against the planned 110,000.
+- Open: the cell count, 98,012 against the planned 110,000, and the
+  bench's run time, 45.2 s in rel-3 against 40 s.
 
 The targets of the specification against the measured results are listed
 below. Figures come from the sign-off run `so-14` unless the row names
@@ -69,7 +75,7 @@ sign-off extraction of so-14, worst over the corners.
 | Coverage of lines / branches | 90% | 99.6% / 99.1% | so-14 | met |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | 29 / 18 | so-14 | met |
 | Gate-level runs of the bench | all pass | 12 of 12 on both netlists, 4 starts | so-14 | met |
-| Bench run time, twelve runs | under 40 s | 39.1 s beside other checks | so-14 | met, with little margin (see below) |
+| Bench run time, twelve runs | under 40 s | 39.1 s, and 45.2 s in rel-3, beside other checks | so-14, rel-3 | open: follows the load of the host (see below) |
 
 The SRAM timing rests on the kit's Liberty views, so figures on SRAM paths
 are estimates. The block is one level, so its flat timing is its own
@@ -86,25 +92,29 @@ figure that earlier runs recorded.
 
 Every item that the sign-off command does not pass stands in
 `signoff/pending` with its figure and reason, and so does every project
-target that is missed. One is open:
+target that is missed. Two are open:
 
 - `cell_count`: 98,012 synthesized cells against the planned 110,000,
   measured by the project's cell count check (`make cell-count`), which
   passes from 99,000 to 121,000. The sizing parameter is at the top of its
   range (6, 16 and 20 slots measured), and no logic is added to reach the
   size.
+- `bench_time`: the twelve RTL runs took 45.2 s within rel-3 against the
+  limit of 40 s, and 39.1 s within so-14, on the same bench.
 
-The bench's time depends on the load of the host. Its twelve RTL runs
-took 39.1 s within so-14, with 2.3% more simulated time than before
-for the new reset points, 33.7 s within rel-2 and 43.0 s within so-12.
-On the host of so-12 the older runs took 39.4 s one run at a time, 42.5 s
-four at a time and 50.8 s eight at a time, with nothing else running (Run
-record: bench time, section 6), so a whole run on a busier host can read
-over 40 s and fail the bench check. About 30% of the time goes to the
-simulator's handling of the 120 slot clock gates. A build of the bench
-with load enables in their place ran the twelve runs in 0.69 of the time,
-but the gates stay, because the design is not changed for the bench (Run
-record: bench time, section 4).
+The bench's time depends on the load of the host. Its twelve RTL runs took
+39.1 s within so-14 and 45.2 s within rel-3, with 2.3% more simulated time
+than before for the new reset points, 33.7 s within rel-2 and 43.0 s
+within so-12. On the host of so-12 the older runs took 39.4 s one run at a
+time, 42.5 s four at a time and 50.8 s eight at a time, with nothing else
+running (Run record: bench time, section 6), so a whole run on a busier
+host can read over 40 s, as rel-3 did. Waits that no check used were cut
+(Run record: bench time, section 2), and placing the other clocks' falling
+edges on core_clk edges gave no gain beyond the host's noise. About 30% of
+the time goes to the simulator's handling of the 120 slot clock gates. A
+build of the bench with load enables in their place ran the twelve runs in
+0.69 of the time, but the gates stay, because the design is not changed
+for the bench (Run record: bench time, section 4).
 
 The core_clk skew of so-11, 0.648 ns, lay between the taps of the
 H-tree, whose balance had been set from placement estimates. The routed
