@@ -150,7 +150,16 @@ sign-off command reports the time as the figure rtl_simulation_s and
 passed the bench check. The limit of 40 s is the project's, so the time
 stands in signoff/pending as ``bench_time`` with the cell count.
 
-8 Not run
+8 CI
+====
+
+``.ci/run`` ran in a clean clone of commit a743ab7, whose sources are
+those of so-14, with an empty HOME and only PATH, PDK_ROOT and FLOW_HOME
+set, after rel-3 had ended. All 12 steps passed in 1,767 s, 29.5 minutes
+against the aim of 30. The routed checks took 1,269 s, the bench 200 s,
+the mutants 695 s, and the floorplan rules 91 s with their 15 tests.
+
+9 Not run
 =========
 
 The kit's extra DRC rules were left out, as in every run since so-1. The

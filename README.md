@@ -24,7 +24,10 @@ but one, the cell count, which stays 10.9% under the planned size with
 `WINDOW_SLOTS` at the top of its range. The bench's twelve runs took
 39.1 s in so-14 but 45.2 s in rel-3, over their limit of 40 s, which the
 sign-off command reports without failing. The block is therefore **not
-signed off in full**, and these two targets stay open.
+signed off in full**, and these two targets stay open. `.ci/run` passed
+end to end in a clean clone of commit `a743ab7` (the sources of so-14)
+with an empty HOME, 12 steps in parallel lanes in 29.5 minutes, within
+the aim of 30, of which the sign-off command's routed checks took 21.
 
 - Closed:
   - the RTL, frozen at `77cb8f2` with the later changes listed in the
@@ -33,9 +36,9 @@ signed off in full**, and these two targets stay open.
   - setup and hold in `func` and `shift` at every corner, crossings,
     power and IR drop
   - all twelve bench runs on the RTL and on the synthesized and routed
-    netlists, with coverage and mutants above their bars, and every reset
-    swept through each cycle of the crossings that it can cut but three
-    (vwc Verification, section 4)
+    netlists, with coverage and mutants above their bars, and each reset
+    swept through every cycle of the crossings that it can cut, except
+    three transfers (vwc Verification, section 4)
   - equivalence of both netlists with the RTL
   - clock insertion and skew of core_clk and vout_clk, the input lane
     table, scan shift through all 17 chains, the four-state reset check
