@@ -123,11 +123,11 @@ L-5    The fix of L-1 delays the       low          The interface states the add
        take two wait states more than
        the interface's bound of one.
 L-6    An output timing write that     low          No RTL change. The interface gives    test=rst_all
-       ends just after the release of               the undefined window as two vout_clk
+       ends just after the release of               the window from two vout_clk
        vout_rst_n can be taken,                     periods before the release to eight
-       though the interface promised                pclk periods after it, and the
-       that it waits for the next                   specification derives the bound.
-       release. The register changes
+       though the interface promised                pclk periods after it, in which each
+       that it waits for the next                   bit is old or new, and the
+       release. The register changes                specification derives the bound.
        in the core up to 100 ns
        before the APB transfer ends.
 L-7    An APB access in the first      low          No RTL change. The interface names    test=rst_core (served
@@ -175,6 +175,13 @@ L-14   The texts on presetn did not    low          Corrected: an access has sta
        the first transfer after                     waits for a pass, and transfers to    cut commit)
        presetn could wait for a cut                 defined addresses wait for it.
        list access.
+L-15   Seven places where the texts    low          Corrected: reads after a vout reset,  -
+       left a reader to guess the                   WIN_DATA reserved bits, an APB
+       block's behaviour.                           access just after a core reset, all
+                                                    clocks at 25 MHz in func, BEZEL
+                                                    signs, an output timing write near
+                                                    a release and BG_COLOR within a
+                                                    line.
 =====  ==============================  ===========  ====================================  ======================
 
 4 Status

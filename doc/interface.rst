@@ -215,6 +215,12 @@ and no write accepted and not completed before the reset needs to be
 performed. While vout_rst_n alone is asserted, the controller returns the
 outstanding reads as usual, and the block accepts and discards them.
 
+The core takes no read from the fetch engines after the fourth core_clk edge
+that follows the fall of vout_rst_n, or the fifth if the synchronizer
+resolves late. Up to two reads already taken are still presented after
+that, as mem_req_ready allows, and their responses are accepted and
+discarded.
+
 
 5 Pass-through
 ==============
@@ -318,8 +324,8 @@ free. The registers keep their values.
 The registers are listed below. They are held in the core domain and return
 to their reset values on core_rst_n. The UNDERRUNS counts are kept in the
 vout domain and are cleared by a core or a vout reset. Reserved bits read 0
-and ignore
-writes. Offsets not listed are undefined.
+and ignore writes, except in WIN_DATA0 to WIN_DATA3. Offsets not listed are
+undefined.
 
 =============  ===============  =============  ===========  ==========================================
 Offset         Name             Access         Reset        Fields
@@ -333,7 +339,8 @@ Offset         Name             Access         Reset        Fields
 0x014          OUT_H_TOTAL      RW             0x0000_0672  [11:0] words per output line (1650)
 0x018          OUT_V_TOTAL      RW             0x0000_02EE  [10:0] lines per output frame (750)
 0x01C          OUT_V_ACTIVE     RW             0x0000_02D0  [10:0] active lines per frame (720)
-0x040 + 4T     BEZEL[T]         RW             0x0000_0000  [12:0] x offset, [27:16] y offset
+0x040 + 4T     BEZEL[T]         RW             0x0000_0000  [12:0] x offset, [27:16] y offset,
+                                                            both unsigned
 0x080+16s+4b   SRC_BASE[s][b]   RW             0x0000_0000  [27:0] word address of buffer b of
                                                             source s
 0x0C0 + 4s     SRC_GEOM[s]      RW             0x02D0_0500  [11:0] width, [27:16] height
@@ -380,9 +387,10 @@ its next reset. The composed frames have OUT_V_ACTIVE lines of that timing.
 The last write before a release must end at least two vout_clk periods
 before vout_rst_n rises, and the first write after it must end at least
 eight pclk periods after vout_rst_n rises. A write that ends between these
-two bounds gives an undefined output timing until the next vout reset,
-because the register changes in the core before the transfer ends
-(vwc Design Specification, section 6.1). A write at any other time takes
+two bounds gives a timing in which each bit of the written register is its
+old or its new value, until the next vout reset, because the register
+changes in the core before the transfer ends and each bit has its own
+synchronizer (vwc Design Specification, section 6.1). A write at any other time takes
 effect at the next release. A core reset returns the registers to their
 reset values and does not change the timing in use, so software writes them
 again before the next vout reset if that timing is to be kept. A core reset
@@ -419,8 +427,8 @@ Bits     Field
 =======  ===========================================================
 
 **WIN_DATA0 to WIN_DATA3.** These form a 128-bit holding register for one
-window. They read back the values written until a WIN_FETCH loads them from
-the list.
+window. They read back all 32 bits as written, reserved bits included,
+until a WIN_FETCH loads them from the list.
 
 **WIN_COMMIT.** A write of index k stores the holding register into window
 k, word 0 and then word 1 in consecutive core cycles, between two list
@@ -552,12 +560,15 @@ resource is listed below.
 +------------------------------------------+------------------------------------------------------+
 | APB access while the core is in reset    | PSLVERR = 1, no effect.                              |
 +------------------------------------------+------------------------------------------------------+
-| APB access in the first pclk cycle after | Served. The request waits in the handshake until the |
-| the core reset ends                      | core is out of reset. If core_rst_n rises so close   |
-|                                          | to a pclk edge that the APB side's synchronizer      |
-|                                          | resolves late (section 6.2), the APB side can still  |
-|                                          | see the core in reset when it judges the access,     |
-|                                          | which then ends with PSLVERR = 1 and no effect.      |
+| APB access in the first pclk cycles      | An access whose setup phase is sampled on the second |
+| after the core reset ends                | pclk edge after core_rst_n rises, or later, is       |
+|                                          | served. One sampled on the first edge ends with      |
+|                                          | PSLVERR = 1 and no effect. If core_rst_n rises so    |
+|                                          | close to a pclk edge that the APB side's             |
+|                                          | synchronizer resolves late (section 6.2), the APB    |
+|                                          | side can still see the core in reset when it judges  |
+|                                          | the access, which then ends with PSLVERR = 1 and no  |
+|                                          | effect.                                              |
 +------------------------------------------+------------------------------------------------------+
 | APB access while presetn falls           | Abandoned on the APB side. A write takes effect      |
 |                                          | whole or not at all, and which of the two is free.   |
@@ -569,14 +580,12 @@ resource is listed below.
 | a new measurement                        | same holds within four core cycles of it.            |
 +------------------------------------------+------------------------------------------------------+
 | Output timing write while vout_rst_n is  | No effect on the timing in use. The value is taken   |
-| high                                     | at the next release of vout_rst_n. A write that ends |
-|                                          | less than two vout_clk periods before a release, or  |
-|                                          | less than eight pclk periods after it, gives a       |
-|                                          | timing in which each bit of the written register is  |
-|                                          | its old or its new value, until the next vout reset. |
+| high                                     | at the next release of vout_rst_n. A write close to  |
+|                                          | a release gives the timing of section 7.2.           |
 +------------------------------------------+------------------------------------------------------+
-| BEZEL or BG_COLOR write during active    | The line in progress can use either value.           |
-| lines                                    |                                                      |
+| BEZEL or BG_COLOR write during active    | Each line uses one BEZEL value. Each background pair |
+| lines                                    | of the lines in progress can use either BG_COLOR     |
+|                                          | value.                                               |
 +------------------------------------------+------------------------------------------------------+
 | Input FIFO full                          | The word and all words up to the next SAV are        |
 |                                          | dropped, and the frame is abandoned.                 |

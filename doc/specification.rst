@@ -139,7 +139,9 @@ forwarded with its video port. vout_clk is the wall's genlock reference.
 
 The block has two modes. In ``func`` each clock runs at its own frequency
 and scan_en and scan_mode are 0. In ``shift`` all clock pins run at 25 MHz,
-scan_en and scan_mode are 1, and the scan chains shift (section 13).
+scan_en and scan_mode are 1, and the scan chains shift (section 13). With
+every clock pin at 25 MHz and scan_mode = 0, the block works as in ``func``,
+and the figures given in time or rate hold only at the clocks of section 2.1.
 
 2.3 Reset structure
 -------------------
@@ -236,9 +238,11 @@ core_rst_n  All core registers return to their reset values. Buffer roles become
             loss flag set. The APB slave answers all accesses with PSLVERR.
 vout_rst_n  The output unit is in reset and all voutT_data are 0x0000. Output
             FIFOs are cleared on both sides. The core output path abandons the
-            frame and makes no new reads. Reads already accepted by the memory
-            controller still return and are accepted and discarded. Inputs, the
-            frame store and the APB slave are not affected.
+            frame and makes no new reads after the few already taken (vwc
+            Interface Specification, section 4.3). Reads already accepted by
+            the memory controller still return and are accepted and
+            discarded. Inputs, the frame store and the APB slave are not
+            affected.
 presetn     The APB slave is idle with apb_pready low. An access that the core
             has not taken from the synchronized request is dropped. One that it
             has taken completes. A list access among them still waits for a
