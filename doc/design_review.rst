@@ -182,6 +182,13 @@ L-15   Seven places where the texts    low          Corrected: reads after a vou
                                                     signs, an output timing write near
                                                     a release and BG_COLOR within a
                                                     line.
+L-16   The crossing entry of the       low          No RTL change. The path has an entry  sign-off crossings
+       reset pins said that each pin                of its own that names the
+       reaches other domains only                   asynchronous clear and its outcome
+       through synchronous clears,                  (specification, section 2.3).
+       but core_rst_n clears the
+       output timing synchronizers
+       asynchronously.
 =====  ==============================  ===========  ====================================  ======================
 
 4 Status

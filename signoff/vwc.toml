@@ -96,8 +96,14 @@ reason = "read data held in the core until the APB side sees the synchronized ac
 
 [[crossing]]
 scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_vout_cfg_rst_sync.stage1_q", "u_vout_cfg_rst_sync.stage2_q"]
+reason = "core_rst_n clears the output timing synchronizers u_out_timing_sync in the vout domain asynchronously, through their own reset synchronizer u_vout_cfg_rst_sync, so that they hold the registers' reset values while the core is in reset; a core reset that starts at the vout_clk edge on which the output unit takes its timing gives a timing in which each bit is the reset value or the register's (specification, sections 2.3 and 6.1)"
+
+[[crossing]]
+scheme = "reset"
 from   = ["core_rst_n", "presetn", "vin0_rst_n", "vin1_rst_n", "vin2_rst_n", "vout_rst_n"]
-reason = "each reset pin asserts its own domain's reset synchronizer and reaches the other domains only through two-flop synchronizers used as synchronous clears"
+reason = "apart from the output timing synchronizers above, each reset pin asserts its own domain's reset synchronizer and reaches the other domains only through two-flop synchronizers used as synchronous clears"
 
 # ------------------------------------------------------------------
 # Outline at RTL freeze
