@@ -860,9 +860,10 @@ module vwc_tb;
 
   // Frames of source s that the frame store can have completed since the
   // last core reset, for a read taken between a and b. low counts the
-  // frames sure to be stored that ended long before a, high every frame
-  // that may have been stored and ended before b. known is 0 where frames
-  // since the reset have left the bench's ring.
+  // frames sure to be published before a, high every frame that may have
+  // been published before b, which needs its last write accepted at the
+  // memory port. known is 0 where frames since the reset have left the
+  // bench's ring.
   function automatic void frame_count_range(int s, realtime a, realtime b,
                                             output int low, output int high, output bit known);
     low   = 0;
@@ -871,13 +872,13 @@ module vwc_tb;
     for (int id = first_frame(s); id < src_frame_id[s]; id++) begin
       vwc_tb_frame f = frame_by_id(s, id);
       int          status;
-      if (!f.complete || f.t_complete <= core_reset_begin || f.t_complete >= b)
+      if (!f.complete || f.t_complete <= core_reset_begin || publish_earliest(f) >= b)
         continue;
       status = frame_status(f);
       if (status == STATUS_NEVER)
         continue;
       high++;
-      if (status == STATUS_SURE && f.t_complete + MARKER_LATENCY_NS < a)
+      if (status == STATUS_SURE && publish_latest(f) < a)
         low++;
     end
   endfunction
@@ -907,6 +908,15 @@ module vwc_tb;
     if (known && (count < low || count > high))
       fail($sformatf("%s: SRC_STATUS[%0d] counts %0d frames since the core reset, the inputs allow %0d to %0d",
                      what, s, count, low, high));
+  endtask
+
+  // Until the frame is sure to have been published, from its marker and
+  // the writes seen at the memory port
+  task automatic wait_published(vwc_tb_frame f);
+    while (publish_latest(f) > $realtime && !frame_written(f))
+      #(100.0);
+    if (publish_latest(f) > $realtime)
+      #(publish_latest(f) - $realtime);
   endtask
 
   task automatic check_frame_counts(string what);
@@ -1905,7 +1915,6 @@ module vwc_tb;
       bit [31:0]   after;
       int          stored;
       vwc_tb_frame f;
-      realtime     deadline;
       realtime     cut;
 
       forever begin
@@ -1925,19 +1934,17 @@ module vwc_tb;
       read_src_status(s, "after a vin reset", previous);
       stored = src_frame_id[s];
 
-      // Published once its last write is accepted, well within the
-      // bench's marker latency
+      // Counted once its last write has been accepted at the memory port
       forever begin
         f = frame_by_id(s, stored);
         if (f != null && f.complete)
           break;
         #(500.0);
       end
-      deadline = f.t_complete + MARKER_LATENCY_NS;
       #(1000.0);
       forever begin
         read_src_status(s, "after a vin reset", after);
-        if (after[31:16] != previous[31:16] || $realtime > deadline)
+        if (after[31:16] != previous[31:16] || u_apb.last_start > publish_latest(f))
           break;
         #(500.0);
       end
@@ -2227,7 +2234,6 @@ module vwc_tb;
     bit [31:0] status_before [SOURCES];
     bit [31:0] status_after  [SOURCES];
     realtime   read_before;
-    realtime   read_after;
     realtime   stall_end;
     int        lost = 0;
     longint    lines;
@@ -2264,22 +2270,23 @@ module vwc_tb;
     wait_frames(2);
     expect_progress(lines, 1, "after the stall");
 
-    // Some frame was lost to an input FIFO overflow: fewer frames were
-    // completed than could have been
+    // Some frame was lost to an input FIFO overflow: sent whole, never
+    // written whole at the memory port, and followed by a frame that was
+    // written. The reads leave it out of the count, because a frame counts
+    // only once its writes have all been accepted.
     for (int s = 0; s < SOURCES; s++)
       read_src_status(s, "after the stall", status_after[s]);
-    read_after = $realtime;
-    for (int s = 0; s < SOURCES; s++) begin
-      int sent = 0;
-      for (int id = first_frame(s); id < src_frame_id[s]; id++) begin
+    for (int s = 0; s < SOURCES; s++)
+      for (int id = first_frame(s); id + 1 < src_frame_id[s]; id++) begin
         vwc_tb_frame f = frame_by_id(s, id);
-        if (f.complete && f.t_complete > read_before - MARKER_LATENCY_NS && f.t_complete < read_after)
-          sent++;
+        if (f.complete && f.t_complete > read_before && !frame_written(f) && frame_by_id(s, id + 1).words_written > 0)
+          lost++;
       end
-      lost += sent - int'(status_after[s][31:16] - status_before[s][31:16]);
-    end
+    $display("stall: %0d source frames lost, SRC_STATUS counts %0d, %0d and %0d frames after the stall",
+             lost, status_after[0][31:16] - status_before[0][31:16], status_after[1][31:16] - status_before[1][31:16],
+             status_after[2][31:16] - status_before[2][31:16]);
     if (lost < 1)
-      fail("the stall overflowed no input FIFO: every frame sent was completed");
+      fail("the stall overflowed no input FIFO: every frame sent was written whole");
     for (int t = 0; t < TILES; t++)
       if (out_black_pairs[t] == 0)
         fail($sformatf("the stall did not empty the output FIFO of tile %0d", t));
@@ -2349,8 +2356,7 @@ module vwc_tb;
       vwc_tb_frame newest = frame_by_id(s, newest_complete(s));
       bit [31:0]   value;
       int          stored = 0;
-      if (newest.t_complete + MARKER_LATENCY_NS > $realtime)
-        #(newest.t_complete + MARKER_LATENCY_NS - $realtime);
+      wait_published(newest);
       read_src_status(s, "after line and code errors", value);
       for (int id = 1; id < src_frame_id[s]; id++)
         if (frame_by_id(s, id).complete && frame_by_id(s, id).t_complete < u_apb.last_start)
@@ -2445,6 +2451,442 @@ module vwc_tb;
         fail($sformatf("frame_race source %0d: boundary not found (between %0.1f and %0.1f ns)", s, low[s], high[s]));
     end
     check_frame_counts("after the races");
+    check_underruns(0);
+  endtask
+
+  // ----------------------------------------------------------------
+  // Run: frame publication against a memory stall
+  // ----------------------------------------------------------------
+
+  localparam int      PUBLISH_SOURCE      = 1;
+  localparam int      PUBLISH_WIDTH       = 64;
+  localparam int      PUBLISH_LINES       = 3;
+  localparam int      PUBLISH_H_TOTAL     = 100;
+  localparam int      PUBLISH_WINDOW_X    = 100;
+  localparam int      PUBLISH_STALL_AFTER = 20;
+  localparam realtime PUBLISH_LEAD_NS     = 3000.0;
+  localparam realtime PUBLISH_TAIL_NS     = 6000.0;
+
+  // Second stall: source 1 cut by its reset, and source 0 beside it
+  localparam int      PUBLISH_OTHER       = 0;
+  localparam int      PUBLISH_OTHER_WIDTH = 48;
+  localparam int      PUBLISH_OTHER_LINES = 2;
+  localparam int      PUBLISH_OTHER_X     = 300;
+  localparam int      PUBLISH_OTHER_DELAY = PUBLISH_H_TOTAL + 12;
+  localparam int      PUBLISH_CUT_AFTER   = 22;
+  localparam realtime PUBLISH_CUT_LEAD_NS = 7000.0;
+  localparam realtime PUBLISH_CUT_TAIL_NS = 2000.0;
+
+  // Buffer contents before the run: distinct for each buffer, and never a
+  // live pixel, whose Y lies in 32..231
+  function automatic bit [15:0] earlier_pixel(int b, int x, int y);
+    int chroma = (5 * x + 67 * y + 85 * b) % 256;
+    return {8'h18 + 8'(b), chroma[7:0]};
+  endfunction
+
+  function automatic string origin_text(int origin);
+    if (origin >= 0)
+      return $sformatf("frame %0d", origin);
+    if (origin == -1)
+      return "no known source";
+    return $sformatf("buffer %0d as before the run", -2 - origin);
+  endfunction
+
+  // Every tile shows the last row of source s in a window on line 0, which
+  // must come whole from one frame or buffer, and from the one expected
+  task automatic check_whole_line(int s, int window_x, int width, int row, int expected, string what);
+    for (int t = 0; t < TILES; t++) begin
+      int    origin [PUBLISH_WIDTH];
+      int    first = 0;
+      string runs  = "";
+      bit    whole = 1;
+      for (int x = 0; x < width; x++) begin
+        bit [15:0] seen = u_scoreboard.pixels[t][window_x + x];
+        origin[x] = -1;
+        for (int id = first_frame(s); id < src_frame_id[s]; id++)
+          if (seen == live_pixel(s, id, x, row))
+            origin[x] = id;
+        for (int b = 0; b < BUFFERS; b++)
+          if (seen == earlier_pixel(b, x, row))
+            origin[x] = -2 - b;
+        if (origin[x] != origin[0])
+          whole = 0;
+      end
+      for (int x = 1; x <= width; x++)
+        if (x == width || origin[x] != origin[first]) begin
+          if (first > 0)
+            runs = {runs, ", "};
+          runs  = {runs, $sformatf("x %0d to %0d %s", first, x - 1, origin_text(origin[first]))};
+          first = x;
+        end
+      $display("publish: %s, tile %0d line 0, source %0d: %s", what, t, s, runs);
+      if (!whole)
+        fail($sformatf("%s: tile %0d line 0 shows %s of source %0d, not one whole frame, at %s", what, t, runs, s,
+                       time_text($realtime)));
+      else if (origin[0] != expected)
+        fail($sformatf("%s: tile %0d line 0 shows %s of source %0d, expected %s whole, at %s", what, t, runs, s,
+                       origin_text(expected), time_text($realtime)));
+    end
+  endtask
+
+  // The frame must not be counted nor be N while a write is outstanding
+  task automatic expect_unpublished(vwc_tb_frame newer, bit [31:0] first_status, realtime stall_start);
+    bit [31:0] value;
+    realtime   into;
+    read_src_status(PUBLISH_SOURCE, "during the stall", value);
+    into = u_apb.last_start - stall_start;
+    $display("publish: SRC_STATUS[%0d] reads %h %0.1f us into the stall, %0d of frame %0d's %0d writes accepted",
+             PUBLISH_SOURCE, value, into / 1000.0, newer.words_written, newer.id, frame_words(newer));
+    if (!mem_stall || frame_written(newer))
+      fail($sformatf("SRC_STATUS[%0d] read %0.1f us into the stall ended after the stall or after the frame's last write",
+                     PUBLISH_SOURCE, into / 1000.0));
+    else if (value[31:16] != first_status[31:16] || (value[6] && value[3:2] == newer.buffer))
+      fail($sformatf("SRC_STATUS[%0d] reads %h %0.1f us into the stall, with %0d of frame %0d's %0d writes accepted: the frame is %s before its last write, at %s",
+                     PUBLISH_SOURCE, value, into / 1000.0, newer.words_written, newer.id, frame_words(newer),
+                     value[31:16] != first_status[31:16] ? "counted" : "newest complete", time_text(u_apb.last_start)));
+  endtask
+
+  // SRC_STATUS with an exact count, N and W, where -1 stands for N not
+  // valid or for any W
+  task automatic expect_roles(int s, string what, int count, int newest, int write_buffer);
+    bit [31:0] value;
+    bit        wrong;
+    read_src_status(s, what, value);
+    $display("publish: SRC_STATUS[%0d] reads %h %s", s, value, what);
+    wrong = value[31:16] != count || (newest < 0 ? value[6] : (!value[6] || value[3:2] != newest))
+            || (write_buffer >= 0 && value[5:4] != write_buffer);
+    if (wrong)
+      fail($sformatf("%s: SRC_STATUS[%0d] reads %h, expected a count of %0d, %s and W = %s, at %s", what, s, value,
+                     count, newest < 0 ? "N not valid" : $sformatf("N = %0d", newest),
+                     write_buffer < 0 ? "any" : $sformatf("%0d", write_buffer), time_text(u_apb.last_start)));
+  endtask
+
+  // Frames of sources 1 and 0 end in one stall with their last two writes
+  // each held at the memory port, and vin1_rst_n is pulsed while they wait.
+  // Source 0 starts one line and 12 pixels after source 1, so its last two
+  // words fall between and after the last two of source 1 and all four fit
+  // the write channel. The next output frame start comes in the stall.
+  task automatic publish_cut_stall(vwc_tb_frame older);
+    realtime     period = scene_h_total * scene_v_total * VOUT_PERIOD_NS;
+    realtime     frame_start;
+    realtime     source_start;
+    realtime     stall_start;
+    realtime     stall_end;
+    realtime     last_write;
+    realtime     cut_at;
+    longint      frames;
+    bit [31:0]   status [SOURCES];
+    int          count [SOURCES];
+    int          newest [SOURCES];
+    int          writing [SOURCES];
+    int          cut_id;
+    int          other_id;
+    int          next_id;
+    vwc_tb_frame cut;
+    vwc_tb_frame other;
+    vwc_tb_frame next;
+
+    // Roles before
+    foreach (status[s]) begin
+      read_src_status(s, "before the second stall", status[s]);
+      count[s]   = int'(status[s][31:16]);
+      newest[s]  = status[s][6] ? int'(status[s][3:2]) : -1;
+      writing[s] = int'(status[s][5:4]);
+    end
+    if (newest[PUBLISH_SOURCE] != older.buffer)
+      fail($sformatf("SRC_STATUS[%0d] reads %h before the second stall, frame %0d is in buffer %0d", PUBLISH_SOURCE,
+                     status[PUBLISH_SOURCE], older.id, older.buffer));
+
+    // Start of both sources
+    frame_start  = out_frame_time + period;
+    source_start = frame_start - PUBLISH_CUT_LEAD_NS
+                   - (src_lead_in[PUBLISH_SOURCE] + PUBLISH_LINES) * PUBLISH_H_TOTAL * VIN_PERIOD_NS - VIN_PERIOD_NS;
+    if ($realtime > source_start) begin
+      fail($sformatf("the second stall is due to start its sources at %s, which has passed", time_text(source_start)));
+      return;
+    end
+    #(source_start - $realtime);
+    watch_base        = scene_base[PUBLISH_SOURCE][writing[PUBLISH_SOURCE]];
+    watch_words       = PUBLISH_LINES * PUBLISH_WIDTH / 8;
+    watch_stall_after = PUBLISH_CUT_AFTER;
+    watch_hits        = '0;
+    watch_count       = 0;
+    frames            = out_frame_count;
+    cut_id            = src_frame_id[PUBLISH_SOURCE];
+    other_id          = src_frame_id[PUBLISH_OTHER];
+    src_run[PUBLISH_SOURCE] = 1;
+    repeat (PUBLISH_OTHER_DELAY)
+      vin_clock_edge(PUBLISH_OTHER);
+    src_run[PUBLISH_OTHER] = 1;
+    wait (src_frame_id[PUBLISH_SOURCE] > cut_id);
+    src_run[PUBLISH_SOURCE] = 0;
+    wait (src_frame_id[PUBLISH_OTHER] > other_id);
+    src_run[PUBLISH_OTHER] = 0;
+    cut   = frame_by_id(PUBLISH_SOURCE, cut_id);
+    other = frame_by_id(PUBLISH_OTHER, other_id);
+
+    // Both markers sent with the last writes held
+    while (!mem_stall && $realtime < frame_start)
+      #(100.0);
+    if (!mem_stall) begin
+      fail($sformatf("no second stall before the frame start at %s: %0d writes of frame %0d accepted at 0x%07h and above",
+                     time_text(frame_start), watch_count, cut.id, watch_base));
+      return;
+    end
+    stall_start = watch_stall_time;
+    wait (cut.complete && other.complete);
+    #(1000.0);
+    $display("publish: second stall from %s, %0d of frame %0d's %0d writes and %0d of source %0d frame %0d's %0d accepted",
+             time_text(stall_start), cut.words_written, cut.id, frame_words(cut), other.words_written, PUBLISH_OTHER,
+             other.id, frame_words(other));
+    if (frame_words(cut) - cut.words_written != 2 || frame_words(other) - other.words_written != 2)
+      fail($sformatf("the second stall holds %0d writes of source %0d and %0d of source %0d, expected two of each",
+                     frame_words(cut) - cut.words_written, PUBLISH_SOURCE, frame_words(other) - other.words_written,
+                     PUBLISH_OTHER));
+
+    // Neither frame counted before its last write, nor after the reset
+    expect_roles(PUBLISH_SOURCE, "in the second stall", count[PUBLISH_SOURCE], newest[PUBLISH_SOURCE],
+                 writing[PUBLISH_SOURCE]);
+    expect_roles(PUBLISH_OTHER, "in the second stall", count[PUBLISH_OTHER], newest[PUBLISH_OTHER],
+                 writing[PUBLISH_OTHER]);
+    cut_at = $realtime;
+    vin_reset_alone(PUBLISH_SOURCE);
+    expect_roles(PUBLISH_SOURCE, "after the vin1 reset in the second stall", count[PUBLISH_SOURCE],
+                 newest[PUBLISH_SOURCE], writing[PUBLISH_SOURCE]);
+    expect_roles(PUBLISH_OTHER, "after the vin1 reset in the second stall", count[PUBLISH_OTHER],
+                 newest[PUBLISH_OTHER], writing[PUBLISH_OTHER]);
+    if (!mem_stall)
+      fail($sformatf("SRC_STATUS after the vin1 reset was read after the second stall, at %s",
+                     time_text(u_apb.last_end)));
+
+    // Stall ends after the frame start
+    wait (out_frame_count > frames);
+    frame_start = out_frame_time;
+    if (frame_start + PUBLISH_CUT_TAIL_NS > $realtime)
+      #(frame_start + PUBLISH_CUT_TAIL_NS - $realtime);
+    mem_stall   = 0;
+    watch_words = 0;
+    stall_end   = $realtime;
+    $display("publish: markers of frame %0d and source %0d frame %0d %0.2f and %0.2f us before the frame start at %s; vin1_rst_n low at %s; mem_req_ready low from %0.2f us before it to %0.2f us after (%0.2f us)",
+             cut.id, PUBLISH_OTHER, other.id, (frame_start - cut.t_complete) / 1000.0,
+             (frame_start - other.t_complete) / 1000.0, time_text(frame_start), time_text(cut_at),
+             (frame_start - stall_start) / 1000.0, (stall_end - frame_start) / 1000.0,
+             (stall_end - stall_start) / 1000.0);
+    if (cut.t_complete < stall_start || other.t_complete < stall_start || cut.t_complete > cut_at
+        || other.t_complete > cut_at || frame_start < stall_start)
+      fail("the markers, the vin1 reset and the frame start do not all lie in the second stall in that order");
+
+    // Held writes accepted
+    while (!(frame_written(cut) && frame_written(other)) && $realtime < stall_end + 5000.0)
+      #(100.0);
+    $display("publish: after the second stall, %0d of frame %0d's %0d writes and %0d of source %0d frame %0d's %0d accepted",
+             cut.words_written, cut.id, frame_words(cut), other.words_written, PUBLISH_OTHER, other.id,
+             frame_words(other));
+    if (!frame_written(other)) begin
+      fail($sformatf("source %0d frame %0d: %0d of its %0d writes accepted 5 us after the second stall", PUBLISH_OTHER,
+                     other.id, other.words_written, frame_words(other)));
+      return;
+    end
+    last_write = cut.t_written > other.t_written ? cut.t_written : other.t_written;
+    #(last_write + PUBLISH_LATENCY_NS - $realtime);
+    expect_roles(PUBLISH_SOURCE, "after the second stall", count[PUBLISH_SOURCE], newest[PUBLISH_SOURCE],
+                 writing[PUBLISH_SOURCE]);
+    expect_roles(PUBLISH_OTHER, "after the second stall", count[PUBLISH_OTHER] + 1, other.buffer, -1);
+
+    // Windows of source 0, from the next line-0 pass
+    for (int t = 0; t < TILES; t++)
+      write_window(11 + t, window_word0(1280 * (t % 3) + PUBLISH_OTHER_X, PUBLISH_OTHER_WIDTH, 720 * (t / 3), 1,
+                                        PUBLISH_OTHER, 1'b1),
+                   window_word1(0, PUBLISH_OTHER_LINES - 1));
+
+    // Next frame of source 1, after a clean blanking line, into the same W
+    next_id = src_frame_id[PUBLISH_SOURCE];
+    src_run[PUBLISH_SOURCE] = 1;
+    wait (src_frame_id[PUBLISH_SOURCE] > next_id);
+    src_run[PUBLISH_SOURCE] = 0;
+    next = frame_by_id(PUBLISH_SOURCE, next_id);
+    wait (next.complete);
+    while (!frame_written(next) && $realtime < next.t_complete + 5000.0)
+      #(100.0);
+    if (!frame_written(next))
+      fail($sformatf("frame %0d: %0d of its %0d writes accepted 5 us after its marker", next.id, next.words_written,
+                     frame_words(next)));
+    else begin
+      wait_published(next);
+      expect_roles(PUBLISH_SOURCE, "after the frame that follows the vin1 reset", count[PUBLISH_SOURCE] + 1,
+                   writing[PUBLISH_SOURCE], -1);
+    end
+
+    // The frame start in the stall shows source 1's older frame and what
+    // buffer 0 of source 0 held before the run
+    wait_output_line(0, 1290, 1299);
+    if (out_frame_count != frames + 1)
+      fail($sformatf("line 0 checked at %s follows the frame start at %s, not the one in the second stall",
+                     time_text($realtime), time_text(out_frame_time)));
+    check_whole_line(PUBLISH_SOURCE, PUBLISH_WINDOW_X, PUBLISH_WIDTH, PUBLISH_LINES - 1, older.id,
+                     "frame start in the second stall");
+    check_whole_line(PUBLISH_OTHER, PUBLISH_OTHER_X, PUBLISH_OTHER_WIDTH, PUBLISH_OTHER_LINES - 1, -2,
+                     "frame start in the second stall");
+    if (u_scoreboard.lost) begin
+      fail("publish: the tile outputs are no longer followed, so the next frame start goes unchecked");
+      return;
+    end
+
+    // The next frame start shows both new frames
+    wait_frames(1);
+    wait_output_line(0, 1290, 1299);
+    check_whole_line(PUBLISH_SOURCE, PUBLISH_WINDOW_X, PUBLISH_WIDTH, PUBLISH_LINES - 1, next.id,
+                     "frame start after the second stall");
+    check_whole_line(PUBLISH_OTHER, PUBLISH_OTHER_X, PUBLISH_OTHER_WIDTH, PUBLISH_OTHER_LINES - 1, other.id,
+                     "frame start after the second stall");
+  endtask
+
+  task automatic run_publish();
+    realtime     period;
+    realtime     frame_start;
+    realtime     source_start;
+    realtime     stall_start;
+    realtime     stall_end = 0.0;
+    longint      frames;
+    longint      reads_at_end;
+    bit [31:0]   first_status;
+    bit [31:0]   last_status;
+    vwc_tb_frame older;
+    vwc_tb_frame newer;
+
+    // Source 1 alone, one window on line 0 of each tile showing its last row
+    scene_clear();
+    for (int s = 0; s < SOURCES; s++)
+      scene_source(s, PUBLISH_WIDTH, PUBLISH_H_TOTAL, PUBLISH_LINES, 1, 8);
+    scene_source(PUBLISH_OTHER, PUBLISH_OTHER_WIDTH, PUBLISH_H_TOTAL, PUBLISH_OTHER_LINES, 1, 8);
+    for (int b = 0; b < BUFFERS; b++) begin
+      scene_base[PUBLISH_SOURCE][b] = 32'h1000 + 32'h100 * b;
+      scene_base[PUBLISH_OTHER][b]  = 32'h2000 + 32'h100 * b;
+    end
+    scene_bg = 32'h0050_5AF0;
+    for (int t = 0; t < TILES; t++)
+      scene_window(5 + t, 1280 * (t % 3) + PUBLISH_WINDOW_X, PUBLISH_WIDTH, 720 * (t / 3), 1, PUBLISH_SOURCE,
+                   0, PUBLISH_LINES - 1);
+    foreach (src_active[s])
+      for (int b = 0; b < BUFFERS; b++)
+        for (int y = 0; y < src_lines[s]; y++)
+          for (int i = 0; i < src_active[s] / 8; i++) begin
+            bit [127:0] word;
+            for (int lane = 0; lane < 8; lane++)
+              word[16*lane +: 16] = earlier_pixel(b, 8 * i + lane, y);
+            mem_store[scene_base[s][b] + 8 * y + i] = word;
+          end
+    mem_ready_pct   = 100;
+    mem_latency_min = 12;
+    mem_latency_max = 12;
+    src_lead_in[PUBLISH_SOURCE] = 2;
+    src_lead_in[PUBLISH_OTHER]  = 2;
+    period = scene_h_total * scene_v_total * VOUT_PERIOD_NS;
+    restart_all(0);
+
+    // First frame, published before the second starts
+    wait (out_frame_count > 0);
+    src_run[PUBLISH_SOURCE] = 1;
+    wait (src_frame_id[PUBLISH_SOURCE] > 0);
+    src_run[PUBLISH_SOURCE] = 0;
+    older = frame_by_id(PUBLISH_SOURCE, 0);
+    wait_published(older);
+    read_src_status(PUBLISH_SOURCE, "after the first frame", first_status);
+    if (first_status[31:16] != 1 || !first_status[6] || first_status[3:2] != older.buffer)
+      fail($sformatf("SRC_STATUS[%0d] reads %h after frame %0d was written to buffer %0d", PUBLISH_SOURCE, first_status,
+                     older.id, older.buffer));
+
+    // Second frame, its blanking marker ahead of the next frame start. The
+    // stall from its 20th write holds up the line-0 reads, and its last
+    // writes then wait behind them.
+    frame_start  = out_frame_time + period;
+    source_start = frame_start - PUBLISH_LEAD_NS
+                   - (src_lead_in[PUBLISH_SOURCE] + PUBLISH_LINES) * PUBLISH_H_TOTAL * VIN_PERIOD_NS - VIN_PERIOD_NS;
+    watch_base        = scene_base[PUBLISH_SOURCE][first_status[5:4]];
+    watch_words       = PUBLISH_LINES * PUBLISH_WIDTH / 8;
+    watch_stall_after = PUBLISH_STALL_AFTER;
+    watch_hits        = '0;
+    watch_count       = 0;
+    frames            = out_frame_count;
+    if ($realtime > source_start) begin
+      fail($sformatf("the first frame was counted at %s, too late to start the second at %s", time_text($realtime),
+                     time_text(source_start)));
+      return;
+    end
+    #(source_start - $realtime);
+    src_run[PUBLISH_SOURCE] = 1;
+    wait (src_frame_id[PUBLISH_SOURCE] > 1);
+    src_run[PUBLISH_SOURCE] = 0;
+    newer = frame_by_id(PUBLISH_SOURCE, 1);
+    while (!mem_stall && $realtime < frame_start)
+      #(100.0);
+    if (!mem_stall) begin
+      fail($sformatf("no stall before the frame start at %s: %0d writes of frame %0d accepted at 0x%07h and above",
+                     time_text(frame_start), watch_count, newer.id, watch_base));
+      return;
+    end
+    stall_start = watch_stall_time;
+
+    fork
+      begin
+        #(stall_start + 1000.0 - $realtime);
+        expect_unpublished(newer, first_status, stall_start);
+        #(stall_start + 15000.0 - $realtime);
+        expect_unpublished(newer, first_status, stall_start);
+      end
+      begin
+        wait (out_frame_count > frames);
+        frame_start = out_frame_time;
+        wait (out_line0_time > frame_start);
+        #(out_line0_time + PUBLISH_TAIL_NS - $realtime);
+        reads_at_end = u_memory.reads_accepted;
+        mem_stall    = 0;
+        stall_end    = $realtime;
+      end
+    join
+
+    $display("publish: frame %0d marker %0.2f us before the frame start at %s; mem_req_ready low from %0.2f us before it to %0.2f us after the line-0 start (%0.2f us)",
+             newer.id, (frame_start - newer.t_complete) / 1000.0, time_text(frame_start),
+             (frame_start - stall_start) / 1000.0, (stall_end - out_line0_time) / 1000.0,
+             (stall_end - stall_start) / 1000.0);
+    if (!newer.complete || newer.t_complete < stall_start || newer.t_complete >= frame_start)
+      fail($sformatf("frame %0d's marker at %s does not lie between the stall start at %s and the frame start at %s",
+                     newer.id, time_text(newer.t_complete), time_text(stall_start), time_text(frame_start)));
+    if (watch_count != PUBLISH_STALL_AFTER)
+      fail($sformatf("%0d writes of frame %0d accepted by the end of the stall, expected %0d", watch_count, newer.id,
+                     PUBLISH_STALL_AFTER));
+
+    // Last writes after the reads that the stall held up
+    while (!frame_written(newer) && $realtime < stall_end + 20000.0)
+      #(100.0);
+    if (!frame_written(newer)) begin
+      fail($sformatf("frame %0d: %0d of its %0d writes accepted 20 us after the stall", newer.id,
+                     newer.words_written, frame_words(newer)));
+      return;
+    end
+    $display("publish: frame %0d's last write accepted %0.1f ns after the stall, behind %0d reads",
+             newer.id, newer.t_written - stall_end, watch_done_reads - reads_at_end);
+    if (watch_done_reads == reads_at_end)
+      fail($sformatf("frame %0d's last writes were accepted ahead of every line-0 read", newer.id));
+
+    // Counted and newest once its writes are all accepted
+    #(newer.t_written + PUBLISH_LATENCY_NS - $realtime);
+    read_src_status(PUBLISH_SOURCE, "after the last write", last_status);
+    if (last_status[31:16] != first_status[31:16] + 1 || !last_status[6] || last_status[3:2] != newer.buffer)
+      fail($sformatf("SRC_STATUS[%0d] reads %h %0.1f ns after frame %0d's last write, expected it counted and newest in buffer %0d",
+                     PUBLISH_SOURCE, last_status, u_apb.last_start - newer.t_written, newer.id, newer.buffer));
+
+    // The frame start during the stall keeps the older frame on show. The
+    // next one, in the second stall, takes the new frame.
+    wait_output_line(0, 1290, 1299);
+    check_whole_line(PUBLISH_SOURCE, PUBLISH_WINDOW_X, PUBLISH_WIDTH, PUBLISH_LINES - 1, older.id,
+                     "frame start before the last writes");
+    if (u_scoreboard.lost) begin
+      fail("publish: the tile outputs are no longer followed, so the next frame start goes unchecked");
+      return;
+    end
+    publish_cut_stall(newer);
+    check_frame_counts("after publication");
     check_underruns(0);
   endtask
 
@@ -2729,6 +3171,7 @@ module vwc_tb;
       "rst_all":      run_rst_all();
       "rst_sweep":    run_rst_sweep();
       "stall":        run_stall();
+      "publish":      run_publish();
       "video_errors": run_video_errors();
       "frame_race":   run_frame_race();
       "regs":         run_regs();

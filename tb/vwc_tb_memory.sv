@@ -79,8 +79,15 @@ module vwc_tb_memory
               end
             end
           end
-          if (frame == null)
+          // A word of padding alone belongs to the frame that writes this buffer
+          if (frame == null) begin
+            for (int id = src_frame_id[s] - 1; id >= first_frame(s) && frame == null; id--)
+              if (frame_by_id(s, id).buffer == b)
+                frame = frame_by_id(s, id);
+            if (frame != null)
+              frame.note_write(addr, c.src_width[s], c.src_height[s]);
             return;
+          end
           for (int lane = 0; lane < 8; lane++) begin
             bit        known;
             bit [15:0] expect_pixel = frame_pixel(frame, x + lane, y, known);
@@ -101,6 +108,7 @@ module vwc_tb_memory
             fail($sformatf("source %0d frame %0d is written to buffers %0d and %0d, at %s",
                            s, frame.id, frame.buffer, b, time_text($realtime)));
           end
+          frame.note_write(addr, c.src_width[s], c.src_height[s]);
         end
       end
     if (found == 0)
@@ -184,6 +192,19 @@ module vwc_tb_memory
           writes_accepted++;
           if (check_writes)
             check_write(mem_req_addr, mem_req_wdata);
+
+          // The stall holds off the request after the one that completes the count
+          if (watch_words > 0 && mem_req_addr >= watch_base && mem_req_addr - watch_base < watch_words
+              && !watch_hits[mem_req_addr - watch_base]) begin
+            watch_hits[mem_req_addr - watch_base] = 1'b1;
+            watch_count++;
+            if (watch_count == watch_stall_after) begin
+              mem_stall        = 1;
+              watch_stall_time = $realtime;
+            end
+            if (watch_count == watch_words)
+              watch_done_reads = reads_accepted;
+          end
         end else begin
           reads_accepted++;
           mem_reads_pending++;

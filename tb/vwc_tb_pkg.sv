@@ -74,6 +74,17 @@ package vwc_tb_pkg;
   localparam realtime MARKER_LATENCY_NS  = 12000.0;
   localparam realtime RELEASE_MARGIN_NS  = 300.0;
 
+  // Latest time from the acceptance of a frame's last write at the memory
+  // port to its publication
+  localparam realtime PUBLISH_LATENCY_NS = 1000.0;
+
+  // The core takes FRAME_START at most this long after its SAV is seen at
+  // the tile outputs: two synchronizer flops, a late resolution and the
+  // edge detector, rounded up from 30 ns
+  localparam realtime FRAME_START_LAG_NS = 50.0;
+
+  localparam realtime NEVER_NS           = 1.0e15;
+
   // A commit may be used by a list pass that starts this long before the
   // APB transfer is seen to complete
   localparam realtime COMMIT_MARGIN_NS   = 500.0;
@@ -331,11 +342,33 @@ package vwc_tb_pkg;
     int          line_length [$];  // active pixels sent on each line
     int          buffer;
 
+    // Writes accepted at the memory port, by address, the last of them,
+    // and the source geometry they were written with
+    bit          written [int];
+    int          words_written;
+    realtime     t_written;
+    int          stored_width;
+    int          stored_height;
+
     function new(int s, int i);
-      source   = s;
-      id       = i;
-      complete = 0;
-      buffer   = -1;
+      source        = s;
+      id            = i;
+      complete      = 0;
+      buffer        = -1;
+      words_written = 0;
+      t_written     = 0.0;
+      stored_width  = 0;
+      stored_height = 0;
+    endfunction
+
+    function void note_write(bit [27:0] addr, int width, int height);
+      if (!written.exists(int'(addr))) begin
+        written[int'(addr)] = 1;
+        words_written++;
+      end
+      t_written     = $realtime;
+      stored_width  = width;
+      stored_height = height;
     endfunction
   endclass
 
@@ -400,6 +433,50 @@ package vwc_tb_pkg;
     return -1;
   endfunction
 
+  // ----------------------------------------------------------------
+  // Publication
+  // ----------------------------------------------------------------
+
+  // Words that the frame store writes for a frame: each row sent up to the
+  // source height, cut or padded to the source width
+  function automatic int frame_words(vwc_tb_frame f);
+    int rows   = f.line_length.size();
+    int width  = f.words_written > 0 ? f.stored_width : cfg_now.src_width[f.source];
+    int height = f.words_written > 0 ? f.stored_height : cfg_now.src_height[f.source];
+    if (rows > height)
+      rows = height;
+    return rows * (width / 8);
+  endfunction
+
+  function automatic bit frame_written(vwc_tb_frame f);
+    return f.complete && f.words_written >= frame_words(f);
+  endfunction
+
+  // A frame is published after its last marker and only once its last
+  // write has been accepted at the memory port. NEVER_NS stands for a
+  // frame whose writes have not all been accepted yet.
+  function automatic realtime publish_earliest(vwc_tb_frame f);
+    if (!frame_written(f))
+      return NEVER_NS;
+    return f.t_written > f.t_complete ? f.t_written : f.t_complete;
+  endfunction
+
+  function automatic realtime publish_latest(vwc_tb_frame f);
+    realtime from_marker = f.t_complete + MARKER_LATENCY_NS;
+    realtime from_write  = f.t_written + PUBLISH_LATENCY_NS;
+    if (!frame_written(f))
+      return NEVER_NS;
+    return from_write > from_marker ? from_write : from_marker;
+  endfunction
+
+  // Whether the frame's last write was accepted after t, or is still
+  // outstanding now that t has passed
+  function automatic bit written_after(vwc_tb_frame f, realtime t);
+    if (frame_written(f))
+      return f.t_written > t;
+    return $realtime > t;
+  endfunction
+
   // Whether the frame store can publish a frame, from the input's history
   function automatic int frame_status(vwc_tb_frame f);
     int status = STATUS_SURE;
@@ -413,7 +490,13 @@ package vwc_tb_pkg;
       bit hard = disturb_hard[f.source][i];
       if (hard && a < f.t_complete - RELEASE_MARGIN_NS && b > f.t_start + MARKER_LATENCY_NS)
         return STATUS_NEVER;
-      if (!(b + RELEASE_MARGIN_NS < f.t_before_blank || a > f.t_complete + MARKER_LATENCY_NS))
+
+      // A frame whose marker has been sent is still in progress until its
+      // last write is accepted, so a reset in between abandons it
+      if (hard && a >= f.t_complete && written_after(f, a + RELEASE_MARGIN_NS))
+        return STATUS_NEVER;
+
+      if (!(b + RELEASE_MARGIN_NS < f.t_before_blank || a > publish_latest(f)))
         status = STATUS_MAYBE;
     end
     return status;
@@ -516,6 +599,16 @@ package vwc_tb_pkg;
   longint      frame_writes      = 0;
   longint      frame_reads       = 0;
   bit          check_writes      = 1;
+
+  // Stall that starts when a number of writes to distinct addresses of a
+  // watched range has been accepted
+  bit [27:0]   watch_base        = '0;
+  int          watch_words       = 0;
+  int          watch_stall_after = 0;
+  bit [63:0]   watch_hits        = '0;
+  int          watch_count       = 0;
+  realtime     watch_stall_time  = 0.0;
+  longint      watch_done_reads  = 0;
 
   // Video sources
   bit          src_run        [SOURCES] = '{0, 0, 0};

@@ -275,12 +275,12 @@ module vwc_tb_scoreboard
         vwc_tb_frame f;
         int          status;
         f = frame_by_id(s, id);
-        if (!f.complete || f.t_complete >= t || f.t_complete < core_reset_end)
+        if (!f.complete || publish_earliest(f) >= t + FRAME_START_LAG_NS || f.t_complete < core_reset_end)
           continue;
         status = frame_status(f);
         if (status == STATUS_NEVER)
           continue;
-        if (status == STATUS_SURE && f.t_complete < t - MARKER_LATENCY_NS && f.id > sure)
+        if (status == STATUS_SURE && publish_latest(f) < t && f.id > sure)
           sure = f.id;
         if (cand_n[s] == CAND_MAX) begin
           for (int i = 1; i < CAND_MAX; i++)
