@@ -110,6 +110,10 @@ Held     Review of the crossings near a reset: presetn   The held address, direc
 request  cleared the held request while the core could   no reset, and presetn clears only the
 kept     copy it, so a write could reach another         request flag (commit 3577f78)
          register
+Publish  Bench run of a memory stall at a frame's end    A frame is published once the memory port has
+after    (test=publish): the frame was published while   transferred its last write, and the source
+last     its last writes still waited in the block, and  takes no more words from its input FIFO until
+write    a frame start then showed a torn row            then
 =======  ==============================================  ==============================================
 
 
@@ -224,8 +228,11 @@ Reset       Effect
 vinN_rst_n  Capture unit N is idle. Input FIFO N is cleared on both sides. The
             frame store abandons source N's frame in progress without publishing
             it, keeps the source's buffer roles, and stores nothing until the
-            first active line after a clean blanking line (section 5.2). Other
-            sources, the outputs and the APB slave are not affected.
+            first active line after a clean blanking line (section 5.2). A
+            frame whose last writes the memory port has not yet transferred is
+            still in progress. Its writes already taken still reach the write
+            buffer. Other sources, the outputs and the APB slave are not
+            affected.
 core_rst_n  All core registers return to their reset values. Buffer roles become
             R = 0, N = 0 (not valid), W = 1 for each source. The window list is
             cleared by hardware in the 256 cycles after release, with STATUS
@@ -363,7 +370,8 @@ line finishes, the rest of the line up to SRC_WIDTH is padded with 0x1080
 pixels. Rows with y at or above SRC_HEIGHT are not written. A frame with fewer
 rows than SRC_HEIGHT is still published if no loss occurred, and its missing
 rows keep older contents. A frame is published only after its last write has
-been accepted by the memory port.
+been accepted by the memory port. Until then the source takes no more words
+from its input FIFO.
 
 5.3 Buffer roles
 ----------------

@@ -415,6 +415,8 @@ module vwc
 
   logic                    store_valid;
   logic                    store_ready;
+  logic [1:0]              store_source;
+  logic [SOURCES-1:0]      store_sent;
   logic [27:0]             store_addr;
   logic [127:0]            store_data;
   logic [SOURCES-1:0]      in_fifo_above_half;
@@ -435,6 +437,8 @@ module vwc
     .wr_ready           (store_ready),
     .wr_addr            (store_addr),
     .wr_data            (store_data),
+    .wr_source          (store_source),
+    .wr_sent            (store_sent),
     .in_fifo_above_half (in_fifo_above_half),
     .rd_buf             (rd_buf),
     .src_status         (src_status)
@@ -844,6 +848,8 @@ module vwc
     .wr_ready           (store_ready),
     .wr_addr            (store_addr),
     .wr_data            (store_data),
+    .wr_source          (store_source),
+    .wr_sent            (store_sent),
     .in_fifo_above_half (in_fifo_above_half),
     .rd_valid           (req_valid),
     .rd_addr            (req_addr),

@@ -21,6 +21,8 @@ module vwc_frame_store
   input  logic                      wr_ready,
   output logic [27:0]               wr_addr,
   output logic [127:0]              wr_data,
+  output logic [1:0]                wr_source,
+  input  logic [SOURCES-1:0]        wr_sent,
 
   output logic [SOURCES-1:0]        in_fifo_above_half,
   output logic [SOURCES-1:0][1:0]   rd_buf,
@@ -139,6 +141,8 @@ module vwc_frame_store
     logic [8:0]  width_words;
     logic [27:0] frame_base;
     logic        complete;
+    logic        publish_wait_q;
+    logic [2:0]  writes_out_q;
 
     logic [1:0]  role_read_q;
     logic [1:0]  role_newest_q;
@@ -175,9 +179,11 @@ module vwc_frame_store
     // Pop decision
     //
     // A full packer waits for the write channel, and every word behind it
-    // waits in the queue.
+    // waits in the queue. The next frame's markers also wait until the
+    // finished frame is published, because its first line would take the
+    // write buffer that is still to be replaced.
     always_comb begin
-      pop = head_valid & ~full_q & ~vin_in_reset[s] & (mode_q != PAD);
+      pop = head_valid & ~full_q & ~vin_in_reset[s] & (mode_q != PAD) & ~publish_wait_q;
     end
 
     // Packed words
@@ -189,7 +195,31 @@ module vwc_frame_store
     assign pad_fill    = (mode_q == PAD) & line_short & ~full_q;
     assign line_done   = (mode_q == PAD) & ~line_short & ~full_q & (line_settle_q == 2'd0);
 
-    assign complete = line_done & held_blank_q & ~vin_in_reset[s];
+    // Publication
+    //
+    // A finished frame is published only once the memory port has
+    // transferred its last write. Words handed to the write channel are
+    // counted until the port reports them sent, through a vin reset too,
+    // since they still reach the write buffer.
+    assign complete = publish_wait_q & (writes_out_q == 3'd0) & ~vin_in_reset[s];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        writes_out_q <= '0;
+      end else begin
+        writes_out_q <= writes_out_q + 3'(pend_take[s]) - 3'(wr_sent[s]);
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        publish_wait_q <= 1'b0;
+      end else if (vin_in_reset[s] | complete) begin
+        publish_wait_q <= 1'b0;
+      end else if (line_done & held_blank_q) begin
+        publish_wait_q <= 1'b1;
+      end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -423,5 +453,7 @@ module vwc_frame_store
       wr_valid      <= 1'b0;
     end
   end
+
+  assign wr_source = last_source_q;
 
 endmodule

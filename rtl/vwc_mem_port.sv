@@ -11,6 +11,8 @@ module vwc_mem_port
   output logic               wr_ready,
   input  logic [27:0]        wr_addr,
   input  logic [127:0]       wr_data,
+  input  logic [1:0]         wr_source,
+  output logic [2:0]         wr_sent,
   input  logic [2:0]         in_fifo_above_half,
   input  logic [5:0]         rd_valid,
   input  logic [5:0][27:0]   rd_addr,
@@ -39,6 +41,7 @@ module vwc_mem_port
 
   typedef struct packed {
     logic         write;
+    logic [1:0]   source;
     logic [27:0]  addr;
     logic [127:0] data;
   } request_t;
@@ -91,6 +94,7 @@ module vwc_mem_port
   always_comb begin
     grant_tile    = '0;
     granted.write = write_grant;
+    granted.source = wr_source;
     granted.addr  = wr_addr;
     granted.data  = wr_data;
     for (int t = 0; t < TILES; t++) begin
@@ -145,19 +149,34 @@ module vwc_mem_port
     end
   end
 
+  logic [1:0] port_source;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mem_req_valid <= 1'b0;
       mem_req_write <= 1'b0;
       mem_req_addr  <= '0;
       mem_req_wdata <= '0;
+      port_source   <= '0;
     end else if (launch_pop) begin
       mem_req_valid <= 1'b1;
       mem_req_write <= launch[launch_read].write;
       mem_req_addr  <= launch[launch_read].addr;
       mem_req_wdata <= launch[launch_read].data;
+      port_source   <= launch[launch_read].source;
     end else if (mem_req_ready) begin
       mem_req_valid <= 1'b0;
+    end
+  end
+
+  // Writes transferred, by source, for the frame store's publication
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wr_sent <= '0;
+    end else begin
+      for (int source = 0; source < SOURCES; source++) begin
+        wr_sent[source] <= mem_req_valid & mem_req_ready & mem_req_write & (port_source == 2'(source));
+      end
     end
   end
 
