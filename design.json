@@ -113,7 +113,6 @@
       "+test=rst_all",
       "+test=rst_sweep",
       "+test=stall",
-      "+test=publish",
       "+test=video_errors",
       "+test=frame_race",
       "+test=regs"

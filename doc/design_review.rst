@@ -189,10 +189,10 @@ L-16   The crossing entry of the       low          No RTL change. The path has 
        but core_rst_n clears the
        output timing synchronizers
        asynchronously.
-L-17   A frame is published when its   high         A frame is published once the memory  test=publish
+L-17   A frame is published when its   high         A frame is published once the memory  test=stall
        last word enters the write                   port has transferred its last write,
-       channel, while up to four of                 and the source's next frame waits for
-       its writes can still wait in                 it.
+       channel, while up to four of                 and the source's next frame waits
+       its writes can still wait in                 for it.
        the block. A frame start
        during a memory stall then
        shows a torn row.

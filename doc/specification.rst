@@ -111,7 +111,7 @@ request  cleared the held request while the core could   no reset, and presetn c
 kept     copy it, so a write could reach another         request flag (commit 3577f78)
          register
 Publish  Bench run of a memory stall at a frame's end    A frame is published once the memory port has
-after    (test=publish): the frame was published while   transferred its last write, and the source
+after    (test=stall): the frame was published while     transferred its last write, and the source
 last     its last writes still waited in the block, and  takes no more words from its input FIFO until
 write    a frame start then showed a torn row            then
 =======  ==============================================  ==============================================

@@ -46,7 +46,7 @@ the input clocks run free, at periods within 0.02% of 13.468 ns and with
 periods and start phases drawn from the run's name. In the other runs
 they follow vout_clk.
 
-The thirteen runs are listed below with the simulated time of each.
+The twelve runs are listed below with the simulated time of each.
 
 ==================  =========  ===================================================
 Run                 Time (us)  Content
@@ -98,15 +98,16 @@ test=rst_sweep      891        Each reset alone at its minimum length in each
                                releases, 1 in an output FIFO fill, 13 at line-0
                                starts), then two whole composed frames after the
                                last core reset (DR-1, R2-5, L-12)
-test=stall          371        Memory port held off, underrun and recovery, with
-                               the frame after the stall composed exactly (DR-3)
-test=publish        345        A source frame whose last writes are held off at
+test=stall          716        A source frame whose last writes are held off at
                                the memory port across an output frame start
                                must not be counted or shown before they are
                                accepted, and must be shown whole after. Then
                                the last writes of two sources wait together,
                                and vin1_rst_n abandons one of the two frames
-                               (L-17)
+                               (L-17). After a reset of every domain, the
+                               memory port is held off, underrun and recovery,
+                               with the frame after the stall composed exactly
+                               (DR-3)
 test=video_errors   450        Bad timing codes and lost sync on the inputs, and
                                codes with F set or wrong protection bits (DR-2,
                                R2-4)
@@ -356,77 +357,80 @@ SRC_STATUS must count exactly the frames after frame 0 once the newest is
 sure to have been stored. Frame 0 follows the FIFO clear with no blanking
 line before it, so it is never stored.
 
-test=publish runs source 1 alone, with 64 active pixels in lines of 100
-words, SRC_GEOM of 64 x 3, a stride of 8 and its buffers at 0x1000, 0x1100
-and 0x1200, so that a frame is 24 writes. The output timing is 1300 words,
-5 lines and 2 active lines, and windows 5 to 10 show the source's last row
-at x 100 of line 0 on each tile. Before the run the three buffers hold a
-pattern that differs from buffer to buffer and from every live pixel. The
-memory model accepts every request and returns each read 12 cycles after
-it. Once a first frame is stored, the second frame's blanking marker is
-sent 3 us before an output frame start. The memory model counts the writes
-accepted into the buffer that SRC_STATUS shows as W, by address, and holds
-mem_req_ready low from the 20th until 6 us after the next line-0 start,
-27.2 us in all. Line 0 is then fetched, and the frame's last writes wait
-behind those reads (vwc Design Specification, section 5.4). SRC_STATUS is
-read 1 us and 15 us into the stall and must still count one frame, with
-the first frame as N. The frame start during the stall must leave the
-first frame on every tile, all 64 pixels of each window. A read 1 us after
-the last write is accepted must show the second frame counted and as N,
-and the next frame start must show it whole on every tile. With a frame
-store that publishes a frame as its last word enters the write channel,
-the run fails at the first read ("during the stall: SRC_STATUS[1] counts 2
-frames since the core reset, the inputs allow 1 to 1"), and every tile
-shows x 0 to 55 of the new frame and x 56 to 63 of the buffer's earlier
-contents.
+The publication part of test=stall comes first. It runs source 1 alone, with
+the input clocks free as in the rest of the run, with 64 active pixels in
+lines of 100 words, SRC_GEOM of 64 x 3, a stride of 8 and its buffers at
+0x1000, 0x1100 and 0x1200, so that a frame is 24 writes. The output timing
+is 1300 words, 5 lines and 2 active lines, and windows 5 to 10 show the
+source's last row at x 100 of line 0 on each tile. Before the part the three
+buffers hold a pattern that differs from buffer to buffer and from every
+live pixel. The memory model accepts every request and returns each read 12
+cycles after it. Once a first frame is stored, the second frame's blanking
+marker is sent 3 us before an output frame start. The memory model counts
+the writes accepted into the buffer that SRC_STATUS shows as W, by address,
+and holds mem_req_ready low from the 20th until 6 us after the next line-0
+start, 27.2 us in all. Line 0 is then fetched, and the frame's last writes
+wait behind those reads (vwc Design Specification, section 5.4). SRC_STATUS
+is read 1 us and 15 us into the stall and must still count one frame, with
+the first frame as N. The frame start during the stall must leave the first
+frame on every tile, all 64 pixels of each window. A read 1 us after the
+last write is accepted must show the second frame counted and as N, and the
+next frame start must show it whole on every tile. With a frame store that
+publishes a frame as its last word enters the write channel, the run fails
+at the first read ("during the stall: SRC_STATUS[1] counts 2 frames since
+the core reset, the inputs allow 1 to 1"), and every tile shows x 0 to 55 of
+the new frame and x 56 to 63 of the buffer's earlier contents.
 
-test=publish then holds two sources in one stall. Source 0 has SRC_GEOM of
-48 x 2, a stride of 8 and its buffers at 0x2000, 0x2100 and 0x2200, so that
-a frame is 12 writes. It starts one line and 12 clock periods after
-source 1, with lines of the same length, and each source sends one frame.
-Source 1's blanking marker is sent 7 us before an output frame start and
-source 0's 12 clock periods later. The memory model holds mem_req_ready low from source 1's
-22nd write until 2 us after that frame start, 9.5 us in all. The last two
-writes of each frame then wait in the block together and leave it in the
+It then holds two sources in one stall. Source 0 has SRC_GEOM of 48 x 2, a
+stride of 8 and its buffers at 0x2000, 0x2100 and 0x2200, so that a frame is
+12 writes. It starts one line and 12 clock periods after source 1, with
+lines of the same length, and each source sends one frame. Source 1's
+blanking marker is sent 7 us before an output frame start and source 0's 12
+clock periods later. The memory model holds mem_req_ready low from source
+1's 22nd write until 2 us after that frame start, 9.5 us in all. The last
+two writes of each frame then wait in the block together and leave it in the
 order source 0, 1, 0, 1, and the run fails unless two of each are held.
 SRC_STATUS of both sources is read 1 us after the later marker, vin1_rst_n
 is asserted for 400 ns, and both are read again. Each read must show the
 count, N and W that the source had before the stall. Read again 1 us after
-the last held write is accepted, source 1 must still show them, because
-its frame was abandoned (vwc Design Specification, section 2.5), and
-source 0 must show its frame counted and as N. Source 1 then sends one
-frame after two blanking lines, which must be counted with the buffer that
-was W as N. Windows 11 to 16 show source 0's last row at x 300 of line 0 on
-each tile. The frame start in the stall must leave the second frame of
-source 1 on every tile, and show the earlier contents of buffer 0 for
-source 0. The next frame start must show the new frames of both sources
-whole. This part adds 88 us to the run.
+the last held write is accepted, source 1 must still show them, because its
+frame was abandoned (vwc Design Specification, section 2.5), and source 0
+must show its frame counted and as N. Source 1 then sends one frame after
+two blanking lines, which must be counted with the buffer that was W as N.
+Windows 11 to 16 show source 0's last row at x 300 of line 0 on each tile.
+The frame start in the stall must leave the second frame of source 1 on
+every tile, and show the earlier contents of buffer 0 for source 0. The next
+frame start must show the new frames of both sources whole. The part ends at
+345 us, and the stall part of the run then starts with every domain reset.
 
-The checks of the second stall were made to fail on four designs outside
-the project. With the frame store that publishes as the last word enters
-the write channel, the run ends at the first stall, because the torn row
-stops the scoreboard. With the first stall left out of a copy of the
-bench, that frame store fails every read in the second stall ("in the second
-stall: SRC_STATUS[1] reads 00020058, expected a count of 1, N = 1 and
-W = 2", and 00010064 for source 0 where 00000010 is expected), the read of
-source 1 after the stall and after its next frame, and the frame start in
-the stall, which shows the abandoned frame of source 1 and the held frame
-of source 0 on every tile. The other three designs change the mended RTL.
-With the write credits of sources 0 and 1 swapped in the memory port and
-the same copy of the bench, source 0's frame is counted late ("after the second stall:
-SRC_STATUS[0] reads 00000010, expected a count of 1, N = 1 and W = any"),
-and source 1's next frame is never counted or shown. A memory port that
-credits each transfer to the source of the word last handed to the write
-channel passes the first stall, which has one source, and fails the
-second with the full bench. Source 0's frame is then never counted or shown, nor
-is source 1's next frame. A frame store whose count of writes in flight is
-cleared by the vin reset never publishes source 1's next frame.
+The checks of the second stall were made to fail on four designs outside the
+project, while the part was a run of its own with the input clocks following
+vout_clk. The failures of the first stall, of the memory port that credits
+the source of the word last handed over, and of the frame store that clears
+its count were repeated in test=stall. With the frame store that publishes
+as the last word enters the write channel, the run ends at the first stall,
+because the torn row stops the scoreboard. With the first stall left out of
+a copy of the bench, that frame store fails every read in the second stall
+("in the second stall: SRC_STATUS[1] reads 00020058, expected a count of 1,
+N = 1 and W = 2", and 00010064 for source 0 where 00000010 is expected), the
+read of source 1 after the stall and after its next frame, and the frame
+start in the stall, which shows the abandoned frame of source 1 and the held
+frame of source 0 on every tile. The other three designs change the mended
+RTL. With the write credits of sources 0 and 1 swapped in the memory port
+and the same copy of the bench, source 0's frame is counted late ("after the
+second stall: SRC_STATUS[0] reads 00000010, expected a count of 1, N = 1 and
+W = any"), and source 1's next frame is never counted or shown. A memory
+port that credits each transfer to the source of the word last handed to the
+write channel passes the first stall, which has one source, and fails the
+second with the full bench. Source 0's frame is then never counted or shown,
+nor is source 1's next frame. A frame store whose count of writes in flight
+is cleared by the vin reset never publishes source 1's next frame.
 
 2 Other checks
 ==============
 
 The sign-off command also runs every bench run on the synthesized and the
-routed netlists, measures line and branch coverage over the thirteen runs,
+routed netlists, measures line and branch coverage over the twelve runs,
 and draws mutants of the RTL that the runs must catch. The project's own
 scripts simulate the scan shift through all chains and check, in a
 four-state simulation, that no control output is unknown after reset.
@@ -446,7 +450,7 @@ reach their clock pins through continuous assignments and clock trees, took
 the new values one cycle early, and test=regs, test=rst_core and
 test=rst_sweep failed on both netlists in the sign-off runs so-2 and so-3.
 
-The project's simulator target exits with 0 on all thirteen runs
+The project's simulator target exits with 0 on all twelve runs
 (four-state, seed 1, 4 threads). Before the assertions were switched off
 ahead of the first reset of test=rst_all (section 1), that run exited
 with 1. The runs of test=rst_all from each start state are listed below.
@@ -504,12 +508,9 @@ of each run's shorter time were 34.5 s and 36.4 s, but runs whose code did
 not change differed by up to 44% between the two builds, so the host's load
 still outweighs the points.
 
-test=publish brings the thirteen runs to 8,281 us of simulated time, 4.3%
-more than the twelve, and its second stall accounts for 88 us of it. On the
-project's simulator, two runs at a time with four threads each, the
-thirteen runs took 47 s from first to last, and test=publish took 3.5 s
-beside test=stall. The sign-off command's bench check has not been run on
-the thirteen runs, so their time against its limit of 40 s is not known.
+The publication part of test=stall brings the twelve runs to 8,281 us of
+simulated time, 4.3% more than before. The sign-off command's bench check
+(make bench), run alone on the host, gave rtl_simulation_s of 49.7 s.
 
 With the reset points of section 1 the project's simulator target still
 exits with 0 and prints BENCH PASS on all twelve runs. Coverage
@@ -554,8 +555,8 @@ stands alone there.
 These limits of the testbench are known and not yet removed:
 
 1. The input clocks follow vout_clk in test=windows, rst_core, rst_vout,
-   rst_apb, rst_all, publish and regs, to keep the runs' total time down.
-   Every clock has a fixed period without jitter.
+   rst_apb, rst_all and regs, to keep the runs' total time down. Every
+   clock has a fixed period without jitter.
 2. Three transfers are not cut by any reset point (section 1): the output
    FIFO read pointers by core_rst_n (3 core_clk cycles), and the UNDERRUNS
    counts by core_rst_n (3 core_clk cycles) or vout_rst_n (2 vout_clk
@@ -629,7 +630,7 @@ These limits of the testbench are known and not yet removed:
     can stay low nor how long a write can wait behind reads, so a frame is
     expected only once its writes have all been accepted. A design that
     never issued a frame's last write would fail only the runs that require
-    that frame to be shown (test=rst_vin, video_errors and publish). The
+    that frame to be shown (test=rst_vin, video_errors and stall). The
     ports do not show which writes of a frame the block had taken when a
     vin reset abandoned it, so none of them is required to reach memory.
 15. To save time, frames that only waited were taken out, so eight runs
@@ -654,7 +655,7 @@ These limits of the testbench are known and not yet removed:
     ending before the line-0 start that follows the first frame start. If
     they ended later, the run would still pass but would take one output
     frame longer.
-18. test=publish holds the memory port at two points. The first follows
+18. The publication part of test=stall holds the memory port at two points. The first follows
     the 20th of 24 writes of source 1 alone, with its marker 3 us before
     the frame start. The second follows the 22nd of 24 writes of source 1
     and the 10th of 12 of source 0, with their markers 7 us before the

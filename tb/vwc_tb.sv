@@ -2238,6 +2238,15 @@ module vwc_tb;
     int        lost = 0;
     longint    lines;
 
+    // Memory model and sources as at the start of a run, after the
+    // publication part of this run
+    mem_ready_pct   = 90;
+    mem_latency_min = 8;
+    mem_latency_max = 40;
+    mem_stall       = 0;
+    watch_words     = 0;
+    for (int s = 0; s < SOURCES; s++)
+      src_lead_in[s] = 0;
     scene_standard();
     restart_all();
     wait_source_frames(1);
@@ -2634,7 +2643,10 @@ module vwc_tb;
       return;
     end
     stall_start = watch_stall_time;
-    wait (cut.complete && other.complete);
+    // A wait on a class member is polled, since the compiled bench evaluates
+    // it before the handles are set
+    while (!(cut.complete && other.complete))
+      #(100.0);
     #(1000.0);
     $display("publish: second stall from %s, %0d of frame %0d's %0d writes and %0d of source %0d frame %0d's %0d accepted",
              time_text(stall_start), cut.words_written, cut.id, frame_words(cut), other.words_written, PUBLISH_OTHER,
@@ -2705,7 +2717,8 @@ module vwc_tb;
     wait (src_frame_id[PUBLISH_SOURCE] > next_id);
     src_run[PUBLISH_SOURCE] = 0;
     next = frame_by_id(PUBLISH_SOURCE, next_id);
-    wait (next.complete);
+    while (!next.complete)
+      #(100.0);
     while (!frame_written(next) && $realtime < next.t_complete + 5000.0)
       #(100.0);
     if (!frame_written(next))
@@ -3170,8 +3183,10 @@ module vwc_tb;
       "rst_apb":      run_rst_apb();
       "rst_all":      run_rst_all();
       "rst_sweep":    run_rst_sweep();
-      "stall":        run_stall();
-      "publish":      run_publish();
+      "stall": begin
+        run_publish();
+        run_stall();
+      end
       "video_errors": run_video_errors();
       "frame_race":   run_frame_race();
       "regs":         run_regs();
