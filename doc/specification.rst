@@ -68,14 +68,12 @@ The first synthesis gave 67,204 cells at 6 slots, 86,967 at 16 and 95,521 at
 rather than the 40% first estimated. WINDOW_SLOTS is 20, the top of its
 range. The design then stays under the planned size, because each resolver
 came out at about 7,100 cells at 16 slots against the 12,000 of the first
-estimate. No logic was added to close the gap. After the fixes for timing
-and the bench, synthesis gives 98,012 cells (runs so-13 and so-14), 10.9%
-under the plan.
+estimate. No logic was added to close the gap. With the later fixes,
+synthesis gives 99,009 cells (run so-15), 10.0% under the plan.
 
 The project's cell count check (make cell-count) counts the cells of the
 flat synthesized netlist, macros aside, and reads "about 110,000" as within
-10%, from 99,000 to 121,000 cells. At 98,012 it fails, and the count stands
-as an open item.
+10%, from 99,000 to 121,000 cells. 99,009 passes it by 9 cells.
 
 1.3 RTL freeze
 --------------

@@ -473,7 +473,7 @@ buffer for one core_clk cycle 2 us after the release. The frame store's
 assertion failed once, at 2,509.65 ns, in the project's simulator and in
 that of the sign-off command.
 
-In the sign-off runs so-11 to so-14 the twelve runs passed on the RTL
+In the sign-off runs so-11 to so-15 the twelve runs passed on the RTL
 and on both netlists. The RTL runs took 43.8 s and 43.0 s beside the
 other checks in so-11 and so-12, over the bench's limit of 40 s, and
 35.0 s in so-13 with the point of test=rst_apb added and nearly the same
@@ -510,13 +510,17 @@ still outweighs the points.
 
 The publication part of test=stall brings the twelve runs to 8,281 us of
 simulated time, 4.3% more than before. The sign-off command's bench check
-(make bench), run alone on the host, gave rtl_simulation_s of 49.7 s.
+(make bench), run alone on the host, gave rtl_simulation_s of 49.7 s, and
+the whole sign-off run so-15 gave 44.1 s, with 3.98 s for test=stall
+against 2.62 s in so-14 (Run record: frame publication after the last
+write, route-15, so-15, section 5).
 
-With the reset points of section 1 the project's simulator target still
-exits with 0 and prints BENCH PASS on all twelve runs. Coverage
-stays at 99.57% of lines and 99.12% of branches, and the mutant check
-catches 29 of 30 mutants drawn over all modules and 18 of 20 in control
-logic, with the three survivors of section 3.
+With the reset points of section 1 and the publication part of
+test=stall, the project's simulator target still exits with 0 and prints
+BENCH PASS on all twelve runs. In so-15 coverage reads 99.58% of lines
+and 99.13% of branches, and the mutant check catches 29 of 30 mutants
+drawn over all modules and 18 of 20 in control logic, with the three
+survivors of section 3.
 
 3 Mutants left
 ==============

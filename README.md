@@ -6,7 +6,7 @@ flat as one level on IHP SG13G2. It captures three source-synchronous
 source triple-buffered in external DRAM through a 128-bit valid/ready memory
 port, and composes up to 128 windows of those sources onto a 3x2 wall of
 1280x720p60 tiles, one 16-bit output per tile. core_clk runs at 133.33 MHz.
-The block holds twelve SRAM macros and, at `WINDOW_SLOTS = 20`, 98,012
+The block holds twelve SRAM macros and, at `WINDOW_SLOTS = 20`, 99,009
 synthesized cells on a 3109.92 x 2090.34 um die.
 
 ![Routed layout](runs/vwc_routed.png)
@@ -14,20 +14,17 @@ synthesized cells on a 3109.92 x 2090.34 um die.
 ## Status
 
 The sign-off command passes every check on the block. The whole run
-`so-14` (commit `4e88bf6`, layout `route-14` rebuilt by make in a clean
+`so-15` (commit `26debbe`, layout `route-15` built by make in a clean
 clone) ended SIGNOFF PASS with all 29 checks passed in both modes at the
-kit's three corners, and recorded the figures below. The release run
-`rel-3` (`--release`, commit `b4fa470`, the same RTL, bench and layout)
-ended SIGNOFF PASS with all 30 checks, the comparison with the recorded
-figures included. The project's own checks on so-14's build all passed
-but one, the cell count, which stays 10.9% under the planned size with
-`WINDOW_SLOTS` at the top of its range. The bench's twelve runs took
-39.1 s in so-14 but 45.2 s in rel-3, over their limit of 40 s, which the
-sign-off command reports without failing. The block is therefore **not
-signed off in full**, and these two targets stay open. `.ci/run` passed
-end to end in a clean clone of commit `a743ab7` (the sources of so-14)
-with an empty HOME, 12 steps in parallel lanes in 29.5 minutes, within
-the aim of 30, of which the sign-off command's routed checks took 21.
+kit's three corners, and recorded the figures below. route-15 holds the
+RTL fix that publishes a source frame only after the memory port has
+transferred its last write (vwc Design Review, L-17). It was laid out
+anew by the unchanged flow, whose routed repair stage is part of every
+layout run, and no other ECO script or patch was made for it. The
+project's own checks on so-15's build all passed. The bench's twelve runs
+took 44.1 s in so-15, over their limit of 40 s, which the sign-off command
+reports without failing. The block is therefore **not signed off in
+full**, and this target stays open.
 
 - Closed:
   - the RTL, frozen at `77cb8f2` with the later changes listed in the
@@ -41,44 +38,44 @@ the aim of 30, of which the sign-off command's routed checks took 21.
     three transfers (vwc Verification, section 4)
   - equivalence of both netlists with the RTL
   - clock insertion and skew of core_clk and vout_clk, the input lane
-    table, scan shift through all 17 chains, the four-state reset check
-    and utilization
-  - the hand-off views, built by make from a clean checkout and read back
-    in the open timer (vwc Integration Notes, section 8)
+    table, scan shift through all 17 chains, the four-state reset check,
+    utilization and the cell count, 9 cells inside its band
+  - the hand-off views, built by make from the clean clone of so-15 on
+    sign-off's extraction and read back in the open timer (vwc
+    Integration Notes, section 8)
   - the design review's findings DR-1 to DR-11 (DR-10 and DR-11 not
-    adopted, with their reasons) and the later findings L-1 to L-14,
-    fixed in the RTL or in the interface's text
+    adopted, with their reasons) and the later findings L-1 to L-17,
+    fixed in the RTL, the sign-off configuration or the interface's text
     ([vwc Design Review](doc/design_review.rst))
-- Open: the cell count, 98,012 against the planned 110,000, and the
-  bench's run time, 45.2 s in rel-3 against 40 s.
+- Open: the bench's run time, 44.1 s in so-15 against 40 s.
 
 The targets of the specification against the measured results are listed
-below. Figures come from the sign-off run `so-14` unless the row names
+below. Figures come from the sign-off run `so-15` unless the row names
 another. Clock figures come from the project's own clock report on the
-sign-off extraction of so-14, worst over the corners.
+sign-off extraction of so-15, worst over the corners.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Cells (planned size) | about 110,000 (99,000 to 121,000) | 98,012 at WINDOW_SLOTS = 20 | so-14 own checks | open: 10.9% under with the parameter at its limit |
-| Utilization | 62% | 62.2% placed, 64.7% routed | so-14 own checks, so-14 | met |
-| Setup slack, both modes, all corners | not negative | +0.487 ns worst (recovery in shift mode), +1.254 ns register to register | so-14 | met |
-| Hold slack, both modes, all corners | not negative | +0.061 ns worst | so-14 | met |
-| core_clk insertion / skew (all sinks and SRAM clock pins) | 3.0 / 0.6 ns | 2.677 / 0.362 ns | so-14 own checks | met |
-| vout_clk insertion / skew | 2.7 / 0.6 ns | 1.210 / 0.194 ns | so-14 own checks | met |
-| Input clock pin to capture flops | 1.2 ns | 0.628 ns worst | so-14 own checks | met |
-| Clock-minus-data spread over 16 lanes | 0.5 ns | 0.061 ns worst | so-14 own checks | met |
-| Router DRC violations | 0 | 0 | so-14 | met |
-| DRC, kit's main rules | no marker | 0 | so-14 | met (extra rules left out, as at a release) |
-| LVS | clean | clean | so-14 | met |
-| Static IR drop per rail | 3% | 0.13% (1.58 mV) | so-14 | met |
-| Power on the workload, typical corner | reported | 142.7 mW | so-14 | - |
-| Memory port occupancy, sustained workload | at most 55% | 52.13% (41.55% in the bench's active lines alone) | so-14 | met |
-| Resolver rate | at least 8 pixels per cycle | 8 | so-14 | met |
-| Tile underruns, sustained workload | 0 | 0 | so-14 | met |
-| Coverage of lines / branches | 90% | 99.6% / 99.1% | so-14 | met |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 29 / 18 | so-14 | met |
-| Gate-level runs of the bench | all pass | 12 of 12 on both netlists, 4 starts | so-14 | met |
-| Bench run time, twelve runs | under 40 s | 39.1 s, and 45.2 s in rel-3, beside other checks | so-14, rel-3 | open: follows the load of the host (see below) |
+| Cells (planned size) | about 110,000 (99,000 to 121,000) | 99,009 at WINDOW_SLOTS = 20 | so-15 own checks | met, 10.0% under with the parameter at its limit |
+| Utilization | 62% | 62.3% placed, 64.7% routed | so-15 own checks, so-15 | met |
+| Setup slack, both modes, all corners | not negative | +1.150 ns worst (func, slow corner), +1.339 ns in shift mode | so-15 | met |
+| Hold slack, both modes, all corners | not negative | +0.061 ns worst | so-15 | met |
+| core_clk insertion / skew (all sinks and SRAM clock pins) | 3.0 / 0.6 ns | 2.680 / 0.460 ns | so-15 own checks | met |
+| vout_clk insertion / skew | 2.7 / 0.6 ns | 1.206 / 0.187 ns | so-15 own checks | met |
+| Input clock pin to capture flops | 1.2 ns | 0.656 ns worst | so-15 own checks | met |
+| Clock-minus-data spread over 16 lanes | 0.5 ns | 0.059 ns worst | so-15 own checks | met |
+| Router DRC violations | 0 | 0 | so-15 | met |
+| DRC, kit's main rules | no marker | 0 | so-15 | met (extra rules left out, as at a release) |
+| LVS | clean | clean | so-15 | met |
+| Static IR drop per rail | 3% | 0.13% (1.62 mV) | so-15 | met |
+| Power on the workload, typical corner | reported | 142.8 mW | so-15 | - |
+| Memory port occupancy, sustained workload | at most 55% | 52.13% (41.55% in the bench's active lines alone) | so-15 | met |
+| Resolver rate | at least 8 pixels per cycle | 8 | so-15 | met |
+| Tile underruns, sustained workload | 0 | 0 | so-15 | met |
+| Coverage of lines / branches | 90% | 99.6% / 99.1% | so-15 | met |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 29 / 18 | so-15 | met |
+| Gate-level runs of the bench | all pass | 12 of 12 on both netlists, 4 starts | so-15 | met |
+| Bench run time, twelve runs | under 40 s | 44.1 s, beside other checks | so-15 | open: follows the load of the host (see below) |
 
 The SRAM timing rests on the kit's Liberty views, so figures on SRAM paths
 are estimates. The block is one level, so its flat timing is its own
@@ -95,19 +92,15 @@ figure that earlier runs recorded.
 
 Every item that the sign-off command does not pass stands in
 `signoff/pending` with its figure and reason, and so does every project
-target that is missed. Two are open:
+target that is missed. One is open:
 
-- `cell_count`: 98,012 synthesized cells against the planned 110,000,
-  measured by the project's cell count check (`make cell-count`), which
-  passes from 99,000 to 121,000. The sizing parameter is at the top of its
-  range (6, 16 and 20 slots measured), and no logic is added to reach the
-  size.
-- `bench_time`: the twelve RTL runs took 45.2 s within rel-3 against the
-  limit of 40 s, and 39.1 s within so-14, on the same bench.
+- `bench_time`: the twelve RTL runs took 44.1 s within so-15 against the
+  limit of 40 s. The publication checks at the start of test=stall added
+  345 us of simulated time (4.3%) and 1.4 s to that run.
 
 The bench's time depends on the load of the host. Its twelve RTL runs took
-39.1 s within so-14 and 45.2 s within rel-3, with 2.3% more simulated time
-than before for the new reset points, 33.7 s within rel-2 and 43.0 s
+44.1 s within so-15, 39.1 s within so-14 and 45.2 s within rel-3 on the
+bench before the publication checks, 33.7 s within rel-2 and 43.0 s
 within so-12. On the host of so-12 the older runs took 39.4 s one run at a
 time, 42.5 s four at a time and 50.8 s eight at a time, with nothing else
 running (Run record: bench time, section 6), so a whole run on a busier
@@ -122,7 +115,8 @@ for the bench (Run record: bench time, section 4).
 The core_clk skew of so-11, 0.648 ns, lay between the taps of the
 H-tree, whose balance had been set from placement estimates. The routed
 stage now balances the taps again on the extracted wires, which took the
-skew to 0.362 ns (Run record: the clock trees of vwc, section 5).
+skew to 0.362 ns on route-14 and 0.460 ns on route-15 (Run record: the
+clock trees of vwc, section 5).
 
 The gate-level failures of so-2 and so-3 came from the bench, which
 changed the block's inputs at the clock edge that samples them. It now
