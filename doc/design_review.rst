@@ -210,8 +210,9 @@ checks of L-8, L-9 and L-11), so-12 (commit 602e161, the same RTL and
 bench on a layout with the routed tap balance), so-13 (commit 2dc9638,
 with the commit check of L-10), the release run rel-2 (commit beefeeb,
 with its fetch check), so-14 (commit 4e88bf6, with the reset sweeps
-that cover L-12) and so-15 (commit 26debbe, with the fix and the checks
-of L-17, and the crossing entry of L-16), which ended SIGNOFF PASS. The
+that cover L-12), so-15 (commit 26debbe, with the fix and the checks
+of L-17, and the crossing entry of L-16) and the release run rel-4
+(commit 3d6913e, the same sources), which ended SIGNOFF PASS. The
 gate-level failures of test=regs, test=rst_core and test=rst_sweep in
 so-2 and so-3 came from the bench, which changed the block's inputs at
 the sampling edge. It now drives them after the edge.

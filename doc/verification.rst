@@ -512,8 +512,9 @@ The publication part of test=stall brings the twelve runs to 8,281 us of
 simulated time, 4.3% more than before. The sign-off command's bench check
 (make bench), run alone on the host, gave rtl_simulation_s of 49.7 s, and
 the whole sign-off run so-15 gave 44.1 s, with 3.98 s for test=stall
-against 2.62 s in so-14 (Run record: frame publication after the last
-write, route-15, so-15, section 5).
+against 2.62 s in so-14, and the release run rel-4 47.3 s (Run record:
+frame publication after the last write, route-15, so-15, sections 5 and
+8).
 
 With the reset points of section 1 and the publication part of
 test=stall, the project's simulator target still exits with 0 and prints

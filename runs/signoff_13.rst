@@ -154,7 +154,24 @@ extraction of route-15. Its read-back passed in both modes::
     views_check vwc_func: PASS
     views_check vwc_shift: PASS
 
-8 Not run
+8 Release run rel-4
+===================
+
+rel-4 ran ``signoff run --release`` in the same clone at commit 3d6913e,
+which adds this record and the figures of so-15 and changes no source,
+from 15:44 to 16:35. It ended SIGNOFF PASS with 30 checks, the record
+among them::
+
+    PASS  bench        20 of 20 items passed, 797 s
+    PASS  gatesim      24 of 24 items passed, 2280 s
+    PASS  mutants      2 of 2 items passed, 3017 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS vwc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The twelve RTL runs took 47.3 s there, 3.2 s more than in so-15 on the
+same bench and host, with test=windows at 16.6 s against 10.1 s.
+
+9 Not run
 =========
 
 The kit's extra DRC rules were left out, as in every run since so-1. The

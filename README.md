@@ -21,10 +21,13 @@ RTL fix that publishes a source frame only after the memory port has
 transferred its last write (vwc Design Review, L-17). It was laid out
 anew by the unchanged flow, whose routed repair stage is part of every
 layout run, and no other ECO script or patch was made for it. The
-project's own checks on so-15's build all passed. The bench's twelve runs
-took 44.1 s in so-15, over their limit of 40 s, which the sign-off command
-reports without failing. The block is therefore **not signed off in
-full**, and this target stays open.
+project's own checks on so-15's build all passed. The release run `rel-4`
+(`--release`, commit `3d6913e`, the same RTL, bench and layout) ended
+SIGNOFF PASS with all 30 checks, the comparison with the recorded figures
+included. The bench's twelve runs took 44.1 s in so-15 and 47.3 s in
+rel-4, over their limit of 40 s, which the sign-off command reports
+without failing. The block is therefore **not signed off in full**, and
+this target stays open.
 
 - Closed:
   - the RTL, frozen at `77cb8f2` with the later changes listed in the
@@ -47,7 +50,8 @@ full**, and this target stays open.
     adopted, with their reasons) and the later findings L-1 to L-17,
     fixed in the RTL, the sign-off configuration or the interface's text
     ([vwc Design Review](doc/design_review.rst))
-- Open: the bench's run time, 44.1 s in so-15 against 40 s.
+- Open: the bench's run time, 47.3 s in rel-4 and 44.1 s in so-15
+  against 40 s.
 
 The targets of the specification against the measured results are listed
 below. Figures come from the sign-off run `so-15` unless the row names
@@ -75,7 +79,7 @@ sign-off extraction of so-15, worst over the corners.
 | Coverage of lines / branches | 90% | 99.6% / 99.1% | so-15 | met |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | 29 / 18 | so-15 | met |
 | Gate-level runs of the bench | all pass | 12 of 12 on both netlists, 4 starts | so-15 | met |
-| Bench run time, twelve runs | under 40 s | 44.1 s, beside other checks | so-15 | open: follows the load of the host (see below) |
+| Bench run time, twelve runs | under 40 s | 44.1 s, and 47.3 s in rel-4, beside other checks | so-15, rel-4 | open: follows the load of the host (see below) |
 
 The SRAM timing rests on the kit's Liberty views, so figures on SRAM paths
 are estimates. The block is one level, so its flat timing is its own
@@ -94,8 +98,8 @@ Every item that the sign-off command does not pass stands in
 `signoff/pending` with its figure and reason, and so does every project
 target that is missed. One is open:
 
-- `bench_time`: the twelve RTL runs took 44.1 s within so-15 against the
-  limit of 40 s. The publication checks at the start of test=stall added
+- `bench_time`: the twelve RTL runs took 47.3 s within rel-4 and 44.1 s
+  within so-15 against the limit of 40 s. The publication checks at the start of test=stall added
   345 us of simulated time (4.3%) and 1.4 s to that run.
 
 The bench's time depends on the load of the host. Its twelve RTL runs took
