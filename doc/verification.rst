@@ -660,17 +660,21 @@ These limits of the testbench are known and not yet removed:
     ending before the line-0 start that follows the first frame start. If
     they ended later, the run would still pass but would take one output
     frame longer.
-18. The publication part of test=stall holds the memory port at two points. The first follows
-    the 20th of 24 writes of source 1 alone, with its marker 3 us before
-    the frame start. The second follows the 22nd of 24 writes of source 1
-    and the 10th of 12 of source 0, with their markers 7 us before the
-    frame start and vin1_rst_n between the markers and the frame start.
-    The acceptance of a frame's last write is not swept across the frame
-    start, as test=frame_race sweeps the marker, and the vin reset is not
-    swept across the acceptance. The held writes of two sources leave the
-    block in one order only, and source 2 never runs. The second point
-    relies on the block holding four writes between the frame store and
-    the memory port, which the specification does not state. A design with
-    another depth fails the check that two writes of each source are held.
-    A design that tears the row at the first stall stops the scoreboard, so
-    the run ends before the second stall is checked.
+18. The publication part of test=stall holds the memory port at two points.
+    The first follows the 20th of 24 writes of source 1 alone, with its
+    marker 3 us before the frame start. The second follows the 22nd of 24
+    writes of source 1 and the 10th of 12 of source 0, with their markers 7
+    us before the frame start and vin1_rst_n between the markers and the
+    frame start. The acceptance of a frame's last write is not swept across
+    the frame start, as test=frame_race sweeps the marker, and the vin reset
+    is not swept across the acceptance. The held writes of two sources leave
+    the block in one order only, and source 2 never runs. The second point
+    relies on the block holding four writes between the frame store and the
+    memory port, which the specification does not state. A design with
+    another depth fails the check that two writes of each source are held. A
+    design that tears the row at the first stall stops the scoreboard, so
+    the run ends before the second stall is checked. No core reset falls
+    while a frame waits for its last writes. A core reset returns every
+    source to N not valid (vwc Design Specification, section 2.5), so it
+    cannot leave a frame published, and test=rst_core reads SRC_STATUS of
+    each source after one.

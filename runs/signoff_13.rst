@@ -171,8 +171,32 @@ among them::
 The twelve RTL runs took 47.3 s there, 3.2 s more than in so-15 on the
 same bench and host, with test=windows at 16.6 s against 10.1 s.
 
-9 Not run
-=========
+9 CI
+====
+
+``.ci/run`` ran in a clean clone of commit 3d6913e, the sources of so-15
+and rel-4, with an empty HOME and only PATH, PDK_ROOT and FLOW_HOME set,
+after rel-4 had ended. All 12 steps passed in 1,908 s, 31.8 minutes
+against the aim of 30::
+
+    bench              PASS   449 s  make bench
+    layout             PASS   226 s  make finish
+    coverage           PASS   520 s  make coverage JOBS=6
+    routed-checks      PASS  1072 s  make flow-check
+    mutants            PASS   909 s  make mutants JOBS=6
+    12 passed, 0 failed in 1908 s
+
+The coverage and mutant lane set the time. The bench step took 449 s
+against 200 s in the CI run of a743ab7, and the mutants 909 s against
+695 s. The bench's C++ build is most of the difference: the sign-off
+command's simulator puts the bench's tasks into one C++ file, which grew
+from 35.8 MB to 66.9 MB with the publication part, and each of the bench,
+coverage and mutant steps builds it again. The bench was not changed to
+shorten the build after rel-4, because the records above are of this
+bench.
+
+10 Not run
+==========
 
 The kit's extra DRC rules were left out, as in every run since so-1. The
 vin reset is not swept across the acceptance of a frame's last write, and

@@ -27,7 +27,11 @@ SIGNOFF PASS with all 30 checks, the comparison with the recorded figures
 included. The bench's twelve runs took 44.1 s in so-15 and 47.3 s in
 rel-4, over their limit of 40 s, which the sign-off command reports
 without failing. The block is therefore **not signed off in full**, and
-this target stays open.
+this target stays open. `.ci/run` passed end to end in a clean clone of
+commit `3d6913e` with an empty HOME, 12 steps in parallel lanes in 31.8
+minutes, over the aim of 30, because the bench's longer C++ build is
+repeated by the bench, coverage and mutant steps (Run record: frame
+publication after the last write, route-15, so-15, section 9).
 
 - Closed:
   - the RTL, frozen at `77cb8f2` with the later changes listed in the
@@ -48,10 +52,10 @@ this target stays open.
     Integration Notes, section 8)
   - the design review's findings DR-1 to DR-11 (DR-10 and DR-11 not
     adopted, with their reasons) and the later findings L-1 to L-17,
-    fixed in the RTL, the sign-off configuration or the interface's text
+    fixed in the RTL, the sign-off configuration or the specifications' text
     ([vwc Design Review](doc/design_review.rst))
 - Open: the bench's run time, 47.3 s in rel-4 and 44.1 s in so-15
-  against 40 s.
+  against 40 s, and the CI time, 31.8 minutes against the aim of 30.
 
 The targets of the specification against the measured results are listed
 below. Figures come from the sign-off run `so-15` unless the row names
