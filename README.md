@@ -100,15 +100,20 @@ figure that earlier runs recorded.
 
 Every item that the sign-off command does not pass stands in
 `signoff/pending` with its figure and reason, and so does every project
-target that is missed. One is open:
+target that is missed. Two are open:
 
 - `bench_time`: the twelve RTL runs took 47.3 s within rel-4 and 44.1 s
-  within so-15 against the limit of 40 s. The publication checks at the start of test=stall added
-  345 us of simulated time (4.3%) and 1.4 s to that run.
+  within so-15 against the limit of 40 s. The publication checks at the
+  start of test=stall added 345 us of simulated time (4.3%) and 1.4 s to
+  that run.
+- `ci_time`: `.ci/run` took 31.8 minutes on commit `3d6913e` against the
+  aim of 30. The C++ build of the bench by the sign-off command's
+  simulator grew with the publication checks and is repeated by the
+  bench, coverage and mutant steps.
 
 The bench's time depends on the load of the host. Its twelve RTL runs took
-44.1 s within so-15, 39.1 s within so-14 and 45.2 s within rel-3 on the
-bench before the publication checks, 33.7 s within rel-2 and 43.0 s
+44.1 s within so-15, and 39.1 s within so-14 and 45.2 s within rel-3 on
+the bench before the publication checks, 33.7 s within rel-2 and 43.0 s
 within so-12. On the host of so-12 the older runs took 39.4 s one run at a
 time, 42.5 s four at a time and 50.8 s eight at a time, with nothing else
 running (Run record: bench time, section 6), so a whole run on a busier
