@@ -60,11 +60,11 @@ test=windows        2,865      Window placement, overlap, clipping and the slot
                                followed by a checked fetch, and two frames of
                                back-to-back WIN_FETCH accesses that must leave
                                every line as committed
-test=rst_core       428        Core reset alone in mid-traffic with reads
+test=rst_core       431        Core reset alone in mid-traffic with reads
                                outstanding, an access in the first cycle after it,
                                output timing kept (DR-1, DR-3, L-2), then core
-                               resets in each core_clk cycle of an ID read's
-                               handshake (L-9)
+                               resets in each core_clk cycle of a WIN_DATA0
+                               read's handshake (L-9)
 test=rst_vout       316        vout reset alone, reads returned and discarded,
                                output timing taken at the release, and the first
                                frame after the release composed whole (DR-3, R2-2,
@@ -177,19 +177,22 @@ failed with "window fetched across presetn, window 31: 0x100 reads
 wait states, so it did not wait for the WIN_FETCH cut by presetn". Every
 check passes on the current RTL.
 
-At the end of test=rst_core, core_rst_n falls during 22 ID reads, each
-time one core_clk cycle later in the read's handshake. The first fall comes
-24.8 ns before the pclk edge on which the APB side samples the access phase,
-the latest that the APB side sees at that edge, and the last 135.2 ns after
-it, one core cycle after the acknowledge is seen low again in pclk. Each
-reset has the minimum length and is followed by the LIST_BUSY poll above. A
-read must end either with PSLVERR and read data 0 or without PSLVERR and
-with the ID value (vwc Interface Specification, section 6.2). The run prints
-how many reads ended each way, and it fails if no read completed without
-PSLVERR after core_rst_n fell, because the case of an acknowledge already
-crossing to pclk would then go untested. Nine reads end with PSLVERR, eight
-complete with the ID after core_rst_n fell (from 42.8 ns after the sampling
-edge), and five complete before it.
+At the end of test=rst_core, core_rst_n falls during 22 reads of WIN_DATA0,
+each time one core_clk cycle later in the read's handshake. Before each
+read, WIN_DATA0 is written with a value of its own, which is neither the
+register's reset value 0 nor the ID, the value of the address that the
+core's copy of the request is reset to. The first fall comes 22.2 ns before
+the pclk edge on which the APB side samples the access phase, the latest
+that the APB side sees at that edge, and the last 135.2 ns after it, one
+core cycle after the acknowledge is seen low again in pclk. Each reset has
+the minimum length and is followed by the LIST_BUSY poll above. A read must
+end either with PSLVERR and read data 0 or without PSLVERR and with the
+value written before it (vwc Interface Specification, section 6.2). The run
+prints how many reads ended each way, and it fails if no read completed
+without PSLVERR after core_rst_n fell, because the case of an acknowledge
+already crossing to pclk would then go untested. Ten reads end with
+PSLVERR, eight complete with the value written after core_rst_n fell (from
+50.2 ns after the sampling edge), and four complete before it.
 
 At the end of test=rst_vout, windows 94 to 99 are committed disabled with
 distinct words and OUT_H_TOTAL is set to 1300. Four vout resets follow, each
@@ -212,9 +215,20 @@ RTL unchanged. The fetches of windows 10 and 33 then returned windows 98
 and 97, and the reads with core_rst_n falling 45 to 75 ns into the access
 phase completed without PSLVERR and with read data 0, so both runs failed.
 The reads of the current test=rst_core, with that APB slave alone, fail in
-the same way ("ID read completed 57.2 ns after core_rst_n fell without
-PSLVERR returns 00000000, expected 56574301"). With the current RTL both
-pass.
+the same way: seven of the eight reads that complete after the fall return
+0 ("WIN_DATA0 read completed 49.8 ns after core_rst_n fell without PSLVERR
+returns 00000000, expected a5c3000a, the value written before it"). With the
+current RTL both pass.
+
+The reads of test=rst_core also catch an APB slave whose read data
+register is loaded in every core_clk cycle outside a list access, rather
+than only in the cycle that serves the access, with the rest of the RTL
+unchanged. While core_rst_n is low that register takes the value of the
+reset address, the ID, so four of the reads that complete after the fall
+return it ("WIN_DATA0 read completed 49.8 ns after core_rst_n fell without
+PSLVERR returns 56574301, expected a5c3000a, the value written before it").
+A read of ID itself returns the same value from either register, so only a
+read of another register shows the difference at the ports.
 
 test=rst_sweep asserts each reset alone, at its minimum length, in each
 cycle of the transfers between clocks that it can cut. The transfers are
@@ -235,7 +249,7 @@ Reset        Transfer                              Cycles         Points
 presetn      APB request and acknowledge, from     8 or 9 pclk    12, one per pclk cycle from the setup phase of a
              the setup phase until the                            WIN_DATA1 write
              acknowledge is seen low
-core_rst_n   APB request and acknowledge, from     21 core_clk    22, one per core_clk cycle of an ID read
+core_rst_n   APB request and acknowledge, from     21 core_clk    22, one per core_clk cycle of a WIN_DATA0 read
              the latest fall seen as the access                   (test=rst_core)
              phase is sampled until the
              acknowledge is seen low
@@ -678,3 +692,11 @@ These limits of the testbench are known and not yet removed:
     source to N not valid (vwc Design Specification, section 2.5), so it
     cannot leave a frame published, and test=rst_core reads SRC_STATUS of
     each source after one.
+19. The APB read data must be held from the cycle that serves a read until
+    the APB side takes it, and only the core resets of test=rst_core check
+    this at the ports. Outside a reset, a read data register reloaded in
+    every core cycle of the handshake returns the value of the same
+    register a few cycles later. No run reads a register that changes
+    during its own handshake at a time that the testbench knows, so that
+    difference goes unseen, and the simulator, which samples a bus whole
+    (item 16), cannot show a value torn across the crossing.

@@ -1318,14 +1318,17 @@ module vwc_tb;
   // Register read against a core reset
   // ----------------------------------------------------------------
 
-  // core_rst_n falls in each core_clk cycle of an ID read's handshake. The
-  // first point lies just over one pclk period before the edge on which
-  // the APB side samples the access phase, the latest fall that the APB
-  // side can still see at that edge, and the last one core cycle after
-  // the acknowledge is seen low again in pclk, 120 ns after that edge. A
-  // read whose acknowledge is already crossing to pclk completes without
-  // PSLVERR and must then carry the ID. The sources are held off, because
-  // the frame store runs on reset register values until the run ends.
+  // core_rst_n falls in each core_clk cycle of a WIN_DATA0 read's
+  // handshake. The first point lies just over one pclk period before the
+  // edge on which the APB side samples the access phase, the latest fall
+  // that the APB side can still see at that edge, and the last one core
+  // cycle after the acknowledge is seen low again in pclk, 120 ns after that
+  // edge. A read whose acknowledge is already crossing to pclk completes
+  // without PSLVERR and must then carry the value read, which is the value
+  // written just before it: neither the register's reset value 0 nor the ID,
+  // which is what a read of the reset address returns. The sources are held
+  // off, because the frame store runs on reset register values until the
+  // run ends.
   localparam int      RACE_POINTS   = 22;
   localparam realtime RACE_FIRST_NS = 28.0;
 
@@ -1334,13 +1337,15 @@ module vwc_tb;
     int raced   = 0;
     sources_gate(0);
     for (int point = 0; point < RACE_POINTS; point++) begin
+      bit [31:0] value = 32'hA5C3_0000 | 32'(point);
       bit [31:0] rdata;
       bit        error;
       bit        done;
       realtime   fall;
       realtime   sampled;
+      reg_write(REG_WIN_DATA, value);
       fork
-        access(0, REG_ID, 0, rdata, error, done);
+        access(0, REG_WIN_DATA, 0, rdata, error, done);
         begin
           // The access phase is sampled two pclk edges after the setup
           // phase is driven
@@ -1360,27 +1365,27 @@ module vwc_tb;
       join
 
       if (!done)
-        fail($sformatf("ID read with core_rst_n falling %0.1f ns from the sampling of its access phase did not complete",
+        fail($sformatf("WIN_DATA0 read with core_rst_n falling %0.1f ns from the sampling of its access phase did not complete",
                        fall - sampled));
       else if (error && rdata != 0)
-        fail($sformatf("ID read refused by a core reset returns %h, expected 0", rdata));
-      else if (!error && rdata != ID_VALUE)
-        fail($sformatf("ID read completed %0.1f ns after core_rst_n fell without PSLVERR returns %h, expected %h",
-                       u_apb.last_end - fall, rdata, ID_VALUE));
+        fail($sformatf("WIN_DATA0 read refused by a core reset returns %h, expected 0", rdata));
+      else if (!error && rdata != value)
+        fail($sformatf("WIN_DATA0 read completed %0.1f ns after core_rst_n fell without PSLVERR returns %h, expected %h, the value written before it",
+                       u_apb.last_end - fall, rdata, value));
       if (done && error)
         refused++;
       if (done && !error && u_apb.last_end > fall)
         raced++;
-      $display("rst_core: core_rst_n %0.1f ns from the sampling of an ID read's access phase, %s, PSLVERR %b, read data %h",
+      $display("rst_core: core_rst_n %0.1f ns from the sampling of a WIN_DATA0 read's access phase, %s, PSLVERR %b, read data %h",
                fall - sampled, !done ? "not completed" : $sformatf("completed %0.1f ns later", u_apb.last_end - fall),
                error, rdata);
       check_list_busy(0);
     end
 
-    $display("rst_core: %0d ID reads across core_rst_n, %0d ended with PSLVERR, %0d completed after the reset fell",
+    $display("rst_core: %0d WIN_DATA0 reads across core_rst_n, %0d ended with PSLVERR, %0d completed after the reset fell",
              RACE_POINTS, refused, raced);
     if (raced == 0)
-      fail("no ID read completed after core_rst_n fell, so the race was never made");
+      fail("no WIN_DATA0 read completed after core_rst_n fell, so the race was never made");
   endtask
 
   // ----------------------------------------------------------------
