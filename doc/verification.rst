@@ -487,7 +487,7 @@ buffer for one core_clk cycle 2 us after the release. The frame store's
 assertion failed once, at 2,509.65 ns, in the project's simulator and in
 that of the sign-off command.
 
-In the sign-off runs so-11 to so-15 the twelve runs passed on the RTL
+In the sign-off runs so-11 to so-16 the twelve runs passed on the RTL
 and on both netlists. The RTL runs took 43.8 s and 43.0 s beside the
 other checks in so-11 and so-12, over the bench's limit of 40 s, and
 35.0 s in so-13 with the point of test=rst_apb added and nearly the same
@@ -528,14 +528,20 @@ simulated time, 4.3% more than before. The sign-off command's bench check
 the whole sign-off run so-15 gave 44.1 s, with 3.98 s for test=stall
 against 2.62 s in so-14, and the release run rel-4 47.3 s (Run record:
 frame publication after the last write, route-15, so-15, sections 5 and
-8).
+8). The reads of WIN_DATA0 across a core reset in test=rst_core, each
+after a write, bring the twelve runs to 8,284 us. The whole sign-off run
+so-16 gave 55.3 s, with 2.3 s for test=rst_core, on a host that ran
+test=windows, whose code did not change, in 17.4 s against 10.1 s in
+so-15 (Run record: read data across a core reset, route-15, so-16,
+section 5).
 
-With the reset points of section 1 and the publication part of
-test=stall, the project's simulator target still exits with 0 and prints
-BENCH PASS on all twelve runs. In so-15 coverage reads 99.58% of lines
-and 99.13% of branches, and the mutant check catches 29 of 30 mutants
-drawn over all modules and 18 of 20 in control logic, with the three
-survivors of section 3.
+With the reset points of section 1, the publication part of test=stall
+and the reads of WIN_DATA0 across a core reset, the project's simulator
+target still exits with 0 and prints BENCH PASS on all twelve runs. In
+so-16, as in so-15, coverage reads 99.58% of lines and 99.13% of
+branches, and the mutant check catches 29 of 30 mutants drawn over all
+modules and 18 of 20 in control logic, with the three survivors of
+section 3.
 
 3 Mutants left
 ==============

@@ -14,20 +14,27 @@ synthesized cells on a 3109.92 x 2090.34 um die.
 ## Status
 
 The sign-off command passes every check on the block. The whole run
-`so-15` (commit `26debbe`, layout `route-15` built by make in a clean
+`so-16` (commit `1635aec`, layout `route-15` built by make in a clean
 clone) ended SIGNOFF PASS with all 29 checks passed in both modes at the
-kit's three corners, and recorded the figures below. route-15 holds the
-RTL fix that publishes a source frame only after the memory port has
+kit's three corners, and recorded the figures below, each equal to that
+of `so-15` (commit `26debbe`) on the same layout. so-16 judged the bench
+whose reads across a core reset read WIN_DATA0 instead of ID, so that
+test=rst_core fails on an APB slave that does not hold a read's data
+while its acknowledge crosses to pclk; the RTL did not change (Run
+record: read data across a core reset, route-15, so-16). route-15 holds
+the RTL fix that publishes a source frame only after the memory port has
 transferred its last write (vwc Design Review, L-17). It was laid out
 anew by the unchanged flow, whose routed repair stage is part of every
 layout run, and no other ECO script or patch was made for it. The
-project's own checks on so-15's build all passed. The release run `rel-4`
-(`--release`, commit `3d6913e`, the same RTL, bench and layout) ended
-SIGNOFF PASS with all 30 checks, the comparison with the recorded figures
-included. The bench's twelve runs took 44.1 s in so-15 and 47.3 s in
-rel-4, over their limit of 40 s, which the sign-off command reports
-without failing. The block is therefore **not signed off in full**, and
-this target stays open. `.ci/run` passed end to end in a clean clone of
+project's own checks on so-16's build all passed. The release run `rel-4`
+(`--release`, commit `3d6913e`, the RTL and layout of so-16 and the bench
+before the change above) ended SIGNOFF PASS with all 30 checks, the
+comparison with the recorded figures included. The bench's twelve runs
+took 55.3 s in so-16, on a host that ran the whole sign-off in 81
+minutes against 57 for so-15, and 44.1 s in so-15 and 47.3 s in rel-4,
+over their limit of 40 s, which the sign-off command reports without
+failing. The block is therefore **not signed off in full**, and this
+target stays open. `.ci/run` passed end to end in a clean clone of
 commit `3d6913e` with an empty HOME, 12 steps in parallel lanes in 31.8
 minutes, over the aim of 30, because the bench's longer C++ build is
 repeated by the bench, coverage and mutant steps (Run record: frame
@@ -48,42 +55,43 @@ publication after the last write, route-15, so-15, section 9).
     table, scan shift through all 17 chains, the four-state reset check,
     utilization and the cell count, 9 cells inside its band
   - the hand-off views, built by make from the clean clone of so-15 on
-    sign-off's extraction and read back in the open timer (vwc
-    Integration Notes, section 8)
+    sign-off's extraction of route-15 and read back in the open timer
+    (vwc Integration Notes, section 8)
   - the design review's findings DR-1 to DR-11 (DR-10 and DR-11 not
     adopted, with their reasons) and the later findings L-1 to L-17,
     fixed in the RTL, the sign-off configuration or the specifications' text
     ([vwc Design Review](doc/design_review.rst))
-- Open: the bench's run time, 47.3 s in rel-4 and 44.1 s in so-15
-  against 40 s, and the CI time, 31.8 minutes against the aim of 30.
+- Open: the bench's run time, 55.3 s in so-16, 47.3 s in rel-4 and
+  44.1 s in so-15 against 40 s, and the CI time, 31.8 minutes against the
+  aim of 30.
 
 The targets of the specification against the measured results are listed
-below. Figures come from the sign-off run `so-15` unless the row names
+below. Figures come from the sign-off run `so-16` unless the row names
 another. Clock figures come from the project's own clock report on the
-sign-off extraction of so-15, worst over the corners.
+sign-off extraction of so-16, worst over the corners.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Cells (planned size) | about 110,000 (99,000 to 121,000) | 99,009 at WINDOW_SLOTS = 20 | so-15 own checks | met, 10.0% under with the parameter at its limit |
-| Utilization | 62% | 62.3% placed, 64.7% routed | so-15 own checks, so-15 | met |
-| Setup slack, both modes, all corners | not negative | +1.150 ns worst (func, slow corner), +1.339 ns in shift mode | so-15 | met |
-| Hold slack, both modes, all corners | not negative | +0.061 ns worst | so-15 | met |
-| core_clk insertion / skew (all sinks and SRAM clock pins) | 3.0 / 0.6 ns | 2.680 / 0.460 ns | so-15 own checks | met |
-| vout_clk insertion / skew | 2.7 / 0.6 ns | 1.206 / 0.187 ns | so-15 own checks | met |
-| Input clock pin to capture flops | 1.2 ns | 0.656 ns worst | so-15 own checks | met |
-| Clock-minus-data spread over 16 lanes | 0.5 ns | 0.059 ns worst | so-15 own checks | met |
-| Router DRC violations | 0 | 0 | so-15 | met |
-| DRC, kit's main rules | no marker | 0 | so-15 | met (extra rules left out, as at a release) |
-| LVS | clean | clean | so-15 | met |
-| Static IR drop per rail | 3% | 0.13% (1.62 mV) | so-15 | met |
-| Power on the workload, typical corner | reported | 142.8 mW | so-15 | - |
-| Memory port occupancy, sustained workload | at most 55% | 52.13% (41.55% in the bench's active lines alone) | so-15 | met |
-| Resolver rate | at least 8 pixels per cycle | 8 | so-15 | met |
-| Tile underruns, sustained workload | 0 | 0 | so-15 | met |
-| Coverage of lines / branches | 90% | 99.6% / 99.1% | so-15 | met |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 29 / 18 | so-15 | met |
-| Gate-level runs of the bench | all pass | 12 of 12 on both netlists, 4 starts | so-15 | met |
-| Bench run time, twelve runs | under 40 s | 44.1 s, and 47.3 s in rel-4, beside other checks | so-15, rel-4 | open: follows the load of the host (see below) |
+| Cells (planned size) | about 110,000 (99,000 to 121,000) | 99,009 at WINDOW_SLOTS = 20 | so-16 own checks | met, 10.0% under with the parameter at its limit |
+| Utilization | 62% | 62.3% placed, 64.7% routed | so-16 own checks, so-16 | met |
+| Setup slack, both modes, all corners | not negative | +1.150 ns worst (func, slow corner), +1.339 ns in shift mode | so-16 | met |
+| Hold slack, both modes, all corners | not negative | +0.061 ns worst | so-16 | met |
+| core_clk insertion / skew (all sinks and SRAM clock pins) | 3.0 / 0.6 ns | 2.680 / 0.460 ns | so-16 own checks | met |
+| vout_clk insertion / skew | 2.7 / 0.6 ns | 1.206 / 0.187 ns | so-16 own checks | met |
+| Input clock pin to capture flops | 1.2 ns | 0.656 ns worst | so-16 own checks | met |
+| Clock-minus-data spread over 16 lanes | 0.5 ns | 0.059 ns worst | so-16 own checks | met |
+| Router DRC violations | 0 | 0 | so-16 | met |
+| DRC, kit's main rules | no marker | 0 | so-16 | met (extra rules left out, as at a release) |
+| LVS | clean | clean | so-16 | met |
+| Static IR drop per rail | 3% | 0.13% (1.62 mV) | so-16 | met |
+| Power on the workload, typical corner | reported | 142.8 mW | so-16 | - |
+| Memory port occupancy, sustained workload | at most 55% | 52.13% (41.55% in the bench's active lines alone) | so-16 | met |
+| Resolver rate | at least 8 pixels per cycle | 8 | so-16 | met |
+| Tile underruns, sustained workload | 0 | 0 | so-16 | met |
+| Coverage of lines / branches | 90% | 99.6% / 99.1% | so-16 | met |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 29 / 18 | so-16 | met |
+| Gate-level runs of the bench | all pass | 12 of 12 on both netlists, 4 starts | so-16 | met |
+| Bench run time, twelve runs | under 40 s | 55.3 s, and 44.1 s in so-15 and 47.3 s in rel-4, beside other checks | so-16, so-15, rel-4 | open: follows the load of the host (see below) |
 
 The SRAM timing rests on the kit's Liberty views, so figures on SRAM paths
 are estimates. The block is one level, so its flat timing is its own
@@ -102,19 +110,21 @@ Every item that the sign-off command does not pass stands in
 `signoff/pending` with its figure and reason, and so does every project
 target that is missed. Two are open:
 
-- `bench_time`: the twelve RTL runs took 47.3 s within rel-4 and 44.1 s
-  within so-15 against the limit of 40 s. The publication checks at the
-  start of test=stall added 345 us of simulated time (4.3%) and 1.4 s to
-  that run.
+- `bench_time`: the twelve RTL runs took 55.3 s within so-16, 47.3 s
+  within rel-4 and 44.1 s within so-15 against the limit of 40 s. The
+  publication checks at the start of test=stall added 345 us of simulated
+  time (4.3%) and 1.4 s to that run, and the reads of WIN_DATA0 across a
+  core reset 3 us to test=rst_core. In so-16 the host ran the unchanged
+  test=windows in 17.4 s against 10.1 s in so-15.
 - `ci_time`: `.ci/run` took 31.8 minutes on commit `3d6913e` against the
   aim of 30. The C++ build of the bench by the sign-off command's
   simulator grew with the publication checks and is repeated by the
   bench, coverage and mutant steps.
 
 The bench's time depends on the load of the host. Its twelve RTL runs took
-44.1 s within so-15, and 39.1 s within so-14 and 45.2 s within rel-3 on
-the bench before the publication checks, 33.7 s within rel-2 and 43.0 s
-within so-12. On the host of so-12 the older runs took 39.4 s one run at a
+55.3 s within so-16 and 44.1 s within so-15, and 39.1 s within so-14 and
+45.2 s within rel-3 on the bench before the publication checks, 33.7 s
+within rel-2 and 43.0 s within so-12. On the host of so-12 the older runs took 39.4 s one run at a
 time, 42.5 s four at a time and 50.8 s eight at a time, with nothing else
 running (Run record: bench time, section 6), so a whole run on a busier
 host can read over 40 s, as rel-3 did. Waits that no check used were cut
