@@ -532,8 +532,8 @@ frame publication after the last write, route-15, so-15, sections 5 and
 after a write, bring the twelve runs to 8,284 us. The whole sign-off run
 so-16 gave 55.3 s, with 2.3 s for test=rst_core, on a host that ran
 test=windows, whose code did not change, in 17.4 s against 10.1 s in
-so-15 (Run record: read data across a core reset, route-15, so-16,
-section 5).
+so-15, and the release run rel-5 on the same host 70.1 s (Run record:
+read data across a core reset, route-15, so-16, sections 5 and 8).
 
 With the reset points of section 1, the publication part of test=stall
 and the reads of WIN_DATA0 across a core reset, the project's simulator

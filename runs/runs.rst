@@ -54,6 +54,7 @@ route-15  a2cb284     GDS              20      +1.150    0.000     +0.061    -  
 so-15     26debbe     sign-off         20      +1.150    0.000     +0.061    -      0 (router)   64.7%, 123,495 cells    SIGNOFF PASS
 rel-4     3d6913e     release          20      +1.150    0.000     +0.061    -      0 (router)   64.7%, 123,495 cells    SIGNOFF PASS
 so-16     1635aec     sign-off         20      +1.150    0.000     +0.061    -      0 (router)   64.7%, 123,495 cells    SIGNOFF PASS
+rel-5     b4ada35     release          20      +1.150    0.000     +0.061    -      0 (router)   64.7%, 123,495 cells    SIGNOFF PASS
 ========  ==========  ===============  ======  ========  ========  ========  =====  ===========  ======================  ====================
 
 The records of the runs that decided something are listed below by title.
@@ -82,7 +83,7 @@ Routed tap balance, so-12                                        route-14, so-12
 Presetn against a list access, so-13                             so-13 on route-14, rebuilt, rel-1, rel-2
 Reset sweeps, hand-off views and full-rate occupancy, so-14      so-14 on route-14, rebuilt, rel-3
 Frame publication after the last write, route-15, so-15          route-15, so-15, rel-4
-Read data across a core reset, route-15, so-16                   so-16 on route-15, rebuilt
+Read data across a core reset, route-15, so-16                   so-16 on route-15, rebuilt, rel-5
 ===============================================================  ===========================================
 
 route-4 is route-3's flow on the RTL with the APB settle fix; its
@@ -90,7 +91,7 @@ slack is the flow's. route-5 adds the output unit's own copy of its timing
 and the scan-out buffers' new names, route-6 the reset synchronizer's
 multiplexer and route-7 the pass-through regions; their slack is the
 flow's, and a dash marks a figure the flow did not report. The slack of
-so-2, route-10 to route-15, so-13, rel-1, rel-2, so-14, rel-3, so-15, rel-4 and so-16 is sign-off's, worst over both modes and all
+so-2, route-10 to route-15, so-13, rel-1, rel-2, so-14, rel-3, so-15, rel-4, so-16 and rel-5 is sign-off's, worst over both modes and all
 corners. Hold at placement is at the fast corner before any hold repair,
 and overflow is that of a global route on the placed design. From global
 routing on, slack is read after the flow's repairs, hold is the worse of

@@ -105,8 +105,48 @@ so-15, whose views were built on sign-off's extraction and read back in
 both modes (Run record: frame publication after the last write,
 route-15, so-15, section 7).
 
-8 Not run
-=========
+8 Release run rel-5
+===================
+
+rel-5 ran ``signoff run --release`` in the same clone at commit b4ada35,
+which adds this record and the figures of so-16 and changes no source,
+from 06:16 to 07:43. It ended SIGNOFF PASS with 30 checks, the record
+among them::
+
+    PASS  bench        20 of 20 items passed, 2040 s
+            note: the runs took 70 s in all; over 40 s makes gatesim and mutants slow
+    PASS  gatesim      24 of 24 items passed, 3854 s
+    PASS  mutants      2 of 2 items passed, 4510 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS vwc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The twelve RTL runs took 70.1 s there, 14.8 s more than in so-16 on the
+same bench and host, with test=windows at 20.1 s and test=rst_core at
+3.1 s. The whole release run took 87 minutes against 51 for rel-4.
+
+9 CI
+====
+
+``.ci/run`` ran in a clean clone of commit b4ada35, the sources of so-16
+and rel-5, with an empty HOME and only PATH, PDK_ROOT and FLOW_HOME set,
+after rel-5 had ended, from 07:55 to 08:43. All 12 steps passed in
+2,879 s, 48.0 minutes against the aim of 30::
+
+    bench              PASS   520 s  make bench
+    layout             PASS   372 s  make finish
+    coverage           PASS   606 s  make coverage JOBS=6
+    routed-checks      PASS  1879 s  make flow-check
+    mutants            PASS  1087 s  make mutants JOBS=6
+    12 passed, 0 failed in 2879 s
+
+The lane of the layout and the routed checks set the time. On the same
+host as so-16 and rel-5, the layout took 372 s against 226 s and the
+routed checks 1,879 s against 1,072 s in the CI run of 3d6913e, with no
+change to the flow or the layout, and the bench 520 s against 449 s.
+``ci_time`` stays open in signoff/pending.
+
+10 Not run
+==========
 
 The kit's extra DRC rules were left out, as in every run since so-1. No
 run reads a register that changes during its own handshake at a known

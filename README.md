@@ -26,19 +26,21 @@ the RTL fix that publishes a source frame only after the memory port has
 transferred its last write (vwc Design Review, L-17). It was laid out
 anew by the unchanged flow, whose routed repair stage is part of every
 layout run, and no other ECO script or patch was made for it. The
-project's own checks on so-16's build all passed. The release run `rel-4`
-(`--release`, commit `3d6913e`, the RTL and layout of so-16 and the bench
-before the change above) ended SIGNOFF PASS with all 30 checks, the
-comparison with the recorded figures included. The bench's twelve runs
-took 55.3 s in so-16, on a host that ran the whole sign-off in 81
-minutes against 57 for so-15, and 44.1 s in so-15 and 47.3 s in rel-4,
-over their limit of 40 s, which the sign-off command reports without
-failing. The block is therefore **not signed off in full**, and this
-target stays open. `.ci/run` passed end to end in a clean clone of
-commit `3d6913e` with an empty HOME, 12 steps in parallel lanes in 31.8
-minutes, over the aim of 30, because the bench's longer C++ build is
-repeated by the bench, coverage and mutant steps (Run record: frame
-publication after the last write, route-15, so-15, section 9).
+project's own checks on so-16's build all passed. The release run `rel-5`
+(`--release`, commit `b4ada35`, the sources of so-16 with its record)
+ended SIGNOFF PASS with all 30 checks, the comparison with the recorded
+figures included. The bench's twelve runs took 55.3 s in so-16 and 70.1 s
+in rel-5, on a host that ran the whole sign-off in 81 minutes against 57
+for so-15, and 44.1 s in so-15 and 47.3 s in rel-4, over their limit of
+40 s, which the sign-off command reports without failing. The block is
+therefore **not signed off in full**, and this target stays open.
+`.ci/run` passed end to end in a clean clone of commit `b4ada35` with an
+empty HOME, 12 steps in parallel lanes in 48.0 minutes, over the aim of
+30. On this host the layout and routed-check lane took 2,251 s, against
+1,298 s in the CI run of `3d6913e` (31.8 minutes) with the same flow and
+layout, and the bench's longer C++ build is repeated by the bench,
+coverage and mutant steps (Run record: read data across a core reset,
+route-15, so-16, section 9).
 
 - Closed:
   - the RTL, frozen at `77cb8f2` with the later changes listed in the
@@ -61,9 +63,9 @@ publication after the last write, route-15, so-15, section 9).
     adopted, with their reasons) and the later findings L-1 to L-17,
     fixed in the RTL, the sign-off configuration or the specifications' text
     ([vwc Design Review](doc/design_review.rst))
-- Open: the bench's run time, 55.3 s in so-16, 47.3 s in rel-4 and
-  44.1 s in so-15 against 40 s, and the CI time, 31.8 minutes against the
-  aim of 30.
+- Open: the bench's run time, 55.3 s in so-16, 70.1 s in rel-5 and
+  44.1 s in so-15 against 40 s, and the CI time, 48.0 minutes on
+  `b4ada35` and 31.8 minutes on `3d6913e` against the aim of 30.
 
 The targets of the specification against the measured results are listed
 below. Figures come from the sign-off run `so-16` unless the row names
@@ -91,7 +93,7 @@ sign-off extraction of so-16, worst over the corners.
 | Coverage of lines / branches | 90% | 99.6% / 99.1% | so-16 | met |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | 29 / 18 | so-16 | met |
 | Gate-level runs of the bench | all pass | 12 of 12 on both netlists, 4 starts | so-16 | met |
-| Bench run time, twelve runs | under 40 s | 55.3 s, and 44.1 s in so-15 and 47.3 s in rel-4, beside other checks | so-16, so-15, rel-4 | open: follows the load of the host (see below) |
+| Bench run time, twelve runs | under 40 s | 55.3 s, 70.1 s in rel-5 and 44.1 s in so-15, beside other checks | so-16, rel-5, so-15 | open: follows the load of the host (see below) |
 
 The SRAM timing rests on the kit's Liberty views, so figures on SRAM paths
 are estimates. The block is one level, so its flat timing is its own
@@ -110,30 +112,33 @@ Every item that the sign-off command does not pass stands in
 `signoff/pending` with its figure and reason, and so does every project
 target that is missed. Two are open:
 
-- `bench_time`: the twelve RTL runs took 55.3 s within so-16, 47.3 s
-  within rel-4 and 44.1 s within so-15 against the limit of 40 s. The
+- `bench_time`: the twelve RTL runs took 70.1 s within rel-5, 55.3 s
+  within so-16 and 44.1 s within so-15 against the limit of 40 s. The
   publication checks at the start of test=stall added 345 us of simulated
   time (4.3%) and 1.4 s to that run, and the reads of WIN_DATA0 across a
-  core reset 3 us to test=rst_core. In so-16 the host ran the unchanged
-  test=windows in 17.4 s against 10.1 s in so-15.
-- `ci_time`: `.ci/run` took 31.8 minutes on commit `3d6913e` against the
-  aim of 30. The C++ build of the bench by the sign-off command's
-  simulator grew with the publication checks and is repeated by the
-  bench, coverage and mutant steps.
+  core reset 3 us to test=rst_core. In so-16 and rel-5 the host ran the
+  unchanged test=windows in 17.4 s and 20.1 s against 10.1 s in so-15.
+- `ci_time`: `.ci/run` took 48.0 minutes on commit `b4ada35` and 31.8
+  minutes on commit `3d6913e` against the aim of 30. The C++ build of the
+  bench by the sign-off command's simulator grew with the publication
+  checks and is repeated by the bench, coverage and mutant steps, and on
+  the host of b4ada35's run the layout and routed checks took 2,251 s
+  against 1,298 s with the same flow and layout.
 
 The bench's time depends on the load of the host. Its twelve RTL runs took
-55.3 s within so-16 and 44.1 s within so-15, and 39.1 s within so-14 and
-45.2 s within rel-3 on the bench before the publication checks, 33.7 s
-within rel-2 and 43.0 s within so-12. On the host of so-12 the older runs took 39.4 s one run at a
-time, 42.5 s four at a time and 50.8 s eight at a time, with nothing else
-running (Run record: bench time, section 6), so a whole run on a busier
-host can read over 40 s, as rel-3 did. Waits that no check used were cut
-(Run record: bench time, section 2), and placing the other clocks' falling
-edges on core_clk edges gave no gain beyond the host's noise. About 30% of
-the time goes to the simulator's handling of the 120 slot clock gates. A
-build of the bench with load enables in their place ran the twelve runs in
-0.69 of the time, but the gates stay, because the design is not changed
-for the bench (Run record: bench time, section 4).
+70.1 s within rel-5, 55.3 s within so-16 and 44.1 s within so-15, and 39.1
+s within so-14 and 45.2 s within rel-3 on the bench before the publication
+checks, 33.7 s within rel-2 and 43.0 s within so-12. On the host of so-12
+the older runs took 39.4 s one run at a time, 42.5 s four at a time and
+50.8 s eight at a time, with nothing else running (Run record: bench time,
+section 6), so a whole run on a busier host can read over 40 s, as rel-3
+did. Waits that no check used were cut (Run record: bench time, section
+2), and placing the other clocks' falling edges on core_clk edges gave no
+gain beyond the host's noise. About 30% of the time goes to the
+simulator's handling of the 120 slot clock gates. A build of the bench
+with load enables in their place ran the twelve runs in 0.69 of the time,
+but the gates stay, because the design is not changed for the bench (Run
+record: bench time, section 4).
 
 The core_clk skew of so-11, 0.648 ns, lay between the taps of the
 H-tree, whose balance had been set from placement estimates. The routed
