@@ -139,10 +139,11 @@ after rel-5 had ended, from 07:55 to 08:43. All 12 steps passed in
     mutants            PASS  1087 s  make mutants JOBS=6
     12 passed, 0 failed in 2879 s
 
-The lane of the layout and the routed checks set the time. On the same
-host as so-16 and rel-5, the layout took 372 s against 226 s and the
-routed checks 1,879 s against 1,072 s in the CI run of 3d6913e, with no
-change to the flow or the layout, and the bench 520 s against 449 s.
+The lane of the layout and the routed checks set the time. On the host
+of so-16 and rel-5 the layout took 372 s, the routed checks 1,879 s and
+the bench 520 s, against 226 s, 1,072 s and 449 s in the CI run of
+3d6913e on an earlier day's host, with no change to the flow or the
+layout.
 ``ci_time`` stays open in signoff/pending.
 
 10 Not run
